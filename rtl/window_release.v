@@ -1,0 +1,327 @@
+// In-order release and t-Reordering of the 16 bearers.
+// Each core cycle one bearer is granted a step: its window bit at RX_DELIV is
+// tested, cleared and RX_DELIV advances. A set bit reads the descriptor, which
+// goes to the egress queue unless it is forwarded. While t-Reordering has
+// expired the bearer also steps over missing COUNTs up to RX_REORD, and a
+// disabled bearer steps until its window is empty, delivering what it holds.
+module window_release (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         d2_edge_next,
+
+  input  wire [15:0]  bearer_enable,
+  input  wire [15:0]  t_reordering,
+
+  input  wire [15:0]  head_bits,
+  input  wire [15:0]  next_bits,
+  input  wire [15:0]  busy_bits,
+  input  wire [15:0]  upper_busy_bits,
+  input  wire         recheck_pending,
+
+  input  wire         received_valid,
+  input  wire [3:0]   received_bearer,
+  input  wire [18:0]  received_next_count,
+
+  output reg  [3:0]   step_bearer,
+  output reg  [15:0]  step_select,
+  output wire [4:0]   step_pointer,
+  input  wire         step_cancel,
+  output wire         step_taken,
+  output wire         read_enable,
+  input  wire [32:0]  read_descriptor,
+
+  output wire         rel_valid,
+  input  wire         rel_ready,
+  output wire [3:0]   rel_bearer,
+  output wire [31:0]  rel_count,
+  output wire [1:0]   rel_carrier,
+  output wire [7:0]   rel_first_chunk,
+  output wire [7:0]   rel_last_chunk,
+  output wire [13:0]  rel_length,
+
+  output wire [511:0] rx_deliv_all,
+  input  wire         rx_write_valid,
+  input  wire [3:0]   rx_write_bearer,
+  input  wire [31:0]  rx_write_value,
+  output wire         rx_write_done,
+  output wire         skip_pulse
+);
+
+  localparam QUEUE_DEPTH = 4;
+
+  reg [31:0] rx_deliv   [0:15];
+  reg [18:0] rx_next    [0:15];
+  reg [18:0] rx_reord   [0:15];
+  reg [15:0] expiry     [0:15];
+  reg [15:0] running;
+  reg [15:0] skipping;
+
+  wire [15:0] at_reord;
+  wire [15:0] caught_up;
+  wire [15:0] expired;
+
+  // Reorder timer base
+  reg [7:0]  prescale;
+  reg [15:0] now;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      prescale <= 8'd0;
+      now      <= 16'd0;
+    end else begin
+      prescale <= prescale + 8'd1;
+      if (&prescale)
+        now <= now + 16'd1;
+    end
+  end
+
+  wire [15:0] deadline   = now + t_reordering;
+  wire        expire_now = t_reordering == 16'd0;
+
+  // Egress queue occupancy
+  reg  [2:0] queue_count;
+  reg        read_valid;
+  reg        step_valid;
+
+  wire space = ({1'b0, queue_count} + {3'd0, step_valid} + {3'd0, read_valid}) < QUEUE_DEPTH;
+
+  // Step requests
+  // A skipping bearer steps at most every other cycle, so at_reord already
+  // shows its last step. Skips also pause while any parked descriptor is
+  // being rechecked, so the walk never passes a parked COUNT.
+  wire [15:0] deliver_request = (step_select & next_bits) | (~step_select & head_bits);
+  wire [15:0] flush_request   = ~bearer_enable & ((step_select & upper_busy_bits) | (~step_select & busy_bits));
+  wire [15:0] skip_request    = bearer_enable & skipping & ~at_reord & ~step_select & {16{~recheck_pending}};
+  wire [15:0] request         = (deliver_request | flush_request | skip_request) & {16{space}};
+
+  // Round-robin grant
+  reg  [14:0] last_grant;
+  reg  [15:0] grant;
+  reg  [3:0]  grant_bearer;
+
+  always @(*) begin : p_grant
+    reg [31:0] doubled;
+    reg [31:0] masked;
+    reg [15:0] above;
+    integer    n;
+    above = 16'd0;
+    for (n = 1; n < 16; n = n + 1)
+      above[n] = above[n-1] | last_grant[n-1];
+    doubled = {request, request & above};
+    masked  = doubled & ~(doubled - 32'd1);
+    grant   = masked[31:16] | masked[15:0];
+    grant_bearer = 4'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if (grant[n])
+        grant_bearer = grant_bearer | n[3:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_grant  <= 15'd0;
+      step_valid  <= 1'b0;
+      step_select <= 16'd0;
+    end else begin
+      if (|request)
+        last_grant <= grant[14:0];
+      step_valid  <= |request;
+      step_select <= grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    step_bearer <= grant_bearer;
+  end
+
+  // Step
+  wire [31:0] step_count = rx_deliv[step_bearer];
+  wire [31:0] step_after = step_count + 32'd1;
+  wire        step_head  = |(head_bits & step_select);
+  wire        step_skip  = |(skipping & bearer_enable & step_select);
+
+  assign step_taken   = step_valid & ~step_cancel;
+  assign step_pointer = step_count[4:0];
+  assign read_enable  = step_valid & step_head;
+
+  // RX_DELIV write from the bus
+  // It is taken at once on an enabled bearer and ignored there. On a disabled
+  // bearer it waits until the bearer's window has been emptied.
+  wire write_enabled = |(bearer_enable & (16'd1 << rx_write_bearer));
+  wire write_idle    = ~|((busy_bits | step_select) & (16'd1 << rx_write_bearer));
+
+  assign rx_write_done = rx_write_valid & (write_enabled | write_idle);
+
+  wire write_apply = rx_write_done & ~write_enabled;
+
+  // RX_NEXT updates
+  // The new RX_NEXT is written in the cycle in which the earliest step that
+  // can deliver the inserted COUNT is made, so RX_DELIV never passes RX_NEXT.
+  reg        update_valid;
+  reg [3:0]  update_bearer;
+  reg [18:0] update_count;
+  reg [18:0] update_old;
+  reg        written_valid;
+  reg [3:0]  written_bearer;
+  reg [18:0] written_count;
+
+  always @(posedge clk) begin
+    if (reset)
+      update_valid <= 1'b0;
+    else
+      update_valid <= received_valid;
+  end
+
+  always @(posedge clk) begin
+    update_bearer <= received_bearer;
+    update_count  <= received_next_count;
+    update_old    <= rx_next[received_bearer];
+  end
+
+  wire [18:0] current_next = (written_valid & (written_bearer == update_bearer)) ? written_count : update_old;
+  wire [18:0] advance      = update_count - current_next;
+  wire        raise        = update_valid & ~advance[18] & (|advance);
+
+  always @(posedge clk) begin
+    if (reset)
+      written_valid <= 1'b0;
+    else
+      written_valid <= raise;
+  end
+
+  always @(posedge clk) begin
+    written_bearer <= update_bearer;
+    written_count  <= update_count;
+  end
+
+  // Bearer state
+  genvar b;
+  generate
+    for (b = 0; b < 16; b = b + 1) begin : g_bearer
+      wire write_here = write_apply & (rx_write_bearer == b);
+
+      assign at_reord[b]  = rx_deliv[b][18:0] == rx_reord[b];
+      assign caught_up[b] = rx_deliv[b][18:0] == rx_next[b];
+      assign expired[b]   = now == expiry[b];
+
+      always @(posedge clk) begin
+        if (reset)
+          rx_deliv[b] <= 32'd0;
+        else if (write_here)
+          rx_deliv[b] <= rx_write_value;
+        else if (step_select[b] & ~step_cancel)
+          rx_deliv[b] <= step_after;
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          rx_next[b] <= 19'd0;
+        else if (write_here)
+          rx_next[b] <= rx_write_value[18:0];
+        else if (raise & (update_bearer == b))
+          rx_next[b] <= update_count;
+      end
+
+      // t-Reordering
+      always @(posedge clk) begin
+        if (reset | ~bearer_enable[b] | write_here) begin
+          running[b]  <= 1'b0;
+          skipping[b] <= 1'b0;
+        end else if (running[b]) begin
+          if (at_reord[b]) begin
+            running[b] <= 1'b0;
+          end else if (expired[b]) begin
+            running[b]  <= 1'b0;
+            skipping[b] <= 1'b1;
+          end
+        end else if (skipping[b]) begin
+          if (at_reord[b])
+            skipping[b] <= 1'b0;
+        end else if (~caught_up[b]) begin
+          running[b]  <= ~expire_now;
+          skipping[b] <= expire_now;
+        end
+      end
+
+      wire timer_start = bearer_enable[b] & ~running[b] & ~skipping[b] & ~caught_up[b];
+
+      always @(posedge clk) begin
+        if (reset)
+          rx_reord[b] <= 19'd0;
+        else if (write_here)
+          rx_reord[b] <= rx_write_value[18:0];
+        else if (timer_start)
+          rx_reord[b] <= rx_next[b];
+      end
+
+      always @(posedge clk) begin
+        if (timer_start)
+          expiry[b] <= deadline;
+      end
+
+      assign rx_deliv_all[32*b +: 32] = rx_deliv[b];
+    end
+  endgenerate
+
+  // Register file read
+  reg        read_head;
+  reg        read_skip;
+  reg [3:0]  read_bearer_q;
+  reg [31:0] read_count;
+
+  always @(posedge clk) begin
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= step_taken;
+  end
+
+  always @(posedge clk) begin
+    read_head     <= step_head;
+    read_skip     <= step_skip;
+    read_bearer_q <= step_bearer;
+    read_count    <= step_count;
+  end
+
+  wire read_forwarded = read_descriptor[32];
+  wire push = read_valid & read_head & ~read_forwarded;
+
+  assign skip_pulse = read_valid & ~read_head & read_skip;
+
+  // Egress queue
+  reg [67:0] queue [0:QUEUE_DEPTH-1];
+  reg [1:0]  queue_read;
+  reg [1:0]  queue_write;
+
+  wire pop = d2_edge_next & rel_valid & rel_ready;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      queue_count <= 3'd0;
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      if (push)
+        queue_write <= queue_write + 2'd1;
+      if (pop)
+        queue_read <= queue_read + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push)
+      queue[queue_write] <= {read_bearer_q, read_count, read_descriptor[31:0]};
+  end
+
+  wire [67:0] queue_head = queue[queue_read];
+
+  assign rel_valid       = (queue_count != 3'd0) & ~reset;
+  assign rel_bearer      = queue_head[67:64];
+  assign rel_count       = queue_head[63:32];
+  assign rel_carrier     = queue_head[31:30];
+  assign rel_first_chunk = queue_head[29:22];
+  assign rel_last_chunk  = queue_head[21:14];
+  assign rel_length      = queue_head[13:0];
+
+endmodule
