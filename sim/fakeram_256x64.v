@@ -1,0 +1,23 @@
+// Simulation model of the kit's 256x64 single-port SRAM, with plain writes
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // A write cycle also reads the addressed word, and rd_out then holds the
+  // word as it was before the write. rd_out keeps its value while ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
