@@ -1,0 +1,37 @@
+# Snowbell-MAC: models, flow stages by level, CI and sign-off
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+# Runs repeat exactly at a fixed thread count
+NUM_CORES ?= 8
+export NUM_CORES
+
+.PHONY: all model test ci-bench ci-flow ci-early ci-floorplan signoff clean
+
+all: snowbell-place
+
+include flow/carrier.mk
+include flow/snowbell.mk
+
+model:
+	$(MAKE) -C model model
+
+# CI: the README's test command
+test: ci-bench ci-flow ci-early ci-floorplan
+
+ci-bench:
+	signoff run signoff/carrier.toml --only lock,design,bench --out build/signoff/ci-carrier-bench
+	signoff run signoff/snowbell.toml --only lock,design,bench --out build/signoff/ci-snowbell-bench
+
+ci-flow: carrier-gpl
+
+ci-early: carrier-gpl snowbell-synth
+	signoff run signoff/carrier.toml --early $(CARRIER_EARLY) --out build/signoff/ci-carrier-early
+	signoff run signoff/snowbell.toml --early $(SNOWBELL_EARLY) --out build/signoff/ci-snowbell-early
+
+ci-floorplan: carrier-gpl
+	$(CARRIER_FLOORPLAN_CHECK)
+
+clean:
+	rm -rf build/carrier build/snowbell build/signoff build/model

@@ -1,0 +1,626 @@
+// Reference model of snowbell: MAC, RLC and PDCP parsing, COUNT order per bearer, counters
+//
+// The model reads every transport block in the order the decoder hands it
+// over and keeps what the ports and registers must show: CEs and segment-port
+// PDUs per carrier in order, PDCP PDUs per bearer in COUNT order, and the APB
+// counters. Only the order within a bearer is modelled, because the order
+// between bearers and the exact cycles depend on arbitration that the ports
+// leave free.
+`timescale 1ns / 1fs
+
+package snowbell_reference_pkg;
+
+  typedef byte unsigned octets_t[$];
+
+  localparam int CARRIERS = 4;
+  localparam int CHANNELS = 32;
+  localparam int BEARERS = 16;
+  localparam int HARQ_PROCESSES = 16;
+  localparam int CHUNKS = 256;
+  localparam int CHUNK_LIMIT = 142;
+  localparam int WINDOW = 32;
+  localparam bit [31:0] ID_VALUE = 32'h534E_0100;
+  localparam bit [15:0] T_REORDERING_RESET = 16'h0040;
+
+  // RLC modes in LCH_CFG[6:5]
+  localparam int MODE_TM = 0;
+  localparam int MODE_UM = 1;
+  localparam int MODE_AM = 2;
+
+  // APB addresses
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_T_REORDERING = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_DISCARD = 12'h00C;
+  localparam bit [11:0] ADDR_OVERSIZE = 12'h010;
+  localparam bit [11:0] ADDR_SKIP = 12'h014;
+
+  function automatic bit [11:0] bearer_cfg_address(int bearer);
+    return 12'h080 + 12'(4 * bearer);
+  endfunction
+
+  function automatic bit [11:0] rx_deliv_address(int bearer);
+    return 12'h0C0 + 12'(4 * bearer);
+  endfunction
+
+  // register 0 LCH_CFG, 1 LCH_SDUS, 2 LCH_BYTES, 3 LCH_SEGS; lcid 1..32
+  function automatic bit [11:0] channel_address(int carrier, int lcid, int register);
+    return 12'h400 + 12'(carrier * 12'h200) + 12'((lcid - 1) * 16) + 12'(register * 4);
+  endfunction
+
+  // register 0 TB_DUP_COUNT, 1 UNKNOWN_COUNT, 2 CE_COUNT
+  function automatic bit [11:0] carrier_address(int carrier, int register);
+    return 12'hC00 + 12'(carrier * 12'h40) + 12'(register * 4);
+  endfunction
+
+  function automatic bit [31:0] channel_word(bit enable, int bearer, int mode, bit long_sn, bit sn18);
+    return {23'd0, sn18, long_sn, 2'(mode), 4'(bearer), enable};
+  endfunction
+
+  // Chunks a PDU of this many bytes reserves
+  function automatic int chunks_for(int length);
+    return (((length + 15) / 16) + 3) / 4;
+  endfunction
+
+  // RCVD_COUNT from RCVD_SN and RX_DELIV, TS 38.323 section 5.2.2.1
+  function automatic bit [31:0] derive_count(bit [31:0] rx_deliv, int sn, bit sn18);
+    int bits;
+    longint window_size;
+    longint sn_deliv;
+    longint hfn;
+    bits = sn18 ? 18 : 12;
+    window_size = longint'(1) << (bits - 1);
+    sn_deliv = longint'(rx_deliv) & ((longint'(1) << bits) - 1);
+    hfn = longint'(rx_deliv) >> bits;
+    if (longint'(sn) < sn_deliv - window_size)
+      hfn = hfn + 1;
+    else if (longint'(sn) >= sn_deliv + window_size)
+      hfn = hfn - 1;
+    return 32'((hfn << bits) | longint'(sn));
+  endfunction
+
+  function automatic bit octets_equal(const ref octets_t a, const ref octets_t b);
+    if (a.size() != b.size())
+      return 0;
+    foreach (a[i])
+      if (a[i] != b[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic octets_t octets_slice(const ref octets_t data, input int first, input int count);
+    octets_t part;
+    for (int i = first; i < first + count && i < data.size(); i++)
+      part.push_back(data[i]);
+    return part;
+  endfunction
+
+  function automatic string octets_text(const ref octets_t data, input int first, input int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count && i < data.size(); i++)
+      text = {text, $sformatf("%02x", data[i])};
+    return text;
+  endfunction
+
+  class pdcp_pdu;
+    int bearer;
+    int carrier;
+    int lcid;
+    bit [31:0] count;
+    octets_t bytes;
+  endclass
+
+  class segment_pdu;
+    int lcid;
+    octets_t bytes;
+  endclass
+
+  class control_element;
+    int kind;
+    bit [31:0] data;
+    bit [15:0] slot;
+    longint beat;
+  endclass
+
+  class bearer_state;
+    bit [31:0] start;
+    bit [31:0] rx_deliv;
+    bit [31:0] rx_next;
+    bit loose;
+    pdcp_pdu stored[bit [31:0]];
+    bit forwarded[bit [31:0]];
+    bit lost[bit [31:0]];
+    pdcp_pdu expected[$];
+    int discards;
+    int skips;
+    int forwards;
+
+    // Timing-dependent bearers keep every COUNT sent and its copies
+    pdcp_pdu sent[bit [31:0]];
+    int copies;
+    int delivered;
+    bit [31:0] last_delivered;
+
+    function new(bit [31:0] value);
+      start = value;
+      rx_deliv = value;
+      rx_next = value;
+    endfunction
+
+    // Step RX_DELIV over every COUNT that is stored or forwarded. A COUNT lost
+    // at the line port can only be stepped over by t-Reordering, which needs a
+    // later COUNT received first.
+    function void advance();
+      forever begin
+        if (stored.exists(rx_deliv)) begin
+          if (!loose)
+            expected.push_back(stored[rx_deliv]);
+          stored.delete(rx_deliv);
+        end else if (forwarded.exists(rx_deliv)) begin
+          forwarded.delete(rx_deliv);
+        end else if (lost.exists(rx_deliv) && rx_next > rx_deliv) begin
+          lost.delete(rx_deliv);
+          skips++;
+        end else begin
+          break;
+        end
+        rx_deliv++;
+      end
+    endfunction
+  endclass
+
+  class snowbell_reference;
+    bit [31:0] channel_cfg[CARRIERS][CHANNELS];
+    bit bearer_enable[BEARERS];
+    bit [31:0] bearer_start[BEARERS];
+    bit loose_bearer[BEARERS];
+    bit [15:0] t_reordering;
+    bearer_state bearer[BEARERS];
+
+    bit harq_ndi[CARRIERS][HARQ_PROCESSES];
+    bit harq_delivered[CARRIERS][HARQ_PROCESSES];
+
+    control_element ce_expected[CARRIERS][$];
+    segment_pdu segment_expected[CARRIERS][$];
+
+    int unsigned tb_duplicates[CARRIERS];
+    int unsigned unknown_count[CARRIERS];
+    int unsigned ce_count[CARRIERS];
+    int unsigned channel_sdus[CARRIERS][CHANNELS];
+    int unsigned channel_bytes[CARRIERS][CHANNELS];
+    int unsigned channel_segments[CARRIERS][CHANNELS];
+    int unsigned oversize_count;
+
+    string problems[$];
+
+    function new();
+      reset();
+    endfunction
+
+    // Everything behind rst_n returns to its reset value
+    function void reset();
+      foreach (channel_cfg[k, n])
+        channel_cfg[k][n] = 0;
+      for (int b = 0; b < BEARERS; b++) begin
+        bearer_enable[b] = 0;
+        bearer_start[b] = 0;
+        loose_bearer[b] = 0;
+        bearer[b] = new(0);
+      end
+      t_reordering = T_REORDERING_RESET;
+      foreach (harq_ndi[k, h]) begin
+        harq_ndi[k][h] = 0;
+        harq_delivered[k][h] = 0;
+      end
+      for (int k = 0; k < CARRIERS; k++) begin
+        ce_expected[k].delete();
+        segment_expected[k].delete();
+        tb_duplicates[k] = 0;
+        unknown_count[k] = 0;
+        ce_count[k] = 0;
+        for (int n = 0; n < CHANNELS; n++) begin
+          channel_sdus[k][n] = 0;
+          channel_bytes[k][n] = 0;
+          channel_segments[k][n] = 0;
+        end
+      end
+      oversize_count = 0;
+    endfunction
+
+    // Configuration, mirrored from the APB writes
+
+    function void write_channel(int carrier, int lcid, bit [31:0] value);
+      channel_cfg[carrier][lcid - 1] = value & 32'h1FF;
+    endfunction
+
+    function void write_bearer_enable(int b, bit enable);
+      bearer_enable[b] = enable;
+    endfunction
+
+    // Only takes effect while the bearer is disabled, as the register does
+    function void write_rx_deliv(int b, bit [31:0] value);
+      if (bearer_enable[b])
+        return;
+      bearer_start[b] = value;
+      bearer[b] = new(value);
+      bearer[b].loose = loose_bearer[b];
+    endfunction
+
+    // The bench marks bearers whose holes are left to t-Reordering on purpose
+    function void set_loose(int b);
+      loose_bearer[b] = 1;
+      bearer[b].loose = 1;
+    endfunction
+
+    // A COUNT the bench never sends, so only t-Reordering can step over it
+    function void declare_lost(int b, bit [31:0] count);
+      bearer[b].lost[count] = 1;
+    endfunction
+
+    // Transport blocks
+
+    function void accept_tb(int carrier, const ref octets_t tb, input int harq, input bit ndi,
+                            input bit [15:0] slot, input longint first_beat);
+      int position;
+      if (harq_delivered[carrier][harq] && harq_ndi[carrier][harq] == ndi) begin
+        tb_duplicates[carrier]++;
+        return;
+      end
+      harq_delivered[carrier][harq] = 1;
+      harq_ndi[carrier][harq] = ndi;
+
+      position = 0;
+      while (position < tb.size()) begin
+        bit [7:0] header;
+        int lcid;
+        header = tb[position];
+        lcid = header[5:0];
+
+        // padding to the end
+        if (lcid == 63)
+          break;
+
+        // fixed-size CEs
+        if (lcid >= 57 && lcid <= 62) begin
+          int size;
+          case (lcid)
+            57: size = 4;
+            58: size = 1;
+            61: size = 1;
+            62: size = 6;
+            default: size = 0;
+          endcase
+          if (lcid != 62) begin
+            control_element ce = new();
+            ce.kind = 61 - lcid;
+            ce.data = 0;
+            for (int i = 0; i < size; i++)
+              ce.data[8 * i +: 8] = tb[position + 1 + i];
+            ce.slot = slot;
+            ce.beat = first_beat + (position + size) / 8;
+            ce_expected[carrier].push_back(ce);
+            ce_count[carrier]++;
+          end
+          position += 1 + size;
+          continue;
+        end
+
+        // MAC SDU with an 8- or 16-bit L field
+        if (lcid <= 32) begin
+          int length;
+          int header_size;
+          octets_t sdu;
+          header_size = header[6] ? 3 : 2;
+          length = header[6] ? {tb[position + 1], tb[position + 2]} : int'(tb[position + 1]);
+          sdu = octets_slice(tb, position + header_size, length);
+          if (position + header_size + length > tb.size())
+            problems.push_back($sformatf("model: carrier %0d subPDU at %0d overruns the TB", carrier, position));
+          position += header_size + length;
+          if (lcid >= 1 && channel_cfg[carrier][lcid - 1][0] && channel_cfg[carrier][lcid - 1][6:5] != 3)
+            take_sdu(carrier, lcid, sdu);
+          else
+            unknown_count[carrier]++;
+          continue;
+        end
+
+        problems.push_back($sformatf("model: carrier %0d LCID %0d is outside the bench's stimulus", carrier, lcid));
+        break;
+      end
+    endfunction
+
+    // RLC header by mode
+    function void take_sdu(int carrier, int lcid, const ref octets_t sdu);
+      bit [31:0] cfg;
+      int mode;
+      bit long_sn;
+      int header_size;
+      int si;
+      octets_t pdcp;
+      cfg = channel_cfg[carrier][lcid - 1];
+      mode = cfg[6:5];
+      long_sn = cfg[7];
+
+      if (mode == MODE_TM) begin
+        take_complete(carrier, lcid, sdu, sdu);
+        return;
+      end
+
+      if (mode == MODE_UM) begin
+        si = sdu[0][7:6];
+        if (si == 0) begin
+          pdcp = octets_slice(sdu, 1, sdu.size() - 1);
+          take_complete(carrier, lcid, sdu, pdcp);
+          return;
+        end
+        header_size = long_sn ? 2 : 1;
+      end else begin
+        // AM control PDU
+        if (!sdu[0][7]) begin
+          take_segment(carrier, lcid, sdu);
+          return;
+        end
+        si = sdu[0][5:4];
+        header_size = long_sn ? 3 : 2;
+        if (si == 0) begin
+          pdcp = octets_slice(sdu, header_size, sdu.size() - header_size);
+          take_complete(carrier, lcid, sdu, pdcp);
+          return;
+        end
+      end
+
+      // Segments go out whole, a first segment also forwards its COUNT
+      take_segment(carrier, lcid, sdu);
+      if (si == 1) begin
+        pdcp = octets_slice(sdu, header_size, sdu.size() - header_size);
+        if (pdcp.size() >= pdcp_header_size(carrier, lcid) && pdcp[0][7])
+          take_forwarded(carrier, lcid, pdcp);
+      end
+    endfunction
+
+    function void take_segment(int carrier, int lcid, const ref octets_t rlc_pdu);
+      segment_pdu segment = new();
+      segment.lcid = lcid;
+      segment.bytes = rlc_pdu;
+      segment_expected[carrier].push_back(segment);
+      channel_segments[carrier][lcid - 1]++;
+    endfunction
+
+    function int pdcp_header_size(int carrier, int lcid);
+      return channel_cfg[carrier][lcid - 1][8] ? 3 : 2;
+    endfunction
+
+    function int read_sn(int carrier, int lcid, const ref octets_t pdcp);
+      if (channel_cfg[carrier][lcid - 1][8])
+        return {pdcp[0][1:0], pdcp[1], pdcp[2]};
+      return {pdcp[0][3:0], pdcp[1]};
+    endfunction
+
+    function void take_complete(int carrier, int lcid, const ref octets_t rlc_pdu, const ref octets_t pdcp);
+      int b;
+      bit sn18;
+      bit [31:0] count;
+      bearer_state state;
+
+      // PDCP control PDUs, and PDUs too short for their PDCP header, leave on
+      // the segment port as their RLC PDU
+      if (pdcp.size() < pdcp_header_size(carrier, lcid) || !pdcp[0][7]) begin
+        take_segment(carrier, lcid, rlc_pdu);
+        return;
+      end
+
+      channel_sdus[carrier][lcid - 1]++;
+      channel_bytes[carrier][lcid - 1] += pdcp.size();
+      b = channel_cfg[carrier][lcid - 1][4:1];
+      sn18 = channel_cfg[carrier][lcid - 1][8];
+      state = bearer[b];
+      count = derive_count(state.rx_deliv, read_sn(carrier, lcid, pdcp), sn18);
+
+      if (chunks_for(pdcp.size()) > CHUNK_LIMIT) begin
+        oversize_count++;
+        if (!state.loose && count >= state.rx_deliv)
+          state.lost[count] = 1;
+        state.advance();
+        return;
+      end
+
+      if (state.loose) begin
+        pdcp_pdu pdu = new();
+        pdu.bearer = b;
+        pdu.carrier = carrier;
+        pdu.lcid = lcid;
+        pdu.count = count;
+        pdu.bytes = pdcp;
+        state.copies++;
+        if (state.sent.exists(count)) begin
+          if (!octets_equal(state.sent[count].bytes, pdcp))
+            problems.push_back($sformatf("model: bearer %0d COUNT %0d sent twice with different data", b, count));
+        end else begin
+          state.sent[count] = pdu;
+        end
+      end
+
+      // below RX_DELIV, already stored, or for a disabled bearer
+      if (count < state.rx_deliv || state.stored.exists(count) || !bearer_enable[b]) begin
+        if (!state.loose)
+          state.discards++;
+        return;
+      end
+
+      begin
+        pdcp_pdu pdu = new();
+        pdu.bearer = b;
+        pdu.carrier = carrier;
+        pdu.lcid = lcid;
+        pdu.count = count;
+        pdu.bytes = pdcp;
+        state.stored[count] = pdu;
+      end
+      if (count >= state.rx_next)
+        state.rx_next = count + 1;
+      state.advance();
+    endfunction
+
+    function void take_forwarded(int carrier, int lcid, const ref octets_t pdcp);
+      int b;
+      bit [31:0] count;
+      bearer_state state;
+      b = channel_cfg[carrier][lcid - 1][4:1];
+      state = bearer[b];
+      count = derive_count(state.rx_deliv, read_sn(carrier, lcid, pdcp), channel_cfg[carrier][lcid - 1][8]);
+      if (state.loose)
+        problems.push_back($sformatf("model: forwarded COUNT %0d on timing-dependent bearer %0d", count, b));
+      if (count < state.rx_deliv || !bearer_enable[b])
+        return;
+      state.forwarded[count] = 1;
+      state.forwards++;
+      if (count >= state.rx_next)
+        state.rx_next = count + 1;
+      state.advance();
+    endfunction
+
+    // Output checks; each returns an empty string when the beat or PDU is right
+
+    function string check_egress(int b, bit [31:0] count, const ref octets_t data);
+      bearer_state state;
+      if (b < 0 || b >= BEARERS)
+        return $sformatf("egress bearer %0d out of range", b);
+      state = bearer[b];
+      if (!state.loose) begin
+        pdcp_pdu pdu;
+        if (state.expected.size() == 0)
+          return $sformatf("egress bearer %0d COUNT %0d length %0d not expected (RX_DELIV in model %0d)",
+                           b, count, data.size(), state.rx_deliv);
+        // out of order: take the PDU it is, so later ones are still checked
+        if (state.expected[0].count != count) begin
+          int found = -1;
+          foreach (state.expected[i])
+            if (state.expected[i].count == count && found < 0)
+              found = i;
+          if (found < 0)
+            return $sformatf("egress bearer %0d COUNT %0d not expected, next expected COUNT %0d",
+                             b, count, state.expected[0].count);
+          state.expected.delete(found);
+          return $sformatf("egress bearer %0d COUNT %0d before COUNT %0d", b, count, state.expected[0].count);
+        end
+        pdu = state.expected.pop_front();
+        if (pdu.bytes.size() != data.size())
+          return $sformatf("egress bearer %0d COUNT %0d length %0d, expected %0d", b, count, data.size(), pdu.bytes.size());
+        for (int i = 0; i < data.size(); i++)
+          if (pdu.bytes[i] != data[i])
+            return $sformatf("egress bearer %0d COUNT %0d byte %0d is %02x, expected %02x", b, count, i, data[i], pdu.bytes[i]);
+        return "";
+      end
+      if (state.delivered > 0 && count <= state.last_delivered)
+        return $sformatf("egress bearer %0d COUNT %0d after COUNT %0d", b, count, state.last_delivered);
+      if (!state.sent.exists(count))
+        return $sformatf("egress bearer %0d COUNT %0d was never sent", b, count);
+      if (!octets_equal(state.sent[count].bytes, data))
+        return $sformatf("egress bearer %0d COUNT %0d data differs from the PDU sent", b, count);
+      state.delivered++;
+      state.last_delivered = count;
+      return "";
+    endfunction
+
+    function string check_ce(int carrier, int kind, bit [31:0] data, bit [15:0] slot, output control_element ce);
+      ce = null;
+      if (ce_expected[carrier].size() == 0)
+        return $sformatf("CE on carrier %0d type %0d data %08x slot %0d not expected", carrier, kind, data, slot);
+      ce = ce_expected[carrier].pop_front();
+      if (ce.kind != kind || ce.data != data || ce.slot != slot)
+        return $sformatf("CE on carrier %0d type %0d data %08x slot %0d, expected type %0d data %08x slot %0d",
+                         carrier, kind, data, slot, ce.kind, ce.data, ce.slot);
+      return "";
+    endfunction
+
+    function string check_segment(int carrier, int lcid, const ref octets_t data);
+      segment_pdu segment;
+      if (segment_expected[carrier].size() == 0)
+        return $sformatf("segment PDU on carrier %0d LCID %0d length %0d not expected", carrier, lcid, data.size());
+      segment = segment_expected[carrier].pop_front();
+      if (segment.lcid != lcid)
+        return $sformatf("segment PDU on carrier %0d LCID %0d, expected LCID %0d", carrier, lcid, segment.lcid);
+      if (segment.bytes.size() != data.size())
+        return $sformatf("segment PDU on carrier %0d LCID %0d length %0d, expected %0d",
+                         carrier, lcid, data.size(), segment.bytes.size());
+      for (int i = 0; i < data.size(); i++)
+        if (segment.bytes[i] != data[i])
+          return $sformatf("segment PDU on carrier %0d LCID %0d byte %0d is %02x, expected %02x",
+                           carrier, lcid, i, data[i], segment.bytes[i]);
+      return "";
+    endfunction
+
+    // Nothing is left to come out on any port
+    function bit drained();
+      for (int k = 0; k < CARRIERS; k++)
+        if (ce_expected[k].size() != 0 || segment_expected[k].size() != 0)
+          return 0;
+      for (int b = 0; b < BEARERS; b++)
+        if (!bearer[b].loose && bearer[b].expected.size() != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // What is still owed at the end of a run
+    function void report_leftovers(ref string lines[$]);
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (ce_expected[k].size() != 0)
+          lines.push_back($sformatf("%0d CEs on carrier %0d never came out", ce_expected[k].size(), k));
+        if (segment_expected[k].size() != 0)
+          lines.push_back($sformatf("%0d segment PDUs on carrier %0d never came out", segment_expected[k].size(), k));
+      end
+      for (int b = 0; b < BEARERS; b++) begin
+        bearer_state state = bearer[b];
+        if (state.loose)
+          continue;
+        if (state.expected.size() != 0)
+          lines.push_back($sformatf("bearer %0d: %0d PDUs from COUNT %0d never came out",
+                                    b, state.expected.size(), state.expected[0].count));
+        if (state.stored.size() != 0)
+          lines.push_back($sformatf("bearer %0d: %0d PDUs wait behind a hole at COUNT %0d",
+                                    b, state.stored.size(), state.rx_deliv));
+      end
+    endfunction
+
+    // Expected register values; RX_DELIV of a timing-dependent bearer is what
+    // the bench read back, since its skips depend on when the timer ran out.
+
+    function bit [31:0] expected_rx_deliv(int b);
+      bearer_state state = bearer[b];
+      if (!state.loose)
+        return state.rx_deliv;
+      if (state.delivered == 0)
+        return state.start;
+      return state.last_delivered + 1;
+    endfunction
+
+    function int unsigned expected_discards();
+      int unsigned total = 0;
+      for (int b = 0; b < BEARERS; b++) begin
+        bearer_state state = bearer[b];
+        if (state.loose)
+          total += state.copies - state.delivered;
+        else
+          total += state.discards;
+      end
+      return total;
+    endfunction
+
+    function int unsigned expected_skips(const ref bit [31:0] final_rx_deliv[BEARERS]);
+      int unsigned total = 0;
+      for (int b = 0; b < BEARERS; b++) begin
+        bearer_state state = bearer[b];
+        if (state.loose)
+          total += (final_rx_deliv[b] - state.start) - state.delivered;
+        else
+          total += state.skips;
+      end
+      return total;
+    endfunction
+
+    function int unsigned loose_late(int b);
+      return bearer[b].copies - bearer[b].delivered;
+    endfunction
+  endclass
+
+endpackage

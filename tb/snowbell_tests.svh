@@ -1,0 +1,1058 @@
+  // Four split bearers, each carrier carrying a leg of two of them
+  task automatic split_bearers(int mode, bit long_sn);
+    set_channel(0, 1, 0, mode, long_sn, 0);
+    set_channel(2, 1, 0, mode, long_sn, 0);
+    set_channel(1, 1, 1, mode, long_sn, 0);
+    set_channel(3, 1, 1, mode, long_sn, 0);
+    set_channel(0, 2, 2, mode, long_sn, 0);
+    set_channel(3, 2, 2, mode, long_sn, 0);
+    set_channel(1, 2, 3, mode, long_sn, 0);
+    set_channel(2, 2, 3, mode, long_sn, 0);
+    set_bearer(0, 0, 0);
+    set_bearer(1, 32'd4090, 0);
+    set_bearer(2, rng.next() & 32'h7FFF_F000, 0);
+    set_bearer(3, 32'h0012_3FF0, 0);
+  endtask
+
+  // Alternate COUNTs between the two legs of each split bearer, so every
+  // carrier moves its bearers at the same pace
+  task automatic queue_split_rounds(int rounds, int length_low, int length_high);
+    int leg_a [4] = '{0, 1, 0, 1};
+    int leg_b [4] = '{2, 3, 3, 2};
+    int lcid [4] = '{1, 1, 2, 2};
+    for (int r = 0; r < rounds; r++) begin
+      for (int b = 0; b < 4; b++) begin
+        bit [31:0] number;
+        octets_t pdu;
+        pdu = bearer_source_of[b].take(rng.range(length_low, length_high), number);
+        source[leg_a[b]].queue_pdu(lcid[b], pdu, number);
+        pdu = bearer_source_of[b].take(rng.range(length_low, length_high), number);
+        source[leg_b[b]].queue_pdu(lcid[b], pdu, number);
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_idle(int limit);
+    int waited = 0;
+    while (!ingress_idle()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ingress still busy after %0d core cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_carriers_idle(int carriers[$]);
+    int waited = 0;
+    forever begin
+      bit idle = 1;
+      foreach (carriers[i])
+        if (!carrier_idle(carriers[i]))
+          idle = 0;
+      if (idle)
+        return;
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200000) begin
+        fail("carriers never went idle");
+        return;
+      end
+    end
+  endtask
+
+  function automatic real rate_gbps(int k);
+    real span;
+    if (!rate_started[k])
+      return 0.0;
+    span = last_accept_ns[k] - first_accept_ns[k] + 4.0 * period_ns;
+    return accepted_bits[k] / span;
+  endfunction
+
+  function automatic int microseconds_in_cycles(real microseconds);
+    return int'(microseconds * 1000.0 / period_ns);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Sustained workload: 1,500-byte PDUs in RLC UM on four carriers at full
+  // rate, TBs ending in segments, the secondary cell group a PDU behind
+
+  task automatic test_workload();
+    real lowest;
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    split_bearers(MODE_UM, 1);
+
+    queue_split_rounds(12, 1500, 1500);
+    for (int k = 0; k < 4; k++) begin
+      source[k].long_length_percent = 0;
+      rate_started[k] = 0;
+      accepted_bits[k] = 0;
+      stall_beats_of[k] = 0;
+    end
+    hold_cycles[2] = 200;
+    hold_cycles[3] = 200;
+    stall_beats = 0;
+    count_stalls = 1;
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 5000, 8000, 1, 0, 1, 10);
+
+    wait_ingress_idle(400000);
+    count_stalls = 0;
+    wait_drained(100000);
+    check_registers();
+
+    lowest = rate_gbps(0);
+    for (int k = 0; k < 4; k++) begin
+      $display("carrier %0d: %0d bits accepted, %.3f Gb/s, %0d stall beats", k, accepted_bits[k], rate_gbps(k),
+               stall_beats_of[k]);
+      if (rate_gbps(k) < lowest)
+        lowest = rate_gbps(k);
+    end
+    $display("egress lines %0d", lines_taken);
+    $display("FIGURE ingress_stall_beats %0d", stall_beats);
+    $display("FIGURE ingress_gbps %.3f", lowest);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // CE latency without contention: every CE type with its last byte in
+  // each of the eight lanes of a beat, one TB at a time per carrier
+
+  task automatic test_ce_latency();
+    int kinds [5] = '{61, 60, 59, 58, 57};
+    int all_carriers [$] = '{0, 1, 2, 3};
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    for (int k = 0; k < 4; k++) begin
+      set_channel(k, 1, k, MODE_UM, 1, 0);
+      set_bearer(k, rng.next() & 32'h00FF_FFFF, 0);
+    end
+    record_accept_edges = 1;
+    measure_ce_latency = 1;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      foreach (kinds[i]) begin
+        wait_carriers_idle(all_carriers);
+        wait_drained(5000);
+        for (int k = 0; k < 4; k++) begin
+          int size;
+          int skips;
+          octets_t nothing;
+          transport_block block;
+          case (kinds[i])
+            57: size = 5;
+            58: size = 2;
+            61: size = 2;
+            default: size = 1;
+          endcase
+          // contention resolution CEs (7 bytes, skipped) move the CE's
+          // last byte to the lane wanted
+          skips = ((size - 1 - lane) % 8 + 8) % 8;
+          repeat (skips)
+            source[k].queue_random_ce(62);
+          source[k].queue_random_ce(kinds[i]);
+          if (rng.chance(50)) begin
+            bit [31:0] number;
+            octets_t pdu = bearer_source_of[k].take(rng.range(8, 100), number);
+            source[k].queue_pdu(1, pdu, number);
+          end
+          block = source[k].build_all(rng.range(48, 160));
+          hold_cycles[k] = rng.range(0, 3);
+          send_tb(k, block);
+        end
+      end
+    end
+    wait_drained(5000);
+    check_registers();
+    $display("FIGURE ce_latency_cycles %0d", ce_latency_worst);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Copies of one COUNT in the same and adjacent cycles, HARQ
+  // retransmissions, and PDUs below RX_DELIV or already stored
+
+  task automatic send_copies(int carriers[$], int b, int lcid, int pdu_count, int length_low, int length_high);
+    octets_t pdus [$];
+    bit [31:0] numbers [$];
+    for (int i = 0; i < pdu_count; i++) begin
+      bit [31:0] number;
+      pdus.push_back(bearer_source_of[b].take(rng.range(length_low, length_high), number));
+      numbers.push_back(number);
+    end
+    wait_carriers_idle(carriers);
+    foreach (carriers[c]) begin
+      int k = carriers[c];
+      transport_block block;
+      // a timing advance CE (two bytes) moves the copy by one core cycle
+      repeat (rng.range(0, 3))
+        source[k].queue_random_ce(61);
+      foreach (pdus[i])
+        source[k].queue_pdu(lcid, pdus[i], numbers[i]);
+      block = source[k].build_all();
+      send_tb(k, block);
+    end
+  endtask
+
+  task automatic test_duplicates();
+    int patterns [8][$] = '{'{1, 2}, '{0, 3}, '{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 1, 2, 3}, '{1, 2, 3}};
+    octets_t old_pdus [$];
+    bit [31:0] old_numbers [$];
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    for (int k = 0; k < 4; k++)
+      set_channel(k, 1, 0, MODE_UM, 1, 0);
+    set_channel(1, 2, 1, MODE_AM, 0, 1);
+    set_channel(2, 2, 1, MODE_AM, 1, 1);
+    set_channel(3, 3, 2, MODE_UM, 1, 0);
+    set_bearer(0, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(1, rng.next() & 32'h0FFF_FFFF, 1);
+    set_bearer(2, rng.next() & 32'h0FFF_FFFF, 0);
+
+    // copies on two, three and four carriers
+    for (int round = 0; round < 32; round++) begin
+      send_copies(patterns[round % 8], 0, 1, rng.range(1, 3), 20, 400);
+      if (round % 8 == 7) begin
+        wait_drained(20000);
+        check_free_chunks($sformatf("after copy round %0d", round));
+      end
+    end
+    for (int round = 0; round < 8; round++)
+      send_copies('{1, 2}, 1, 2, rng.range(1, 4), 30, 700);
+    wait_drained(20000);
+    check_free_chunks("after AM copies");
+
+    // HARQ retransmissions of decoded TBs are dropped; a new NDI is not
+    for (int round = 0; round < 8; round++) begin
+      int k = rng.range(0, 3);
+      transport_block block;
+      bit [31:0] number;
+      octets_t pdu;
+      source[k].queue_random_ce(58);
+      pdu = bearer_source_of[0].take(rng.range(20, 300), number);
+      source[k].queue_pdu(1, pdu, number);
+      block = source[k].build_all(rng.range(40, 400));
+      send_tb(k, block);
+      repeat (rng.range(1, 2))
+        send_tb(k, carrier_source::repeat_of(block));
+      repeat (15) begin
+        source[k].queue_random_ce(61);
+        send_tb(k, source[k].build_all());
+      end
+      pdu = bearer_source_of[0].take(rng.range(20, 300), number);
+      source[k].queue_pdu(1, pdu, number);
+      send_tb(k, source[k].build_all(rng.range(40, 400)));
+    end
+    wait_drained(20000);
+
+    // below RX_DELIV: send delivered PDUs again
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] number;
+      old_pdus.push_back(bearer_source_of[0].take(rng.range(20, 200), number));
+      old_numbers.push_back(number);
+      source[0].queue_pdu(1, old_pdus[i], number);
+    end
+    send_tb(0, source[0].build_all());
+    wait_drained(20000);
+    for (int i = 0; i < 4; i++)
+      source[2].queue_pdu(1, old_pdus[i], old_numbers[i]);
+    send_tb(2, source[2].build_all());
+    wait_drained(20000);
+
+    // already stored: n and n+2, n+2 again, then n+1, all on one carrier
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] numbers [3];
+      octets_t pdus [3];
+      for (int i = 0; i < 3; i++)
+        pdus[i] = bearer_source_of[2].take(rng.range(20, 300), numbers[i]);
+      source[3].queue_pdu(3, pdus[0], numbers[0]);
+      source[3].queue_pdu(3, pdus[2], numbers[2]);
+      send_tb(3, source[3].build_all());
+      source[3].queue_pdu(3, pdus[2], numbers[2]);
+      send_tb(3, source[3].build_all());
+      source[3].queue_pdu(3, pdus[1], numbers[1]);
+      send_tb(3, source[3].build_all());
+    end
+    wait_drained(20000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // 9,000-byte PDUs on two carriers at once, credits withheld for 2 us,
+  // oversize PDUs
+
+  task automatic test_large();
+    bit [31:0] number;
+    octets_t pdu;
+    int pair [$] = '{0, 3};
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    set_channel(0, 1, 0, MODE_UM, 1, 0);
+    set_channel(3, 1, 1, MODE_UM, 1, 0);
+    set_channel(1, 1, 2, MODE_UM, 1, 0);
+    set_channel(2, 1, 2, MODE_UM, 1, 0);
+    set_channel(2, 2, 3, MODE_AM, 1, 0);
+    set_channel(1, 3, 4, MODE_UM, 1, 0);
+    set_channel(2, 3, 4, MODE_UM, 1, 0);
+    for (int b = 0; b < 5; b++)
+      set_bearer(b, rng.next() & 32'h0FFF_FFFF, 0);
+    model.set_loose(4);
+
+    // two bearers' 9,000-byte PDUs open at once, with traffic beside them
+    for (int size = 9000; size <= 9088; size += 88) begin
+      wait_carriers_idle(pair);
+      pdu = bearer_source_of[0].take(size, number);
+      source[0].queue_pdu(1, pdu, number);
+      pdu = bearer_source_of[1].take(size, number);
+      source[3].queue_pdu(1, pdu, number);
+      for (int i = 0; i < 3; i++) begin
+        pdu = bearer_source_of[0].take(1500, number);
+        source[0].queue_pdu(1, pdu, number);
+        pdu = bearer_source_of[1].take(1500, number);
+        source[3].queue_pdu(1, pdu, number);
+      end
+      queue_bearer(2, '{1, 2}, '{1, 1}, 10, 1000, 1500, 1);
+      queue_bearer(3, '{2}, '{2}, 4, 200, 3000, 1);
+      build_carrier(0, 9100, 9200, 0, 0, 1, 0);
+      build_carrier(3, 9100, 9200, 0, 0, 1, 0);
+      build_carrier(1, 3000, 6000, 1, 0, 1, 10);
+      build_carrier(2, 3000, 6000, 1, 0, 1, 10);
+    end
+    wait_drained(100000);
+    check_free_chunks("after the 9,000-byte PDUs");
+
+    // credits withheld for 2 us in the middle of full traffic
+    queue_bearer(0, '{0}, '{1}, 10, 1500, 1500, 1);
+    queue_bearer(1, '{3}, '{1}, 10, 1500, 1500, 1);
+    queue_bearer(2, '{1, 2}, '{1, 1}, 16, 1500, 1500, 2);
+    queue_bearer(3, '{2}, '{2}, 4, 1500, 1500, 1);
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 4000, 8000, 1, 0, 1, 0);
+    core_cycles(3000);
+    credit_hold = 1;
+    core_cycles(microseconds_in_cycles(2.0));
+    credit_hold = 0;
+    wait_drained(100000);
+    check_free_chunks("after the credit stall");
+
+    // one bearer's 9,000-byte PDUs on both legs at once; which waits for
+    // which is left to the design, so t-Reordering may skip one
+    set_t_reordering(8);
+    for (int round = 0; round < 2; round++) begin
+      int legs [$] = '{1, 2};
+      wait_carriers_idle(legs);
+      queue_bearer(4, '{1, 2}, '{3, 3}, 2, 9000, 9000, 1);
+      queue_bearer(4, '{1, 2}, '{3, 3}, 6, 100, 1500, 1);
+      build_carrier(1, 9100, 9200, 0, 0, 1, 0);
+      build_carrier(2, 9100, 9200, 0, 0, 1, 0);
+    end
+    wait_drained(100000);
+
+    // oversize PDUs are dropped and counted, and t-Reordering steps over them
+    pdu = bearer_source_of[0].take(9089, number);
+    source[0].queue_pdu(1, pdu, number);
+    queue_bearer(0, '{0}, '{1}, 3, 1500, 1500, 1);
+    pdu = bearer_source_of[1].take(12000, number);
+    source[3].queue_pdu(1, pdu, number);
+    queue_bearer(1, '{3}, '{1}, 3, 100, 1500, 1);
+    build_carrier(0, 9200, 9300, 0, 0, 1, 0);
+    build_carrier(3, 12100, 12200, 0, 0, 1, 0);
+    wait_drained(100000);
+    core_cycles(3 * 8 * 256);
+    wait_drained(100000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Leg skew beyond the merge reach: t-Reordering skips, late PDUs are
+  // discarded, and bearers on the other carriers are untouched
+
+  task automatic test_skew();
+    int t_value = 6;
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    set_channel(0, 1, 0, MODE_UM, 1, 0);
+    set_channel(2, 1, 0, MODE_UM, 1, 0);
+    set_channel(0, 2, 3, MODE_UM, 1, 0);
+    set_channel(1, 1, 1, MODE_AM, 0, 0);
+    set_channel(3, 1, 2, MODE_UM, 1, 1);
+    set_bearer(0, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(1, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(2, rng.next() & 32'h0FFF_FFFF, 1);
+    set_bearer(3, rng.next() & 32'h0FFF_FFFF, 0);
+    model.set_loose(0);
+    set_t_reordering(t_value);
+
+    // bearer 0 in turns of four COUNTs, bearer 3 beside it on carrier 0
+    for (int round = 0; round < 24; round++) begin
+      queue_bearer(0, '{0, 2}, '{1, 1}, 8, 200, 1200, 4);
+      queue_bearer(3, '{0}, '{2}, 1, 100, 800, 1);
+    end
+    queue_bearer(1, '{1}, '{1}, 60, 100, 1500, 1);
+    queue_bearer(2, '{3}, '{1}, 60, 100, 1500, 1);
+    hold_cycles[2] = 2500;
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 2000, 5000, k != 0 && k != 2, 0, 1, 10);
+
+    wait_ingress_idle(400000);
+    wait_drained(100000);
+    core_cycles(4 * t_value * 256);
+    wait_drained(100000);
+    check_registers();
+    if (model.loose_late(0) == 0)
+      fail("no PDU of the late leg was discarded, so t-Reordering never stepped over its COUNTs");
+    $display("bearer 0: %0d PDUs delivered, %0d discarded as late", model.bearer[0].delivered, model.loose_late(0));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Every header form: RLC TM, UM with 6- and 12-bit SN, AM with 12- and
+  // 18-bit SN and STATUS PDUs, PDCP control PDUs, 18-bit PDCP SN, SN wrap,
+  // every CE, unknown LCIDs, short beats and gaps; then 16-byte PDUs
+
+  task automatic queue_mixed(int b, int k, int lcid, int count, bit am);
+    for (int i = 0; i < count; i++) begin
+      int choice = rng.range(0, 99);
+      if (choice < 10) begin
+        octets_t control = bearer_source_of[b].control_pdu(rng.range(2, 60));
+        source[k].queue_pdu(lcid, control, 0);
+      end else if (choice < 15 && am) begin
+        source[k].queue_status(lcid, rng.range(3, 20));
+      end else if (choice < 20) begin
+        source[k].queue_raw(k == 0 ? 3 : 0, random_octets(rng.range(1, 80)));
+      end else begin
+        bit [31:0] number;
+        octets_t pdu = bearer_source_of[b].take(rng.range(5, 1800), number);
+        source[k].queue_pdu(lcid, pdu, number);
+      end
+    end
+  endtask
+
+  task automatic test_mixed();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    bit [11:0] unmapped [7] = '{12'h018, 12'h07C, 12'h100, 12'h3FC, 12'hC0C, 12'hD00, 12'hFFC};
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    set_channel(0, 1, 0, MODE_UM, 0, 0);
+    set_channel(0, 2, 1, MODE_AM, 0, 1);
+    watch_channel(0, 3);
+    set_channel(1, 1, 1, MODE_AM, 1, 1);
+    set_channel(1, 2, 2, MODE_TM, 0, 0);
+    set_channel(1, 5, 0, MODE_UM, 1, 0);
+    set_channel(2, 1, 3, MODE_UM, 1, 1);
+    set_channel(2, 7, 5, MODE_AM, 0, 0);
+    set_channel(3, 1, 4, MODE_UM, 1, 0);
+    set_channel(3, 16, 15, MODE_UM, 0, 0);
+    set_bearer(0, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(1, 32'h0ABF_FFF0, 1);
+    set_bearer(2, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(3, 32'h0003_FFF8, 1);
+    set_bearer(4, 32'h0000_0FF8, 0);
+    set_bearer(5, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(15, rng.next() & 32'h0FFF_FFFF, 0);
+
+    for (int i = 0; i < 7; i++) begin
+      apb_transfer(0, unmapped[i], 0, value, slverr, completed);
+      if (!completed || !slverr)
+        fail($sformatf("read of unmapped address %03x completed %0d without pslverr", unmapped[i], completed));
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      queue_mixed(0, 0, 1, 5, 0);
+      queue_mixed(1, 0, 2, 5, 1);
+      queue_mixed(1, 1, 1, 5, 1);
+      queue_mixed(0, 1, 5, 4, 0);
+      queue_mixed(3, 2, 1, 6, 0);
+      queue_mixed(5, 2, 7, 4, 1);
+      queue_mixed(4, 3, 1, 6, 0);
+      queue_mixed(15, 3, 16, 4, 0);
+      // TM carries no header, so it never splits
+      for (int i = 0; i < 3; i++) begin
+        bit [31:0] number;
+        octets_t pdu = bearer_source_of[2].take(rng.range(5, 600), number);
+        source[1].queue_pdu(2, pdu, number);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      source[k].long_length_percent = 30;
+      while (source[k].pending() != 0) begin
+        transport_block block;
+        repeat (rng.range(0, 2))
+          source[k].queue_random_ce(rng.range(57, 62));
+        if (k == 1 && source[k].items.size() != 0 && source[k].items[0].lcid == 2)
+          block = source[k].build(rng.range(20, 3000), 0);
+        else
+          block = source[k].build(rng.range(20, 3000), 1);
+        block.gap_percent = 20;
+        send_tb(k, block);
+      end
+    end
+    wait_drained(200000);
+    check_free_chunks("after mixed traffic");
+
+    // 16-byte PDUs on four carriers at full rate
+    for (int k = 0; k < 4; k++) begin
+      set_channel(k, 4, 8 + k, MODE_UM, 1, 0);
+      set_bearer(8 + k, rng.next() & 32'h0FFF_FFFF, 0);
+      source[k].long_length_percent = 0;
+      queue_bearer(8 + k, '{k}, '{4}, 240, 16, 16, 1);
+    end
+    stall_beats = 0;
+    count_stalls = 1;
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 1000, 2000, 1, 0, 1, 0);
+    wait_ingress_idle(200000);
+    count_stalls = 0;
+    $display("16-byte PDUs: %0d ingress stall beats", stall_beats);
+    wait_drained(50000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Each reset alone in mid-traffic, and an access in the first cycle
+  // after each
+
+  task automatic queue_reset_traffic(int rounds);
+    queue_split_rounds(rounds, 60, 1500);
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 1500, 4000, 1, 0, 1, 20);
+  endtask
+
+  // A TB that needs no configuration: CEs and an LCID no one enabled
+  task automatic queue_unconfigured_tb(int k);
+    transport_block block;
+    source[k].queue_random_ce(61);
+    source[k].queue_random_ce(57);
+    source[k].queue_raw(2, random_octets(rng.range(1, 40)));
+    block = source[k].build_all(rng.range(50, 90));
+    send_tb(k, block);
+  endtask
+
+  // After rst_n the engine returns exactly its depth, and the design must
+  // be able to use every one of those credits
+  task automatic check_initial_credits();
+    hold_returns = 1;
+    queue_split_rounds(2, 400, 1500);
+    for (int k = 0; k < 4; k++)
+      build_carrier(k, 3000, 4000, 0, 0, 1, 0);
+    core_cycles(3000);
+    if (lines_since_reset != ENGINE_DEPTH)
+      fail($sformatf("%0d egress lines sent on the %0d credits returned after reset", lines_since_reset, ENGINE_DEPTH));
+    hold_returns = 0;
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(ADDR_T_REORDERING, 32'(T_REORDERING_RESET), "T_REORDERING after rst_n");
+    reg_expect(ADDR_DISCARD, 0, "DISCARD_COUNT after rst_n");
+    reg_expect(ADDR_OVERSIZE, 0, "OVERSIZE_COUNT after rst_n");
+    reg_expect(ADDR_SKIP, 0, "SKIP_COUNT after rst_n");
+    check_free_chunks("after rst_n");
+    for (int b = 0; b < 4; b++) begin
+      reg_expect(bearer_cfg_address(b), 0, $sformatf("BEARER_CFG[%0d] after rst_n", b));
+      reg_expect(rx_deliv_address(b), 0, $sformatf("RX_DELIV[%0d] after rst_n", b));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int n = 1; n <= 2; n++)
+        reg_expect(channel_address(k, n, 0), 0, $sformatf("LCH_CFG[%0d][%0d] after rst_n", k, n - 1));
+  endtask
+
+  task automatic test_reset_traffic();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    split_bearers(MODE_UM, 1);
+    queue_reset_traffic(10);
+
+    // rst_n alone, once egress is busy
+    while (lines_taken < 200)
+      @(posedge clk_core);
+    fork
+      pulse_rst_n(100);
+    join_none
+    wait (rst_n == 0);
+    abandon_ingress();
+    forget_configuration();
+    for (int k = 0; k < 4; k++)
+      queue_unconfigured_tb(k);
+
+    // an APB access during rst_n completes with pslverr
+    apb_transfer(0, ADDR_ID, 0, value, slverr, completed);
+    if (rst_n == 0 && (!completed || !slverr))
+      fail($sformatf("APB read during rst_n: completed %0d pslverr %0d", completed, slverr));
+
+    // an APB access whose setup is at the first pclk edge after rst_n
+    // rises still sees the reset; one a cycle later may or may not
+    wait (rst_n == 1);
+    apb_read_now(ADDR_ID, value, slverr, completed);
+    if (completed && !slverr)
+      fail($sformatf("APB read set up at the first pclk edge after rst_n ended without pslverr (%08x)", value));
+    apb_read_now(ADDR_ID, value, slverr, completed);
+    if (completed && !slverr && value != ID_VALUE)
+      fail($sformatf("ID read just after rst_n gave %08x without pslverr", value));
+    repeat (4) @(posedge pclk);
+    reg_expect(ADDR_ID, ID_VALUE, "ID four pclk cycles after rst_n");
+    wait_drained(20000);
+    check_reset_values();
+
+    split_bearers(MODE_UM, 1);
+    check_initial_credits();
+    queue_reset_traffic(6);
+    wait_drained(100000);
+    check_registers();
+
+    // presetn alone, in the middle of traffic and of APB reads
+    queue_reset_traffic(10);
+    fork
+      begin
+        repeat (20) begin
+          apb_transfer(0, ADDR_STATUS, 0, value, slverr, completed);
+          if (completed && slverr)
+            fail("STATUS read got pslverr");
+        end
+      end
+      begin
+        longint start = lines_taken;
+        while (lines_taken < start + 200)
+          @(posedge clk_core);
+        repeat (rng.range(3, 30)) @(posedge pclk);
+        pulse_presetn(rng.range(4, 8));
+      end
+    join
+
+    // an access in the first pclk cycle after presetn rises is held, then
+    // completes normally
+    presetn = 0;
+    repeat (4) @(posedge pclk);
+    #3.0;
+    presetn = 1;
+    apb_read_now(ADDR_ID, value, slverr, completed);
+    if (!completed || slverr || value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after presetn: %08x pslverr %0d completed %0d", value, slverr, completed));
+    set_t_reordering(rng.range(32, 200));
+    wait_drained(100000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets at their minimum lengths, alone and together, from whatever
+  // state random traffic left
+
+  task automatic test_reset_min();
+    power_on(rng.range(0, 3), 0);
+    for (int round = 0; round < 6; round++) begin
+      int which = round % 3;
+      bit [31:0] value;
+      split_bearers(MODE_UM, 1);
+      set_t_reordering(rng.range(16, 200));
+      queue_reset_traffic(4);
+      credit_hold = rng.chance(30);
+      core_cycles(rng.range(500, 4000));
+      credit_hold = 0;
+
+      if (which == 1) begin
+        // presetn alone: traffic goes on, configuration stays
+        fork
+          begin
+            bit [31:0] ignored;
+            bit slverr;
+            bit completed;
+            apb_transfer(0, ADDR_STATUS, 0, ignored, slverr, completed);
+          end
+          pulse_presetn(4);
+        join
+        wait_drained(100000);
+        check_registers();
+        continue;
+      end
+
+      sync_countdown = 0;
+      fork
+        pulse_rst_n(64);
+        if (which == 2) begin
+          #(rng.range(0, 40));
+          pulse_presetn(4);
+        end
+      join_none
+      wait (rst_n == 0);
+      abandon_ingress();
+      forget_configuration();
+      wait (rst_n == 1);
+      wait (presetn == 1);
+      wait_ready();
+      check_reset_values();
+      split_bearers(MODE_UM, 1);
+      queue_reset_traffic(3);
+      wait_drained(100000);
+      check_registers();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // presetn, and rst_n, in each cycle of an APB write
+
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    int length;
+    bit [11:0] targets [3];
+    bit [31:0] known [3];
+    bit [31:0] masks [3] = '{32'h0000_FFFF, 32'h0000_01FF, 32'h0000_0001};
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    targets[0] = ADDR_T_REORDERING;
+    targets[1] = channel_address(2, 3, 0);
+    targets[2] = bearer_cfg_address(6);
+    known[0] = T_REORDERING_RESET;
+    known[1] = 0;
+    known[2] = 0;
+
+    // an undisturbed write sets the number of cycles to cover
+    apb_transfer(1, targets[0], 32'h55, value, slverr, completed);
+    length = apb_cycle;
+    known[0] = 32'h55;
+    $display("APB write takes %0d pclk cycles", length);
+
+    for (int cut = 0; cut <= length + 1; cut++) begin
+      for (int t = 0; t < 3; t++) begin
+        bit [31:0] written;
+        bit [31:0] first_read;
+        written = (known[t] ^ rng.next()) & masks[t];
+        if (written == known[t])
+          written = known[t] ^ 1;
+        if (t == 0 && written == 0)
+          written = 1;
+        fork
+          apb_transfer(1, targets[t], written, value, slverr, completed);
+          begin
+            @(apb_setup);
+            repeat (cut) @(posedge pclk);
+            #(rng.range(1, 8));
+            presetn = 0;
+            repeat (4) @(posedge pclk);
+            #3.0;
+            presetn = 1;
+          end
+        join
+        if (completed && !slverr)
+          known[t] = written;
+        reg_read(targets[t], first_read);
+        if (first_read != known[t] && first_read != written)
+          fail($sformatf("presetn in cycle %0d of a write to %03x: reads %08x, neither %08x nor %08x",
+                         cut, targets[t], first_read, known[t], written));
+        repeat (30) @(posedge pclk);
+        reg_expect(targets[t], first_read, "register a cut-off write left");
+        if (completed && !slverr && first_read != written)
+          fail($sformatf("write to %03x completed before presetn but did not take effect", targets[t]));
+        known[t] = first_read;
+        for (int other = 0; other < 3; other++)
+          if (other != t)
+            reg_expect(targets[other], known[other], "register beside a cut-off write");
+      end
+    end
+
+    // rst_n in each cycle of a write: the transfer completes, with pslverr
+    // or not, and the register then holds its reset value
+    for (int cut = 0; cut <= length + 1; cut++) begin
+      bit [31:0] written;
+      bit [31:0] first_read;
+      written = 32'(rng.range(1, 65535));
+      if (written == T_REORDERING_RESET)
+        written = written + 1;
+      fork
+        apb_transfer(1, targets[0], written, value, slverr, completed);
+        begin
+          @(apb_setup);
+          repeat (cut) @(posedge pclk);
+          #(rng.range(1, 8));
+          sync_countdown = 0;
+          pulse_rst_n(64);
+        end
+      join
+      if (!completed)
+        fail($sformatf("write with rst_n in its cycle %0d did not complete", cut));
+      wait (rst_n == 1);
+      repeat (20) @(posedge pclk);
+      reg_read(targets[0], first_read);
+      if (first_read != T_REORDERING_RESET)
+        fail($sformatf("rst_n in cycle %0d of a write of %08x: T_REORDERING reads %08x, not its reset value",
+                       cut, written, first_read));
+      repeat (30) @(posedge pclk);
+      reg_expect(targets[0], first_read, "T_REORDERING after a write cut by rst_n");
+      reg_expect(targets[1], 0, "LCH_CFG after rst_n");
+      reg_expect(targets[2], 0, "BEARER_CFG after rst_n");
+      known[0] = first_read;
+      known[1] = 0;
+      known[2] = 0;
+    end
+
+    // then the block still works
+    forget_configuration();
+    model.t_reordering = 16'(known[0]);
+    set_t_reordering(64);
+    split_bearers(MODE_UM, 1);
+    queue_reset_traffic(3);
+    wait_drained(100000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // div_sync arriving at each of the four phases of the design's dividers,
+  // the first pulse late
+
+  task automatic test_divider();
+    power_on(rng.range(0, 3), rng.range(0, 40));
+    for (int shift = 0; shift < 5; shift++) begin
+      int delay = shift == 4 ? 300 : rng.range(5, 40);
+      @(posedge clk_core);
+      #(period_ns * 0.4);
+      rst_n = 0;
+      abandon_ingress();
+      forget_configuration();
+      sync_enable = 0;
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+      bench_phase = bench_phase + 2'(shift % 4);
+      core_cycles(delay);
+      sync_enable = 1;
+      sync_countdown = 0;
+      @(posedge div_sync);
+      core_cycles(64);
+      #(period_ns * 0.3);
+      rst_n = 1;
+      wait_ready();
+      split_bearers(MODE_UM, 1);
+      queue_reset_traffic(2);
+      wait_drained(100000);
+      check_registers();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Cases of the plan's second review
+
+  // A bearer's COUNTs from c+32 up in one TB, then c to c+31 in the TB that
+  // had failed to decode before it, with the NDI it had then
+  task automatic send_reordered(int k, int b, int lcid, int parked);
+    octets_t early [$];
+    bit [31:0] early_numbers [$];
+    octets_t late [$];
+    bit [31:0] late_numbers [$];
+    transport_block first_block;
+    transport_block second_block;
+    bit [31:0] number;
+    for (int i = 0; i < 32; i++) begin
+      late.push_back(bearer_source_of[b].take(rng.range(20, 60), number));
+      late_numbers.push_back(number);
+    end
+    for (int i = 0; i < parked; i++) begin
+      early.push_back(bearer_source_of[b].take(rng.range(20, 60), number));
+      early_numbers.push_back(number);
+    end
+    foreach (late[i])
+      source[k].queue_pdu(lcid, late[i], late_numbers[i]);
+    first_block = source[k].build_all();
+    foreach (early[i])
+      source[k].queue_pdu(lcid, early[i], early_numbers[i]);
+    second_block = source[k].build_all();
+    send_tb(k, second_block);
+    if (k == 0) begin
+      queue_bearer(4, '{0}, '{2}, 4, 50, 400, 1);
+      send_tb(0, source[0].build_all());
+    end
+    send_tb(k, first_block);
+  endtask
+
+  task automatic test_review();
+    int gaps [3] = '{31, 32, 40};
+    bit [31:0] number;
+    octets_t pdu;
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    set_channel(0, 1, 0, MODE_UM, 1, 0);
+    set_channel(1, 1, 1, MODE_UM, 1, 0);
+    set_channel(2, 1, 2, MODE_UM, 1, 0);
+    set_channel(3, 1, 3, MODE_UM, 1, 0);
+    set_channel(0, 2, 4, MODE_UM, 1, 0);
+    set_channel(1, 2, 5, MODE_UM, 1, 0);
+    for (int b = 0; b < 6; b++)
+      set_bearer(b, rng.next() & 32'h0FFF_FFFF, 0);
+    model.set_loose(5);
+
+    // A line read before its write: three carriers write long PDUs while
+    // carrier 3 sends a one-line PDU that is next in its bearer
+    for (int round = 0; round < 24; round++) begin
+      int all_carriers [$] = '{0, 1, 2, 3};
+      wait_carriers_idle(all_carriers);
+      for (int k = 0; k < 3; k++) begin
+        queue_bearer(k, '{k}, '{1}, 2, 16 * rng.range(1, 12), 16 * rng.range(1, 12) + 15, 1);
+        send_tb(k, source[k].build_all());
+      end
+      repeat (rng.range(0, 6))
+        source[3].queue_random_ce(62);
+      queue_bearer(3, '{3}, '{1}, 1, rng.range(4, 16), 16, 1);
+      send_tb(3, source[3].build_all());
+    end
+    wait_drained(50000);
+    check_free_chunks("after one-line PDUs");
+
+    // A PDU 32 past RX_DELIV arrives first on a carrier, then the 32 below
+    // it on the same carrier (a HARQ retransmission); nothing is lost and
+    // carrier 0's other bearer is not held up. Three parked PDUs still leave
+    // the carrier one of its four descriptor slots.
+    for (int round = 0; round < 2; round++)
+      send_reordered(0, 0, 1, 1 + 2 * round);
+    wait_drained(50000);
+
+    // COUNTs lost for good: gaps of 31, 32 and 40 below a PDU, stepped over
+    // by t-Reordering without discarding the PDU that waited
+    set_t_reordering(4);
+    foreach (gaps[i]) begin
+      for (int j = 0; j < gaps[i]; j++) begin
+        model.declare_lost(1, bearer_source_of[1].next_count);
+        bearer_source_of[1].next_count++;
+      end
+      queue_bearer(1, '{1}, '{1}, 5, 30, 300, 1);
+      send_tb(1, source[1].build_all());
+      core_cycles(5 * 4 * 256);
+      wait_drained(50000);
+    end
+
+    // Four parked PDUs take every slot, which is past the merge reach:
+    // t-Reordering then skips the 32 below them, or not, but nothing else
+    // may go wrong
+    send_reordered(1, 5, 2, 4);
+    core_cycles(5 * 4 * 256);
+    wait_drained(50000);
+    check_registers();
+
+    // The engine leaves reset first and returns its depth at the earliest
+    // cycle it may; then once more with a later start
+    for (int round = 0; round < 2; round++) begin
+      credit_wait = round == 0 ? 16 : 19;
+      fork
+        pulse_rst_n(64);
+      join_none
+      wait (rst_n == 0);
+      abandon_ingress();
+      forget_configuration();
+      wait (rst_n == 1);
+      wait_ready();
+      split_bearers(MODE_UM, 1);
+      check_initial_credits();
+      wait_drained(50000);
+    end
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Counterexamples of the two Murphi models of the reorder window
+
+  // One PDU in a TB of its own, delayed by `shift` core cycles (timing
+  // advance CEs, two bytes each)
+  task automatic send_pdu(int k, int lcid, octets_t pdu, bit [31:0] count, int shift);
+    repeat (shift)
+      source[k].queue_random_ce(61);
+    source[k].queue_pdu(lcid, pdu, count);
+    send_tb(k, source[k].build_all());
+  endtask
+
+  task automatic skip_lost(int b, int count);
+    repeat (count) begin
+      model.declare_lost(b, bearer_source_of[b].next_count);
+      bearer_source_of[b].next_count++;
+    end
+  endtask
+
+  task automatic test_murphi();
+    int both [$] = '{0, 1};
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    set_channel(0, 1, 0, MODE_UM, 1, 0);
+    set_channel(1, 1, 0, MODE_UM, 1, 0);
+    set_channel(0, 2, 1, MODE_UM, 1, 0);
+    set_channel(1, 2, 1, MODE_UM, 1, 0);
+    set_channel(0, 3, 2, MODE_UM, 1, 0);
+    set_channel(1, 3, 2, MODE_UM, 1, 0);
+    set_channel(0, 4, 3, MODE_UM, 1, 0);
+    set_channel(1, 4, 3, MODE_UM, 1, 0);
+    for (int b = 0; b < 4; b++)
+      set_bearer(b, rng.next() & 32'h0FFF_FFFF, 0);
+    model.set_loose(1);
+
+    // P1: a copy of COUNT c reaches the insert stage in the cycle that
+    // releases c; then c+1 to c+33, so a copy written into the row of c+32
+    // would show
+    for (int shift = 0; shift < 8; shift++) begin
+      bit [31:0] c;
+      octets_t pdu = bearer_source_of[0].take(rng.range(8, 16), c);
+      wait_carriers_idle(both);
+      send_pdu(1, 1, pdu, c, shift % 4);
+      send_pdu(0, 1, pdu, c, shift / 4 + (shift % 2));
+      queue_bearer(0, '{1}, '{1}, 33, 8, 40, 1);
+      send_tb(1, source[1].build_all());
+      wait_drained(50000);
+    end
+    check_free_chunks("after P1");
+
+    // P2: with t-Reordering expiring at once, a skip step meets the insert
+    // of the COUNT it is at; c and c+2 are lost, c+1 has two lines and c+3
+    // one. Whether c+1 is skipped is free, but no COUNT may be corrupted.
+    set_t_reordering(0);
+    for (int shift = 0; shift < 8; shift++) begin
+      bit [31:0] c = bearer_source_of[1].next_count;
+      bearer_source_of[1].next_count += 4;
+      wait_carriers_idle(both);
+      send_pdu(0, 2, bearer_source_of[1].data_pdu(c + 1, rng.range(17, 32)), c + 1, shift);
+      send_pdu(1, 2, bearer_source_of[1].data_pdu(c + 3, rng.range(8, 16)), c + 3, 0);
+      queue_bearer(1, '{1}, '{2}, 36, 8, 40, 1);
+      send_tb(1, source[1].build_all());
+      wait_drained(50000);
+    end
+
+    // M1: COUNTs c to c+31 are lost, c+33 parks and its timer expires at
+    // once; c+32 arrives during the walk and parks too. The walk must stop
+    // at c+32.
+    for (int delay = 0; delay < 9; delay++) begin
+      bit [31:0] c;
+      wait_carriers_idle(both);
+      skip_lost(2, 32);
+      c = bearer_source_of[2].next_count;
+      bearer_source_of[2].next_count += 2;
+      send_pdu(0, 3, bearer_source_of[2].data_pdu(c + 1, rng.range(8, 16)), c + 1, 0);
+      hold_cycles[1] = delay;
+      send_pdu(1, 3, bearer_source_of[2].data_pdu(c, rng.range(8, 16)), c, rng.range(0, 3));
+      wait_drained(50000);
+      queue_bearer(2, '{0}, '{3}, 3, 8, 40, 1);
+      send_tb(0, source[0].build_all());
+      wait_drained(50000);
+    end
+    check_free_chunks("after M1");
+
+    // P3: c to c+31 lost; both carriers fill their four slots with parked
+    // COUNTs and have one more waiting. Nothing may deadlock, and every
+    // COUNT that was sent leaves except the second copies.
+    set_t_reordering(2);
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] c = bearer_source_of[3].next_count;
+      int first_leg [5] = '{32, 36, 37, 38, 39};
+      int second_leg [5] = '{33, 37, 39, 41, 42};
+      octets_t pdus [int];
+      wait_carriers_idle(both);
+      for (int i = 0; i < 43; i++)
+        if (!(i inside {32, 33, 36, 37, 38, 39, 41, 42}))
+          model.declare_lost(3, c + i);
+      bearer_source_of[3].next_count = c + 43;
+      foreach (first_leg[i])
+        pdus[first_leg[i]] = bearer_source_of[3].data_pdu(c + first_leg[i], rng.range(8, 60));
+      foreach (second_leg[i])
+        if (!pdus.exists(second_leg[i]))
+          pdus[second_leg[i]] = bearer_source_of[3].data_pdu(c + second_leg[i], rng.range(8, 60));
+      foreach (first_leg[i])
+        source[0].queue_pdu(4, pdus[first_leg[i]], c + first_leg[i]);
+      foreach (second_leg[i])
+        source[1].queue_pdu(4, pdus[second_leg[i]], c + second_leg[i]);
+      send_tb(0, source[0].build_all());
+      send_tb(1, source[1].build_all());
+      wait_drained(50000);
+      core_cycles(4 * 2 * 256);
+      wait_drained(50000);
+    end
+
+    set_t_reordering(64);
+    wait_drained(50000);
+    check_registers();
+  endtask
