@@ -33,7 +33,8 @@ module apb_regs (
   input  wire         rx_write_done,
   output reg          bearer_change_valid,
   output reg  [3:0]   bearer_change_bearer,
-  input  wire [511:0] rx_deliv_all,
+  output wire [3:0]   rx_read_bearer,
+  input  wire [31:0]  rx_read_value,
 
   output reg  [3:0]   cfg_valid,
   output reg          cfg_write,
@@ -159,6 +160,8 @@ module apb_regs (
                          | is_enable | is_deliv | is_channel | is_carrier);
   wire [1:0] channel_carrier = addr[10:9] - 2'd2;
 
+  assign rx_read_bearer = bearer;
+
   // Only word 0 of an LCH entry is writable, so writes elsewhere in a
   // partition's range are dropped here and never reach its counters.
   wire to_partition = (is_channel & (~write | (addr[3:2] == 2'd0))) | (is_carrier & ~write);
@@ -200,7 +203,7 @@ module apb_regs (
     if (is_enable)
       top_data = {31'd0, bearer_enable[bearer]};
     if (is_deliv)
-      top_data = rx_deliv_all[32*bearer +: 32];
+      top_data = rx_read_value;
   end
 
   // Core state machine

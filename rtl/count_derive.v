@@ -1,14 +1,16 @@
 // Descriptor intake, COUNT derivation and out-of-window store of the top.
 // Each carrier owns four descriptor slots: a descriptor from the line port
-// waits in a slot, is sent down a four-stage pipeline that finds its offset
-// from RX_DELIV (TS 38.323 section 5.2.2.1), and comes back to the slot only
-// if the window parks it (32 or more past RX_DELIV) or discards it (its chunks
-// then leave on the free port). A parked slot is sent again each time its
-// bearer's release steps over its COUNT modulo 32, which is the step that can
-// bring it into the window, so later descriptors pass it meanwhile.
+// waits in a slot, is picked a cycle ahead of the grant, goes down a
+// four-stage pipeline that finds its offset from RX_DELIV (TS 38.323 section
+// 5.2.2.1), and comes back to the slot only if the window parks it (32 or
+// more past RX_DELIV) or discards it (its chunks then leave on the free
+// port). A parked slot is sent again each time its bearer's release steps
+// over its COUNT modulo 32, which is the step that can bring it into the
+// window, so later descriptors pass it meanwhile.
 module count_derive (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
   input  wire         d2_edge_next,
 
   input  wire [3:0]   desc_valid,
@@ -21,7 +23,9 @@ module count_derive (
   input  wire [31:0]  desc_last_chunk,
   input  wire [55:0]  desc_length,
 
-  input  wire [511:0] rx_deliv_all,
+  output wire [3:0]   deliv_read_bearer,
+  input  wire [18:0]  deliv_read_value,
+  input  wire         issue_hold,
   input  wire         step_valid,
   input  wire [3:0]   step_bearer,
   input  wire [4:0]   step_pointer,
@@ -95,6 +99,9 @@ module count_derive (
   wire [15:0] candidate;
   wire [3:0]  request;
   wire [3:0]  from_store;
+  reg  [3:0]  pick_valid;
+  reg  [15:0] pick_slot;
+  reg  [3:0]  pick_store;
   reg  [3:0]  grant;
   reg  [2:0]  last_grant;
 
@@ -135,7 +142,25 @@ module count_derive (
       assign from_store[k] = |recheck_here;
       assign request[k]    = from_store[k] | queued;
       assign candidate[4*k+3:4*k] = from_store[k] ? recheck_pick : (4'd1 << head);
-      assign issue[4*k+3:4*k]     = grant[k] ? candidate[4*k+3:4*k] : 4'd0;
+
+      // Candidate register
+      // The pick is made a cycle ahead of the grant, so the arbiter and the
+      // field multiplexer no longer follow the slot flags. A granted carrier
+      // sits out one cycle, because its next pick is only good once the grant
+      // has moved its slot on.
+      always @(posedge clk) begin
+        if (reset)
+          pick_valid[k] <= 1'b0;
+        else
+          pick_valid[k] <= request[k] & ~grant[k];
+      end
+
+      always @(posedge clk) begin
+        pick_slot[4*k+3:4*k] <= candidate[4*k+3:4*k];
+        pick_store[k]        <= from_store[k];
+      end
+
+      assign issue[4*k+3:4*k] = grant[k] ? pick_slot[4*k+3:4*k] : 4'd0;
 
       // Order queue
       always @(posedge clk) begin
@@ -146,9 +171,9 @@ module count_derive (
         end else begin
           if (take)
             order_write[k] <= order_write[k] + 2'd1;
-          if (grant[k] & ~from_store[k])
+          if (grant[k] & ~pick_store[k])
             order_read[k] <= order_read[k] + 2'd1;
-          order_count[k] <= order_count[k] + {2'd0, take} - {2'd0, grant[k] & ~from_store[k]};
+          order_count[k] <= order_count[k] + {2'd0, take} - {2'd0, grant[k] & ~pick_store[k]};
         end
       end
 
@@ -158,17 +183,27 @@ module count_derive (
       end
 
       // Slot writes from the line port
+      // A slot's fields only ever load from the line port, so each slot has
+      // its own clock gate instead of a hold multiplexer on every bit.
       for (i = 0; i < 4; i = i + 1) begin : g_slot
-        always @(posedge clk) begin
-          if (arrive[4*k+i]) begin
-            slot_bearer[4*k+i] <= desc_bearer[4*k +: 4];
-            slot_sn[4*k+i]     <= desc_sn[18*k +: 18];
-            slot_sn18[4*k+i]   <= desc_sn18[k];
-            slot_fwd[4*k+i]    <= desc_forwarded[k];
-            slot_first[4*k+i]  <= desc_first_chunk[8*k +: 8];
-            slot_last[4*k+i]   <= desc_last_chunk[8*k +: 8];
-            slot_length[4*k+i] <= desc_length[14*k +: 14];
-          end
+        wire slot_clock;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .reset       (reset),
+          .enable      (arrive[4*k+i]),
+          .test_enable (scan_en),
+          .gclk        (slot_clock)
+        );
+
+        always @(posedge slot_clock) begin
+          slot_bearer[4*k+i] <= desc_bearer[4*k +: 4];
+          slot_sn[4*k+i]     <= desc_sn[18*k +: 18];
+          slot_sn18[4*k+i]   <= desc_sn18[k];
+          slot_fwd[4*k+i]    <= desc_forwarded[k];
+          slot_first[4*k+i]  <= desc_first_chunk[8*k +: 8];
+          slot_last[4*k+i]   <= desc_last_chunk[8*k +: 8];
+          slot_length[4*k+i] <= desc_length[14*k +: 14];
         end
       end
     end
@@ -176,14 +211,14 @@ module count_derive (
 
   // Round-robin grant over carriers
   // Rechecks go first inside a carrier, so a parked descriptor is back in the
-  // window within 16 + 4 cycles of its trigger, well before the release can
+  // window within about 24 cycles of its trigger, well before the release can
   // take the 31 further steps that reach its COUNT.
   always @(*) begin : p_grant
     reg [7:0] doubled;
     reg [7:0] masked;
     reg [3:0] above;
     above   = {last_grant[2:0], 1'b0} | {last_grant[1:0], 2'b0} | {last_grant[0], 3'b0};
-    doubled = {request, request & above};
+    doubled = {pick_valid, pick_valid & above} & {8{~issue_hold}};
     masked  = doubled & ~(doubled - 8'd1);
     grant   = masked[7:4] | masked[3:0];
   end
@@ -310,61 +345,33 @@ module count_derive (
   endgenerate
 
   // Stage A: selected descriptor
+  // Chunks, length and the forwarded flag stay in the slot, which holds still
+  // until the verdict, and are read there at the window stage.
   reg        a_valid;
   reg [3:0]  a_slot;
   reg [3:0]  a_bearer;
   reg [17:0] a_sn;
   reg        a_sn18;
-  reg        a_fwd;
-  reg [7:0]  a_first;
-  reg [7:0]  a_last;
-  reg [13:0] a_length;
 
   reg [3:0]  issue_slot;
   reg [3:0]  issue_bearer;
   reg [17:0] issue_sn;
   reg        issue_sn18;
-  reg        issue_fwd;
-  reg [7:0]  issue_first;
-  reg [7:0]  issue_last;
-  reg [13:0] issue_length;
-
-  // Each carrier's candidate is muxed out beside the grant, so only a 4:1
-  // select follows the arbiter.
-  reg [55:0] carrier_fields [0:3];
-
-  always @(*) begin : p_carrier_fields
-    integer c;
-    integer n;
-    for (c = 0; c < 4; c = c + 1) begin
-      carrier_fields[c] = 56'd0;
-      for (n = 0; n < 4; n = n + 1) begin
-        if (candidate[4*c+n])
-          carrier_fields[c] = carrier_fields[c] | {n[1:0], slot_bearer[4*c+n], slot_sn[4*c+n], slot_sn18[4*c+n],
-                                                   slot_fwd[4*c+n], slot_first[4*c+n], slot_last[4*c+n], slot_length[4*c+n]};
-      end
-    end
-  end
 
   always @(*) begin : p_issue_fields
-    integer c;
-    reg [55:0] fields;
-    fields = 56'd0;
-    issue_slot = 4'd0;
-    for (c = 0; c < 4; c = c + 1) begin
-      if (grant[c]) begin
-        fields = fields | carrier_fields[c];
-        issue_slot = issue_slot | {c[1:0], 2'd0};
+    integer n;
+    issue_slot   = 4'd0;
+    issue_bearer = 4'd0;
+    issue_sn     = 18'd0;
+    issue_sn18   = 1'b0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if (issue[n]) begin
+        issue_slot   = issue_slot | n[3:0];
+        issue_bearer = issue_bearer | slot_bearer[n];
+        issue_sn     = issue_sn | slot_sn[n];
+        issue_sn18   = issue_sn18 | slot_sn18[n];
       end
     end
-    issue_slot   = issue_slot | {2'd0, fields[55:54]};
-    issue_bearer = fields[53:50];
-    issue_sn     = fields[49:32];
-    issue_sn18   = fields[31];
-    issue_fwd    = fields[30];
-    issue_first  = fields[29:22];
-    issue_last   = fields[21:14];
-    issue_length = fields[13:0];
   end
 
   always @(posedge clk) begin
@@ -379,10 +386,6 @@ module count_derive (
     a_bearer <= issue_bearer;
     a_sn     <= issue_sn;
     a_sn18   <= issue_sn18;
-    a_fwd    <= issue_fwd;
-    a_first  <= issue_first;
-    a_last   <= issue_last;
-    a_length <= issue_length;
   end
 
   // Stage B: RX_DELIV of the bearer
@@ -393,13 +396,11 @@ module count_derive (
   reg [3:0]  b_bearer;
   reg [17:0] b_sn;
   reg        b_sn18;
-  reg        b_fwd;
-  reg [7:0]  b_first;
-  reg [7:0]  b_last;
-  reg [13:0] b_length;
   reg [18:0] b_deliv;
   reg [1:0]  b_steps;
   reg        b_stale;
+
+  assign deliv_read_bearer = a_bearer;
 
   wire a_step    = step_valid & (step_bearer == a_bearer);
   wire a_changed = bearer_change_valid & (bearer_change_bearer == a_bearer);
@@ -416,11 +417,7 @@ module count_derive (
     b_bearer <= a_bearer;
     b_sn     <= a_sn;
     b_sn18   <= a_sn18;
-    b_fwd    <= a_fwd;
-    b_first  <= a_first;
-    b_last   <= a_last;
-    b_length <= a_length;
-    b_deliv  <= rx_deliv_all[32*a_bearer +: 19];
+    b_deliv  <= deliv_read_value;
     b_steps  <= {1'b0, a_step};
     b_stale  <= a_changed;
   end
@@ -430,10 +427,6 @@ module count_derive (
   reg [3:0]  c_slot;
   reg [3:0]  c_bearer;
   reg [4:0]  c_index;
-  reg        c_fwd;
-  reg [7:0]  c_first;
-  reg [7:0]  c_last;
-  reg [13:0] c_length;
   reg [18:0] c_deliv;
   reg [18:0] c_distance;
   reg [1:0]  c_steps;
@@ -456,10 +449,6 @@ module count_derive (
     c_slot     <= b_slot;
     c_bearer   <= b_bearer;
     c_index    <= b_sn[4:0];
-    c_fwd      <= b_fwd;
-    c_first    <= b_first;
-    c_last     <= b_last;
-    c_length   <= b_length;
     c_deliv    <= b_deliv;
     c_distance <= distance;
     c_steps    <= b_steps + {1'b0, b_step};
@@ -491,10 +480,23 @@ module count_derive (
     cand_stale         <= c_stale | c_changed;
     cand_index         <= c_index;
     cand_next_count    <= next_count;
-    cand_forwarded     <= c_fwd;
-    cand_first_chunk   <= c_first;
-    cand_last_chunk    <= c_last;
-    cand_length        <= c_length;
+  end
+
+  // Payload of the slot at the window stage
+  always @(*) begin : p_payload
+    integer n;
+    cand_forwarded   = 1'b0;
+    cand_first_chunk = 8'd0;
+    cand_last_chunk  = 8'd0;
+    cand_length      = 14'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if (cand_slot_select[n]) begin
+        cand_forwarded   = cand_forwarded | slot_fwd[n];
+        cand_first_chunk = cand_first_chunk | slot_first[n];
+        cand_last_chunk  = cand_last_chunk | slot_last[n];
+        cand_length      = cand_length | slot_length[n];
+      end
+    end
   end
 
 endmodule

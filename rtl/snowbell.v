@@ -646,7 +646,11 @@ module snowbell (
   wire [7:0]   rel_first_chunk;
   wire [7:0]   rel_last_chunk;
   wire [13:0]  rel_length;
-  wire [511:0] rx_deliv_all;
+  wire [3:0]   deliv_read_bearer;
+  wire [18:0]  deliv_read_value;
+  wire [3:0]   rx_read_bearer;
+  wire [31:0]  rx_read_value;
+  wire         issue_hold;
   wire         step_taken;
   wire         step_cancel;
   wire         recheck_pending;
@@ -693,6 +697,7 @@ module snowbell (
   count_derive u_count (
     .clk                  (clk_root),
     .reset                (rst_core),
+    .scan_en              (scan_en),
     .d2_edge_next         (d2_edge_next),
     .desc_valid           (desc_valid),
     .desc_ready           (desc_ready),
@@ -703,7 +708,9 @@ module snowbell (
     .desc_first_chunk     (desc_first_chunk),
     .desc_last_chunk      (desc_last_chunk),
     .desc_length          (desc_length),
-    .rx_deliv_all         (rx_deliv_all),
+    .deliv_read_bearer    (deliv_read_bearer),
+    .deliv_read_value     (deliv_read_value),
+    .issue_hold           (issue_hold),
     .step_valid           (step_taken),
     .step_bearer          (step_bearer),
     .step_pointer         (step_pointer),
@@ -775,6 +782,7 @@ module snowbell (
   window_release u_release (
     .clk                 (clk_root),
     .reset               (rst_core),
+    .scan_en             (scan_en),
     .d2_edge_next        (d2_edge_next),
     .bearer_enable       (bearer_enable),
     .t_reordering        (t_reordering),
@@ -801,7 +809,11 @@ module snowbell (
     .rel_first_chunk     (rel_first_chunk),
     .rel_last_chunk      (rel_last_chunk),
     .rel_length          (rel_length),
-    .rx_deliv_all        (rx_deliv_all),
+    .deliv_read_bearer   (deliv_read_bearer),
+    .deliv_read_value    (deliv_read_value),
+    .apb_read_bearer     (rx_read_bearer),
+    .apb_read_value      (rx_read_value),
+    .issue_hold          (issue_hold),
     .rx_write_valid      (rx_write_valid),
     .rx_write_bearer     (rx_write_bearer),
     .rx_write_value      (rx_write_value),
@@ -871,7 +883,8 @@ module snowbell (
     .rx_write_done        (rx_write_done),
     .bearer_change_valid  (bearer_change_valid),
     .bearer_change_bearer (bearer_change_bearer),
-    .rx_deliv_all         (rx_deliv_all),
+    .rx_read_bearer       (rx_read_bearer),
+    .rx_read_value        (rx_read_value),
     .cfg_valid            (cfg_valid),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),

@@ -7,6 +7,7 @@
 module window_release (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
   input  wire         d2_edge_next,
 
   input  wire [15:0]  bearer_enable,
@@ -39,7 +40,11 @@ module window_release (
   output wire [7:0]   rel_last_chunk,
   output wire [13:0]  rel_length,
 
-  output wire [511:0] rx_deliv_all,
+  input  wire [3:0]   deliv_read_bearer,
+  output reg  [18:0]  deliv_read_value,
+  input  wire [3:0]   apb_read_bearer,
+  output reg  [31:0]  apb_read_value,
+  output wire         issue_hold,
   input  wire         rx_write_valid,
   input  wire [3:0]   rx_write_bearer,
   input  wire [31:0]  rx_write_value,
@@ -57,7 +62,7 @@ module window_release (
   reg [15:0] skipping;
 
   wire [15:0] at_reord;
-  wire [15:0] caught_up;
+  wire [15:0] start_here;
   wire [15:0] expired;
 
   // Reorder timer base
@@ -78,10 +83,19 @@ module window_release (
   wire [15:0] deadline   = now + t_reordering;
   wire        expire_now = t_reordering == 16'd0;
 
+  // Expiry scan
+  // The time base moves once in 256 cycles, so one comparator visiting a
+  // bearer per cycle sees every deadline 16 times before it can pass.
+  wire [3:0]  scan_bearer = prescale[3:0];
+  wire [15:0] scan_expiry = expiry[scan_bearer];
+  wire        scan_hit    = scan_expiry == now;
+
   // Egress queue occupancy
   reg  [2:0] queue_count;
   reg        read_valid;
   reg        step_valid;
+  reg        update_valid;
+  wire       write_ready;
 
   wire space = ({1'b0, queue_count} + {3'd0, step_valid} + {3'd0, read_valid}) < QUEUE_DEPTH;
 
@@ -92,7 +106,7 @@ module window_release (
   wire [15:0] deliver_request = (step_select & next_bits) | (~step_select & head_bits);
   wire [15:0] flush_request   = ~bearer_enable & ((step_select & upper_busy_bits) | (~step_select & busy_bits));
   wire [15:0] skip_request    = bearer_enable & skipping & ~at_reord & ~step_select & {16{~recheck_pending}};
-  wire [15:0] request         = (deliver_request | flush_request | skip_request) & {16{space}};
+  wire [15:0] request         = (deliver_request | flush_request | skip_request) & {16{space & ~write_ready}};
 
   // Round-robin grant
   reg  [14:0] last_grant;
@@ -135,7 +149,17 @@ module window_release (
   end
 
   // Step
-  wire [31:0] step_count = rx_deliv[step_bearer];
+  reg [31:0] step_count;
+
+  always @(*) begin : p_step_count
+    integer n;
+    step_count = 32'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if (step_select[n])
+        step_count = step_count | rx_deliv[n];
+    end
+  end
+
   wire [31:0] step_after = step_count + 32'd1;
   wire        step_head  = |(head_bits & step_select);
   wire        step_skip  = |(skipping & bearer_enable & step_select);
@@ -146,18 +170,21 @@ module window_release (
 
   // RX_DELIV write from the bus
   // It is taken at once on an enabled bearer and ignored there. On a disabled
-  // bearer it waits until the bearer's window has been emptied.
+  // bearer it waits until the bearer's window has been emptied. The write
+  // shares the load buses with the steps and the RX_NEXT updates, so it also
+  // holds the step grant and the descriptor issue until neither is in
+  // flight, which takes a few cycles.
   wire write_enabled = |(bearer_enable & (16'd1 << rx_write_bearer));
   wire write_idle    = ~|((busy_bits | step_select) & (16'd1 << rx_write_bearer));
+  assign write_ready = rx_write_valid & ~write_enabled & write_idle;
+  wire write_apply   = write_ready & ~step_valid & ~update_valid;
 
-  assign rx_write_done = rx_write_valid & (write_enabled | write_idle);
-
-  wire write_apply = rx_write_done & ~write_enabled;
+  assign rx_write_done = rx_write_valid & (write_enabled | write_apply);
+  assign issue_hold    = write_ready;
 
   // RX_NEXT updates
   // The new RX_NEXT is written in the cycle in which the earliest step that
   // can deliver the inserted COUNT is made, so RX_DELIV never passes RX_NEXT.
-  reg        update_valid;
   reg [3:0]  update_bearer;
   reg [18:0] update_count;
   reg [18:0] update_old;
@@ -195,31 +222,61 @@ module window_release (
   end
 
   // Bearer state
+  // Each register group has its own clock gate and loads from one shared
+  // bus, so its flops need no multiplexer. Reset and the RX_DELIV write
+  // drive the buses too, which is why the write waits for a cycle with no
+  // step and no RX_NEXT update.
+  wire        set_all   = reset | write_apply;
+  wire [31:0] set_value = reset ? 32'd0 : rx_write_value;
+  wire [31:0] deliv_bus = set_all ? set_value : step_after;
+  wire [18:0] next_bus  = set_all ? set_value[18:0] : update_count;
+
+  // Timer start scan
+  // A stopped timer is started from the same scan, one bearer per cycle, so
+  // RX_REORD loads from one bus. A start then waits up to 15 cycles.
+  wire [18:0] scan_next      = rx_next[scan_bearer];
+  wire [18:0] scan_deliv     = rx_deliv[scan_bearer][18:0];
+  wire        scan_caught_up = scan_deliv == scan_next;
+  wire        scan_start     = ~scan_caught_up & ~write_apply;
+  wire [18:0] reord_bus      = set_all ? set_value[18:0] : scan_next;
+
   genvar b;
   generate
     for (b = 0; b < 16; b = b + 1) begin : g_bearer
       wire write_here = write_apply & (rx_write_bearer == b);
+      wire step_here  = step_select[b] & ~step_cancel;
+      wire raise_here = raise & (update_bearer == b);
+      wire deliv_clock;
+      wire next_clock;
+      wire reord_clock;
+      wire expiry_clock;
 
       assign at_reord[b]  = rx_deliv[b][18:0] == rx_reord[b];
-      assign caught_up[b] = rx_deliv[b][18:0] == rx_next[b];
-      assign expired[b]   = now == expiry[b];
+      assign start_here[b] = scan_start & (scan_bearer == b);
+      assign expired[b]   = scan_hit & (scan_bearer == b);
 
-      always @(posedge clk) begin
-        if (reset)
-          rx_deliv[b] <= 32'd0;
-        else if (write_here)
-          rx_deliv[b] <= rx_write_value;
-        else if (step_select[b] & ~step_cancel)
-          rx_deliv[b] <= step_after;
+      clock_gate u_gate_deliv (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (write_here | step_here),
+        .test_enable (scan_en),
+        .gclk        (deliv_clock)
+      );
+
+      always @(posedge deliv_clock) begin
+        rx_deliv[b] <= deliv_bus;
       end
 
-      always @(posedge clk) begin
-        if (reset)
-          rx_next[b] <= 19'd0;
-        else if (write_here)
-          rx_next[b] <= rx_write_value[18:0];
-        else if (raise & (update_bearer == b))
-          rx_next[b] <= update_count;
+      clock_gate u_gate_next (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (write_here | raise_here),
+        .test_enable (scan_en),
+        .gclk        (next_clock)
+      );
+
+      always @(posedge next_clock) begin
+        rx_next[b] <= next_bus;
       end
 
       // t-Reordering
@@ -237,31 +294,52 @@ module window_release (
         end else if (skipping[b]) begin
           if (at_reord[b])
             skipping[b] <= 1'b0;
-        end else if (~caught_up[b]) begin
+        end else if (start_here[b]) begin
           running[b]  <= ~expire_now;
           skipping[b] <= expire_now;
         end
       end
 
-      wire timer_start = bearer_enable[b] & ~running[b] & ~skipping[b] & ~caught_up[b];
+      wire timer_start = bearer_enable[b] & ~running[b] & ~skipping[b] & start_here[b];
 
-      always @(posedge clk) begin
-        if (reset)
-          rx_reord[b] <= 19'd0;
-        else if (write_here)
-          rx_reord[b] <= rx_write_value[18:0];
-        else if (timer_start)
-          rx_reord[b] <= rx_next[b];
+      clock_gate u_gate_reord (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (write_here | timer_start),
+        .test_enable (scan_en),
+        .gclk        (reord_clock)
+      );
+
+      always @(posedge reord_clock) begin
+        rx_reord[b] <= reord_bus;
       end
 
-      always @(posedge clk) begin
-        if (timer_start)
-          expiry[b] <= deadline;
-      end
+      clock_gate u_gate_expiry (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (timer_start),
+        .test_enable (scan_en),
+        .gclk        (expiry_clock)
+      );
 
-      assign rx_deliv_all[32*b +: 32] = rx_deliv[b];
+      always @(posedge expiry_clock) begin
+        expiry[b] <= deadline;
+      end
     end
   endgenerate
+
+  // RX_DELIV read ports
+  always @(*) begin : p_read_ports
+    integer n;
+    deliv_read_value = 19'd0;
+    apb_read_value   = 32'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if (deliv_read_bearer == n)
+        deliv_read_value = deliv_read_value | rx_deliv[n][18:0];
+      if (apb_read_bearer == n)
+        apb_read_value = apb_read_value | rx_deliv[n];
+    end
+  end
 
   // Register file read
   reg        read_head;
@@ -309,10 +387,24 @@ module window_release (
     end
   end
 
-  always @(posedge clk) begin
-    if (push)
-      queue[queue_write] <= {read_bearer_q, read_count, read_descriptor[31:0]};
-  end
+  genvar e;
+  generate
+    for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : g_queue
+      wire entry_clock;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .reset       (reset),
+        .enable      (push & (queue_write == e)),
+        .test_enable (scan_en),
+        .gclk        (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        queue[e] <= {read_bearer_q, read_count, read_descriptor[31:0]};
+      end
+    end
+  endgenerate
 
   wire [67:0] queue_head = queue[queue_read];
 
