@@ -181,10 +181,19 @@ module segment_packer (
   always @(posedge clk_d2) begin
     if (pop) begin
       seg_data  <= head[31:0];
-      seg_first <= head[32];
-      seg_last  <= head[33];
       seg_bytes <= head[35:34];
       seg_lcid  <= head[41:36];
+    end
+  end
+
+  // Framing flags are control outputs, so they are known from reset on
+  always @(posedge clk_d2) begin
+    if (reset_d2) begin
+      seg_first <= 1'b0;
+      seg_last  <= 1'b0;
+    end else if (pop) begin
+      seg_first <= head[32];
+      seg_last  <= head[33];
     end
   end
 
