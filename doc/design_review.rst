@@ -3,11 +3,13 @@ Design review
 =============
 
 The architecture plan was reviewed before design work started, with only the
-requirements and the plan to hand. Each finding below was shown with a
-concrete case. The fix is now part of the specification (``plan.rst`` and
-``interface.rst``). Bench runs are named by their ``+test=`` argument, and
-"planned" marks a test or flow run that does not exist yet. Naming a test here
-does not say that it passes. Results are recorded in ``runs/``.
+requirements and the plan to hand. Each finding below was shown with a concrete
+case. The fix is now part of the specification (``plan.rst`` and
+``interface.rst``). Bench runs are named by their ``+test=`` argument and the
+Murphi models by their file in ``model/``. "Not yet covered" marks a finding
+that no bench run or model checks yet, which for now is every physical finding,
+since no flow run has checked them. Naming a run here does not say that it
+passes.
 
 Review of the plan
 ==================
@@ -31,6 +33,7 @@ Review of the plan
        forwarded descriptor with no lines. The release steps over that COUNT
        without an egress line.
      - ``+test=workload`` (TBs that end in segments), ``+test=mixed``
+       (first segments of UM and AM PDUs)
    * - R2
      - The dividers had no reset and no phase reference. From three of four
        start states the block's ``d4`` disagreed with the decoder's, and in a
@@ -39,8 +42,9 @@ Review of the plan
      - serious
      - Phase counters loaded by the new ``div_sync`` input, which reaches
        every divider after the same three registers.
-     - ``+test=divider`` (each phase, a late first pulse) and the
-       four-state simulation ``tb/fourstate.sh``
+     - ``+test=divider`` (``div_sync`` at each of the four phases, and a
+       first pulse 300 cycles late) and the four-state simulation
+       ``tb/fourstate.sh`` (dividers from X)
    * - R3
      - Two copies of one COUNT passed ``count_derive`` a cycle apart before
        the bit was set. Both were stored in one row, the first copy's chunks
@@ -49,15 +53,17 @@ Review of the plan
      - Window test, duplicate test and bit set in one read-modify-write per
        cycle, with a bypass against the release's clear. The losing copy is
        freed at once.
-     - ``+test=duplicates`` with the free-chunk check, and the pipeline
-       model ``model/window_pipeline.m``
+     - ``+test=duplicates`` (copies on two to four carriers in the same
+       and adjacent cycles, with the free-chunk check), ``+test=murphi``
+       (a copy that meets the release of its COUNT) and ``model/window_pipeline.m``
    * - R4
      - Two 9,000-byte PDUs opened on two carriers took 128 chunks each,
        filled the buffer, and neither could finish.
      - serious
      - A PDU reserves all its chunks when its first line reaches the top and
        waits at its line port until it can.
-     - ``+test=large`` and the message model ``model/window_messages.m``
+     - ``+test=large`` (9,000-byte PDUs on carriers 0 and 3 at once) and
+       ``model/window_messages.m``
    * - R5
      - The free-chunk skip rule dropped good PDUs when the legs were a slot
        apart or credits were held for 2 us. The push rule for COUNTs 32 past
@@ -67,27 +73,29 @@ Review of the plan
      - Only t-Reordering expiry skips a hole. Per-carrier quotas let the
        lagging leg progress. Out-of-window PDUs wait. The merge reach is
        stated as a limit.
-     - ``+test=skew``, ``+test=large`` (credits withheld)
+     - ``+test=workload`` (legs a PDU apart, no loss), ``+test=large``
+       (credits withheld for 2 us, no discard) and ``+test=skew`` (skew
+       beyond the reach, late PDUs counted as discarded)
    * - R6
      - A PDCP control PDU was given a COUNT from its first bytes, moved
        RX_DELIV about 1,300 ahead and discarded a millisecond of a carrier.
      - serious
      - ``pdcp_sn`` tests D/C first, and control PDUs go to the segment port.
-     - ``+test=mixed``
+     - ``+test=mixed`` (PDCP control PDUs among a bearer's PDUs)
    * - R7
      - Twelve macros with one pin edge each needed seven 8 um channels, a
        223 um row in a 213 um top region.
      - serious
      - Bank halves and regfile pairs face one shared 7.5 um channel, six
        channels in a 212 um row, and the top region is sized from the row.
-     - floorplan run and ``scripts/check_floorplan_top.tcl``
+     - not yet covered
    * - R8
      - Three trunks split at the clock port left 530 ps unshared on every
        crossing, about 110 ps of skew against 100 ps.
      - serious
      - Only ``core`` is distributed, and each level makes ``d2`` and ``d4``
        at its own root, so about 250 ps is unshared.
-     - per-crossing skew report at both levels and flat, planned
+     - not yet covered
    * - R9
      - With feeds 90 um apart, the top's 2.0% IR share failed (SRAMs about
        3.2%, region about 4.6%).
@@ -95,8 +103,7 @@ Review of the plan
      - Bumps at most 45 um apart per rail, several feed points per bump,
        wide M8 and M9 straps, and a split of 0.5% in the partition and 2.5%
        above it.
-     - ``signoff`` IR at both levels, and an early IR run on the top's
-       floorplan grid (``flow/snowbell/ir.tcl``)
+     - not yet covered
    * - R10
      - Gated registers kept stale state through a synchronous reset. With
        SE held at 1 by case analysis, the timer passed no clock through the
@@ -104,63 +111,68 @@ Review of the plan
      - minor
      - The clock-gate wrapper ORs the domain's reset into the enable. No SDC
        holds ``scan_en`` or ``test_mode`` at 1 by case analysis.
-     - ``+test=reset_traffic`` (first cycle after each reset), and
-       shift-mode timing in ``signoff``, planned
+     - ``+test=reset_traffic`` and ``+test=reset_min`` (an access in the
+       first cycle after each reset). The shift-mode timing is not yet
+       covered.
    * - R11
      - After ``rst_n`` alone the egress credit counter reset to its full
        value while the engine still held lines, and egress overran it.
      - minor
      - The engine's receive side shares ``rst_n``, the counter resets to 0,
        and the engine returns its depth after reset.
-     - ``+test=reset_traffic``
+     - ``+test=reset_traffic`` (``rst_n`` once egress is busy, then
+       exactly the engine's 16 credits used)
    * - R12
      - ``presetn`` one cycle after a request left a write that the master
        saw aborted but that had taken effect.
      - minor
      - The specification states that such a write may or may not take
        effect, and that it never writes anything else.
-     - ``+test=apb_reset``
+     - ``+test=apb_reset`` (``presetn`` in each cycle of a write)
    * - R13
      - Every PDU's first line was in bank 0, so 16-byte PDUs on four
        carriers held egress to half a line per cycle.
      - minor
      - Line *i* of chunk *c* is in bank (*c* + *i*) mod 4.
-     - ``+test=mixed`` (16-byte PDUs at full rate)
+     - ``+test=mixed`` (16-byte PDUs on four carriers at full rate). The
+       run prints its stall count but does not check it.
    * - R14
      - The kit's SRAM model ORs a write into the old word, so reads were
        corrupt once chunks recycled.
      - minor
      - Own simulation models of both macros with plain writes.
-     - every run with more than 1,024 line writes, e.g. ``+test=workload``
+     - every run with more than 1,024 line writes, for example
+       ``+test=workload``
    * - R15
      - The trunk estimate left 7 ps of insertion margin, not 65 ps.
      - minor
      - Trunk 280 ps and partition tree 220 ps with the late derate, 525 ps
        against 595 ps. The trunk is estimated from the kit before the
        outline is frozen.
-     - insertion report from the first clock tree run, planned
+     - not yet covered
    * - R16
      - With RLC UM headers the 1,500-byte workload needs exactly 100% of
        egress.
      - minor
      - The throughput run uses UM headers, and egress moves a line every
        ``d2`` cycle with credits above the round trip.
-     - ``+test=workload`` (``ingress_stall_beats``)
+     - ``+test=workload`` (``ingress_stall_beats``, which sign-off holds
+       to 0)
    * - R17
      - The CE budget left out the ``d4`` to ``core`` hop, 16 of 18 cycles,
        or 20 with a registered skid buffer.
      - minor
      - Budget of 16 stated, and the skid buffer is out of the forward path
        while empty.
-     - ``+test=ce_latency`` (``ce_latency_cycles``)
+     - ``+test=ce_latency`` (``ce_latency_cycles``, which sign-off holds
+       to 18 at most)
    * - R18
      - With carrier 3 against the east edge, the 83 APB ports had 6 um of
        edge.
      - minor
      - A 5 um top column on the east edge, and 4 um strips that carry the
        APB nets to the centre.
-     - ``scripts/check_floorplan_top.tcl`` (pin sides) and the global
-       route overflow of the top, planned
+     - not yet covered
 
 Second review of the plan
 =========================
@@ -185,7 +197,8 @@ is fixed in the specification.
      - serious
      - A descriptor goes to ``count_derive`` only after its last line is in
        its bank.
-     - ``+test=review``
+     - ``+test=review`` (a one-line PDU next in its bearer while three
+       carriers write the same bank)
    * - S2
      - A PDU 32 past RX_DELIV waited at the head of its carrier's queue,
        and the HARQ retransmission of the 32 COUNTs below it queued behind
@@ -195,7 +208,8 @@ is fixed in the specification.
      - Out-of-window descriptors wait in a store beside the queue (four
        slots per carrier), are rechecked when RX_DELIV moves, and later
        descriptors pass them.
-     - ``+test=review``
+     - ``+test=review`` (a parked PDU and the 32 COUNTs below it on one
+       carrier) and ``+test=murphi`` (every slot of two carriers parked)
    * - S3
      - With 32 or more COUNTs lost below a waiting PDU, either the timer
        never started or expiry moved RX_DELIV past the waiting PDU, which
@@ -204,7 +218,8 @@ is fixed in the specification.
      - A parked PDU counts as received. Expiry never moves RX_DELIV past
        the lowest COUNT parked for the bearer, which is stored before the
        skip goes on.
-     - ``+test=review`` (gaps of 31, 32 and 40)
+     - ``+test=review`` (gaps of 31, 32 and 40) and ``+test=murphi``
+       (a COUNT parked during the walk)
    * - S4
      - With quotas of 48, one carrier could own at most 112 chunks, so a
        legal 9,000-byte PDU (141 chunks) could never reserve and hung its
@@ -213,7 +228,8 @@ is fixed in the specification.
      - Quota of 38 per carrier and 104 shared, 142 per carrier. Freed
        shared chunks go to the oldest waiting reservation, and a PDU of
        more than 142 chunks is discarded and counted.
-     - ``+test=large``
+     - ``+test=large`` (PDUs of 9,000 and 9,088 bytes at once, and oversize
+       PDUs of 9,089 and 12,000 bytes)
    * - S5
      - Credits returned while Snowbell's counter was still held in reset
        were lost for good, leaving egress short of credits.
@@ -221,7 +237,8 @@ is fixed in the specification.
      - Every credit source waits 16 ``d2`` cycles after its own reset
        release, longer than any release difference between two
        synchronizers.
-     - ``+test=review`` (engine released first), ``+test=reset_traffic``
+     - ``+test=review`` (the engine leaves reset first and returns credits
+       at the earliest cycle allowed) and ``+test=reset_traffic``
    * - S6
      - Sign-off's shift SDC held ``test_mode`` and ``scan_en`` at 1, so no
        register behind a clock gate had a clock in shift and its hold was
@@ -230,4 +247,11 @@ is fixed in the specification.
      - Neither signal is held at 1 by case analysis in any SDC. The shift SDC
        makes ``d2`` and ``d4`` divide-by-1 clocks at 10 ns, and a register
        without a clock fails the run.
-     - shift-mode timing in ``signoff``, planned
+     - not yet covered
+
+Bench status
+============
+
+On the RTL of commit 3ae6591, sign-off's bench check passed 11 of the 12
+runs named above. ``+test=apb_reset`` failed its check that ``apb_pready`` is
+low during ``presetn``, so R12 is not yet shown to hold.

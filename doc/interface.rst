@@ -11,7 +11,8 @@ Conventions
 
 Byte 0 of every stream is in bits [7:0] of its bus, byte *i* in bits
 [8*i+7:8*i]. A short beat or line holds its bytes from byte 0 up, and the
-``*_bytes`` field gives the number of valid bytes minus one.
+``*_bytes`` field gives the number of valid bytes minus one. The unused bytes
+of a line, a segment beat or a CE are 0.
 
 Every port is synchronous to one clock, named in the tables. ``d2`` and
 ``d4`` rise on ``clk_core`` rising edges in the phase set by ``div_sync``, so
@@ -102,7 +103,7 @@ Port               Dir   Width  Clock  Meaning
 =================  ====  =====  =====  ======================================
 ``pclk``           in    1             APB clock, 100 MHz, asynchronous
 ``presetn``        in    1             APB reset, active low
-``apb_paddr``      in    12     pclk   byte address, bits [1:0] ignored
+``apb_paddr``      in    12     pclk   byte address, word aligned
 ``apb_psel``       in    1      pclk
 ``apb_penable``    in    1      pclk
 ``apb_pwrite``     in    1      pclk
@@ -153,9 +154,10 @@ register and does not depend on ``in{k}_valid``. At full rate it stays high,
 and one beat is taken per ``d4`` cycle.
 
 A TB is a run of beats from one with ``in{k}_first`` to one with
-``in{k}_last``. A one-beat TB has both. Every beat but the last holds
-8 bytes (``in{k}_bytes`` = 7). ``in{k}_harq``, ``in{k}_ndi`` and
-``in{k}_slot`` are read from the first beat only.
+``in{k}_last``. A one-beat TB has both. Every beat but the last must hold
+8 bytes (``in{k}_bytes`` = 7). A short beat elsewhere is not supported (one
+with an odd number of bytes ends the TB in the parser). ``in{k}_harq``,
+``in{k}_ndi`` and ``in{k}_slot`` are read from the first beat only.
 
 HARQ duplicates
 ---------------
@@ -164,7 +166,8 @@ For each of the 16 HARQ processes the partition keeps the NDI of the last TB
 it took and a delivered flag, both cleared by ``rst_n``. A TB whose process is
 delivered and whose NDI equals the stored NDI is a retransmission of data
 already decoded. It is taken as usual, dropped whole, and counted in
-``TB_DUP_COUNT``. Any other TB stores its NDI and sets the flag.
+``TB_DUP_COUNT``. Any other TB stores its NDI and sets the flag at its first
+beat.
 
 MAC parsing
 -----------
@@ -176,10 +179,11 @@ Table 6.2.1-1:
 LCID                         Handling
 ===========================  ================================================
 1 to ``LOGICAL_CHANNELS``    MAC SDU, if ``LCH_CFG`` of the LCID is enabled
-                             with RLC mode 0, 1 or 2 (see RLC and PDCP)
+                             with RLC mode 0, 1 or 2 (see RLC and PDCP). With
+                             L = 0 it is skipped and counted nowhere
 0 to 32 otherwise            skipped by its L field, ``UNKNOWN_COUNT`` + 1
-33, 34                       skipped by its eLCID bytes and L field,
-                             ``UNKNOWN_COUNT`` + 1
+33, 34                       skipped by its eLCID bytes (two for 33, one for
+                             34) and L field, ``UNKNOWN_COUNT`` + 1
 35 to 46 (reserved)          the rest of the TB is ignored,
                              ``UNKNOWN_COUNT`` + 1
 47 to 56                     skipped, by fixed size (47, 48, 51, 52: 2 bytes,
@@ -189,11 +193,13 @@ LCID                         Handling
 63                           padding, the rest of the TB is ignored
 ===========================  ================================================
 
-A subPDU cut off by the end of its TB is handled as far as it goes. A cut-off
-CE is neither sent nor counted. A cut-off MAC SDU bound for the line port is
-completed with zero bytes up to the length in its L field, so the top still
-gets the lines that its length promised. One bound for the segment port ends
-with the TB's last byte.
+A subPDU cut off by the end of its TB is handled as far as it goes. A
+cut-off subheader produces nothing, and a cut-off CE is neither sent nor
+counted. A cut-off MAC SDU bound for the line port is completed with zero
+bytes up to the length in its L field, so the top still gets the lines that
+its length promised. One bound for the segment port, or cut off before its
+first PDCP byte, leaves on the segment port and ends with the TB's last byte.
+Counters treat a cut-off SDU like a whole one.
 
 CE port
 =======
@@ -236,14 +242,15 @@ AM control (D/C = 0)        segment port
 ==========================  =================================================
 
 A complete SDU goes to the line port if its PDCP D/C bit (bit 7 of its first
-byte, TS 38.323, section 6.2.2) says data and it holds at least the PDCP
-header (2 bytes, or 3 for an 18-bit SN). Otherwise the whole RLC PDU goes to
-the segment port. The PDCP SN is the low 4 bits of byte 0 and byte 1 (12-bit
-SN), or the low 2 bits of byte 0 and bytes 1 and 2 (18-bit SN).
+byte, TS 38.323, section 6.2.2) says data and it holds at least the PDCP header
+(2 bytes, or 3 for an 18-bit SN). Otherwise the whole RLC PDU goes to the
+segment port (a UM PDU with L = 1, for example). The PDCP SN is the low 4 bits
+of byte 0 and byte 1 (12-bit SN), or the low 2 bits of byte 0 and bytes 1 and 2
+(18-bit SN).
 
-A first segment whose PDCP header is complete and says data also makes a
-forwarded descriptor with its SN. It holds the COUNT's place in the window,
-and the release steps over it without an egress line.
+A first segment that holds the whole PDCP SN and whose D/C bit says data also
+makes a forwarded descriptor with its SN. It holds the COUNT's place in the
+window, and the release steps over it without an egress line.
 
 Segment port
 ============
@@ -261,6 +268,8 @@ Egress sends each released PDU as lines from ``eg_first`` to ``eg_last``.
 Every line carries the PDU's ``eg_bearer``, ``eg_count`` and ``eg_length``,
 and every line but the last holds 16 bytes. The PDCP header is included and
 the PDU starts at byte 0 of its first line. PDUs never interleave.
+``eg_first`` and ``eg_last`` are 0 while ``eg_valid`` is low, and the other
+``eg_*`` outputs are undefined then.
 
 Per bearer, PDUs leave in increasing COUNT order, each COUNT at most once,
 starting from the bearer's RX_DELIV. A COUNT that was forwarded, skipped by
@@ -272,20 +281,23 @@ Credits
 
 Snowbell keeps a credit counter that resets to 0 with ``rst_n``. Each cycle
 with ``eg_credit`` high adds one credit and each line sent takes one, and no
-line is sent without a credit. The cipher engine's receive side shares
-``rst_n``. After its own reset release it must wait 16 ``d2`` cycles, then
-return its buffer depth as one pulse per ``d2`` cycle, and after that one
-pulse per line it consumes. It must never return more than its depth. The
-testbench uses a depth of 16.
+line is sent without a credit. A pulse sampled at one ``d2`` edge can pay
+for a line presented four edges later at the earliest. The cipher engine's
+receive side shares ``rst_n``. After its own reset release it must wait 16
+``d2`` cycles, then return its buffer depth as one pulse per ``d2`` cycle,
+and after that one pulse per line it consumes. It must never return more than
+its depth, which must not exceed 255 (the counter has 8 bits). The testbench
+uses a depth of 16.
 
 APB and registers
 =================
 
 The slave follows APB with ``apb_pready`` and ``apb_pslverr``. Every access
 inserts wait states while it crosses into the ``core`` domain. An access to an
-unmapped address ends with ``apb_pslverr``. Writes to read-only registers and
-to the read-only words of an LCH entry are ignored without error. Bits not
-listed read 0.
+unmapped or unaligned address ends with ``apb_pslverr``, and so does any
+access while the APB side sees the ``core`` reset (see Where requests meet).
+Writes to read-only registers and to the read-only words of an LCH entry
+complete without error and change nothing. Bits not listed read 0.
 
 Register map
 ------------
@@ -315,7 +327,7 @@ Address                   Name                    Access    Reset         Bits
 Here b is the bearer (0 to 15), k the carrier (0 to 3) and n the LCID minus
 one (0 to 31). Every other address is unmapped. Entries with n of
 ``LOGICAL_CHANNELS`` or more are mapped but read 0 and ignore writes. Every
-counter is 32 bits wide and wraps.
+counter is 32 bits wide, wraps, and clears with ``rst_n``.
 
 Fields
 ------
@@ -342,10 +354,12 @@ Register, field          Meaning
                          12-bit, 1 is 18-bit
 ``LCH_CFG`` [8]          18-bit PDCP SN (else 12-bit)
 ``LCH_SDUS``             complete PDCP data PDUs sent to the line port
-``LCH_BYTES``            PDCP bytes of those PDUs
+``LCH_BYTES``            PDCP bytes of those PDUs (L minus the RLC header)
 ``LCH_SEGS``             PDUs sent to the segment port
 ``TB_DUP_COUNT``         TBs dropped as HARQ retransmissions
-``UNKNOWN_COUNT``        subPDUs with a disabled, unknown or reserved LCID
+``UNKNOWN_COUNT``        subPDUs counted as unknown in the table of MAC
+                         parsing (LCID 0, disabled, unconfigured or mode 3
+                         LCIDs up to 32, eLCIDs, reserved LCIDs)
 ``CE_COUNT``             CEs sent to the CE port
 =======================  ====================================================
 
@@ -357,15 +371,21 @@ Bearer control
 A write to ``RX_DELIV[b]`` sets RX_DELIV, RX_NEXT and RX_REORD of bearer *b*
 and stops its timer. It takes effect only while ``BEARER_CFG[b]`` enable is
 0, and it is ignored on an enabled bearer. On a disabled bearer that still
-holds PDUs, the write completes once the window has been emptied.
+holds PDUs, the write completes (``apb_pready``) once the window has been
+emptied, and a write that ``presetn`` cuts off while it waits is dropped.
+When it is carried out, the release and the COUNT derivation pause for a few
+``core`` cycles.
 
-When a bearer is disabled, the PDUs in its window are released in COUNT
-order and its holes are stepped over without counting. PDUs that reach the
-window while it is disabled, parked ones included, are discarded and counted.
+When a bearer is disabled, its timer stops, the PDUs in its window are
+released in COUNT order and its holes are stepped over without counting.
+PDUs that reach the window while it is disabled, parked ones included, are
+discarded and counted, except forwarded descriptors.
 
-``T_REORDERING`` applies to timers started after the write. A timer expires
-between (T - 1) x 256 and T x 256 ``core`` cycles after it starts, plus a few
-cycles of pipeline.
+``T_REORDERING`` applies to timers started after the write. A stopped timer
+starts within 16 ``core`` cycles of RX_DELIV falling below RX_NEXT, and a
+timer expires between (T - 1) x 256 and T x 256 ``core`` cycles after it
+starts, plus up to 16 cycles until its expiry is seen and a few cycles of
+pipeline.
 
 Partition ports
 ===============
@@ -584,9 +604,11 @@ derived in ``plan.rst`` (Port budgets).
      - core
      - west
 
-The parameter ``LOGICAL_CHANNELS`` (32, accepted from 16 to 32) sets the
-number of LCID entries. ``scan_out`` is tied to 0 in the RTL and driven once
-the chains are stitched.
+The parameter ``LOGICAL_CHANNELS`` (16 by default, accepted from 16 to 32)
+sets the number of LCID entries. ``scan_out`` is tied to 0 in the RTL and
+driven once the chains are stitched. ``in_ready``, ``ce_valid``,
+``seg_valid``, ``line_valid``, ``cfg_ack`` and the relay's valid, acknowledge
+and credit outputs are held low while their domain is in reset.
 
 Line port
 ---------
@@ -606,17 +628,21 @@ Field                   Meaning
 ``line_bytes``          valid bytes minus one, 15 on every line but the last
 ======================  =====================================================
 
-A PDU of *L* bytes takes ceil(*L* / 16) lines. A forwarded descriptor is one
-beat with ``line_first`` and ``line_last`` both 1, ``line_length`` 0 and data
-0. Descriptors of one partition keep their order.
+A PDU that is not forwarded is at least one byte long, and one of *L* bytes
+takes exactly ceil(*L* / 16) lines, also when ``line_length`` saturates. A
+forwarded descriptor is one beat with ``line_first`` and ``line_last`` both 1,
+``line_length`` 0, ``line_bytes`` 0 and data 0. Descriptors of one partition
+keep their order. The top uses neither ``line_first`` nor ``line_bytes``: a PDU
+starts on the line after a last line, and its bytes follow from its length.
 
 The partition sends a line only with a credit. Its counter resets to 0. The
-top, 16 ``d2`` cycles after its own reset release, returns its write FIFO
-depth (``LINE_FIFO_DEPTH``, 8) as one ``line_credit`` pulse per ``d2`` cycle,
-then one pulse for every FIFO entry freed. The partition registers the pulse,
-so a credit sampled at one edge pays for a line launched two edges later at
-the earliest. The top accepts every PDU, drops those of more than
-142 chunks and counts them in ``OVERSIZE_COUNT``.
+top returns its write FIFO depth (``LINE_FIFO_DEPTH``, 4) as one
+``line_credit`` pulse per ``d2`` cycle from 17 to 20 ``d2`` cycles after its
+own reset release, then one pulse for every FIFO entry freed, never more than
+one per cycle. The partition registers the pulse, so a credit sampled at one
+edge pays for a line launched two edges later at the earliest. The top
+accepts every PDU, drops those of more than 142 chunks and counts them in
+``OVERSIZE_COUNT``.
 
 Configuration port
 ------------------
@@ -624,8 +650,11 @@ Configuration port
 ``apb_regs`` reaches each partition's LCID table and counters through its
 configuration port, on ``core``. A request is a one-cycle ``cfg_valid`` with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is a one-cycle
-pulse exactly 3 ``core`` cycles later, with ``cfg_rdata`` (0 for writes). Only
-one request is outstanding at a time.
+pulse exactly 3 ``core`` cycles later, with ``cfg_rdata``. Only one request
+is outstanding at a time. ``cfg_rdata`` is 0 for writes, for addresses that
+map to no word and for entries at or above ``LOGICAL_CHANNELS``, and bits
+[31:9] of ``LCH_CFG`` read 0. Writes to any word but ``LCH_CFG`` are
+ignored.
 
 ==============  ======================================================
 ``cfg_addr``    Word
@@ -678,17 +707,21 @@ resource, or says that the order is free.
    * - Two copies of one COUNT, in one cycle, in adjacent cycles, or on different carriers
      - The first to reach the window is stored and the other is discarded (``DISCARD_COUNT`` + 1, chunks freed). Which carrier's copy leaves is free. If a forwarded copy reaches the window first, the COUNT is stepped over without a line and the data copy is discarded. A forwarded copy that comes second is dropped without counting.
    * - Two carriers reserving the last chunks
-     - A reservation that fits in its carrier's own quota is always granted. Among those that need shared chunks, the oldest waiting one is served first, and of two taken in one ``d2`` cycle the lower carrier counts as older. The other waits at its line port.
+     - At most one reservation is granted per ``d2`` cycle. A reservation that fits in its carrier's own quota is always granted in turn. Among those that need shared chunks, only the oldest waiting one can be granted, and of two that reached their FIFO heads in one ``d2`` cycle the lower carrier counts as older. The others wait at their line ports.
+   * - A reservation and a free of the same carrier's chunks
+     - The grant waits one ``d2`` cycle.
+   * - Chunks freed by egress and by a window discard in one ``d2`` cycle
+     - The egress free is taken and the discard follows in a later cycle. One free is taken per cycle.
    * - APB write to an ``LCH_CFG`` while traffic uses it
      - Each subPDU is handled whole with either the old or the new entry. Every subheader that the parser reads after the write's ``apb_pready`` uses the new entry.
    * - ``presetn`` during a write
      - The transfer is abandoned. The write may or may not take effect. If it does, it writes exactly its own address and data, and no other register changes.
    * - Egress read and a pending write on one bank
-     - The read wins the bank and the write waits in its FIFO. A descriptor reaches the window only after its PDU's last line is written, so egress never reads a line before it is written.
+     - The read wins the bank and the write waits in its FIFO. Writers to one bank take turns. A descriptor reaches the window only after its PDU's last line is in its bank, so egress never reads a line before it is written.
    * - Parked PDU and t-Reordering expiry
      - A parked PDU counts as received, so it moves RX_NEXT and can start the timer. Expiry never moves RX_DELIV past a parked COUNT of the bearer, which is stored and released before the skip goes on.
    * - ``rst_n`` during an APB access
-     - The access ends normally or with ``apb_pslverr``, and once ``rst_n`` has risen every register holds its reset value. An access that starts while the APB side still sees the reset (up to about 33 ns after ``rst_n`` rises) ends with ``apb_pslverr`` and has no effect.
+     - The access ends normally or with ``apb_pslverr``, and once ``rst_n`` has risen every register holds its reset value. An access that ``rst_n`` cuts off never takes effect. An access that starts while the APB side still sees the reset (up to about 33 ns after ``rst_n`` rises) ends with ``apb_pslverr`` and has no effect.
    * - Access just after ``presetn``
      - An access whose setup phase falls in the first ``pclk`` cycles after ``presetn`` rises is held with ``apb_pready`` low and then completes normally.
    * - Credit pulse while the counter is empty

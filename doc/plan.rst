@@ -54,9 +54,19 @@ The parser must take exactly two bytes in every core cycle, because 64 bits
 per d4 cycle is 16 bits per core cycle and any bubble becomes an ingress
 stall. Headers of one to four bytes can start on either byte of a word.
 
+The ``core`` pipeline, gearbox included, moves as one. A single registered
+hold stops every stage when one of the three output FIFOs may lack room, and
+while the line packer pads a PDU that its TB cut short. The line and segment
+FIFOs hold four entries. The CE FIFO holds eight and takes two CEs in one
+cycle, because a one-byte CE and a DRX command can end in the same word, and
+it raises hold at five used. The gearbox keeps a second beat, so a short hold
+costs no ``d4`` slot. A longer one fills the ingress skid buffer and drops
+``in_ready``.
+
 The sizing parameter is ``LOGICAL_CHANNELS``, the number of entries of
-``lcid_table`` (32 planned, 16 to 32 accepted after trial synthesis). Each
-entry holds the mapping of one LCID and its three receive counters.
+``lcid_table``. The RTL default is 16, which trial synthesis put nearest the
+23,000-cell partition, and any value from 16 to 32 is supported. Each entry
+holds the mapping of one LCID and its three receive counters.
 
 Top ``snowbell``
 ----------------
@@ -65,7 +75,7 @@ Top ``snowbell``
 Unit                Clock        Job
 =================== ============ =============================================
 ``top_clocks``      core         ``div_sync`` pipeline, the top's phase
-                                 counter, ``core`` and ``d2`` roots, reset
+                                 bit, ``core`` and ``d2`` roots, reset
                                  synchronizers
 ``write_crossbar``  d2           four line sources into four banks, a write
                                  FIFO per source, reads win every conflict
@@ -100,13 +110,13 @@ to ``pdcp_sn``, which sees a data PDU (D/C = 1) and reads its SN. The packer
 builds 94 lines (the last holds 12 bytes) and sends them on its line port,
 each with the length, bearer and SN.
 
-When the first line reaches the top, ``chunk_alloc`` reserves
-ceil(94 / 4) = 24 chunks for the PDU. The lines pass through carrier 1's
-write FIFO into the banks. Once the last line is written, the descriptor goes
-to ``count_derive``, which forms the COUNT, and ``reorder_window`` tests the
-window and sets the bit. ``window_release`` finds the bit at RX_DELIV, hands the descriptor to
-``egress``, and advances RX_DELIV. Egress reads the 94 lines, sends each one
-against a credit, and frees the 24 chunks.
+When the first line reaches the head of carrier 1's write FIFO, ``chunk_alloc``
+reserves ceil(94 / 4) = 24 chunks for the PDU, and the lines pass from the FIFO
+into the banks. Once the last line is written, the descriptor goes to
+``count_derive``, which forms the COUNT, and ``reorder_window`` tests the
+window and sets the bit. ``window_release`` finds the bit at RX_DELIV, hands
+the descriptor to ``egress``, and advances RX_DELIV. Egress reads the 94 lines,
+sends each one against a credit, and frees the 24 chunks.
 
 A subPDU that is not a complete PDCP data PDU leaves on the segment port:
 RLC segments, RLC AM control PDUs and PDCP control PDUs, each whole with its
@@ -135,13 +145,16 @@ kit ICG cells at its own clock root, enabled by a two-bit phase counter on
 because no register of the top runs on ``d4``. The clocks of one level
 therefore share every buffer up to the root cells, and the timer removes that
 common path. The ``core`` branch starts with a clock buffer sized like the ICG
-(``BUFx2``), so the roots start together. It must not be an ICG with its
-enable tied high, since the timer passes no clock edge through an ICG whose
-enable is constant.
+(``BUFx2_ASAP7_75t_R`` beside ``ICGx2_ASAP7_75t_R``), so the roots start
+together. It must not be an ICG with its enable tied high, since the timer
+passes no clock edge through an ICG whose enable is constant. The top's SDC
+times the ingress ports against a virtual ``d4``, since they pass straight
+through the top to the partitions.
 
 Because an ICG passes one high phase of ``core``, ``d2`` and ``d4`` are high
-for half a ``core`` period. Only their rising edges clock anything. They are generated clocks of ``core``
-at the ICG outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``.
+for half a ``core`` period. Only their rising edges clock anything. They are
+generated clocks of ``core`` at the ICG outputs with ``-edges {1 2 5}`` and
+``-edges {1 2 9}``.
 
 ``core``, ``d2`` and ``d4`` are timed together, with no clock groups, false
 paths or multicycle paths among them. Every crossing among them is a
@@ -214,10 +227,12 @@ FIFOs, the free list (all 256 chunks free), the window, the out-of-window
 stores, the egress credit counter and every counter. It also returns every
 configuration register to its reset value (``interface.rst``, register map).
 The ``pclk`` domain is not reset. An APB access during ``rst_n`` ends with
-``apb_pslverr`` and ``apb_prdata`` 0. The cases at the edges of the reset are
-given in ``interface.rst`` (Where requests meet). Every valid and ready output is held
-low while its domain is in reset, so no port accepts or presents a transfer
-while the logic behind it is in reset.
+``apb_pslverr`` and ``apb_prdata`` 0, and an access that ``rst_n`` cuts off
+never takes effect. The cases at the edges of the reset are given in
+``interface.rst`` (Where requests meet). Every valid and ready output,
+``cfg_ack`` and the relay outputs included, is held low while its domain is in
+reset, so no port accepts or presents a transfer while the logic behind it is
+in reset.
 
 ``presetn`` alone resets the APB slave. A transfer in flight is abandoned
 (``apb_pready`` stays low while the domain is in reset) and the master must
@@ -251,10 +266,13 @@ For ``rst_n`` (times in ``core`` cycles of 1.01725 ns):
    * - Longest need (the APB handshake)
      - 43
 
-The APB handshake sets the length. The ``core`` side must leave reset with the
-request already low, or it would carry out the access that the reset cut off.
-Data pipelines need no extra time, since every pipeline register clears on
-the same edge. We set the minimum at 64 ``core`` cycles (65.1 ns), about 50%
+The APB handshake sets the length, because the APB side must see the reset to
+end the transfer in flight. A request that is still high when the ``core`` side
+leaves reset belongs to an access that the reset cut off. The request
+synchronizer on the ``core`` side is not reset, so the first ``core`` cycle
+after the reset sees that request, answers it with an error and never carries
+it out. Data pipelines need no extra time, since every pipeline register clears
+on the same edge. We set the minimum at 64 ``core`` cycles (65.1 ns), about 50%
 above the 43 needed. ``clk_core`` and ``pclk`` must run throughout.
 
 The dividers must also run during the reset, or the ``d2`` and ``d4``
@@ -306,7 +324,7 @@ longer than the worst release difference between two synchronizers (one
 ``d2`` cycle, plus one more for the relay register), so no credit is lost to a
 counter still held in reset:
 
-* the top returns ``LINE_FIFO_DEPTH`` (8) credits to each partition, one pulse
+* the top returns ``LINE_FIFO_DEPTH`` (4) credits to each partition, one pulse
   per ``d2`` cycle, then one per write FIFO entry freed,
 * the cipher engine, whose receive side shares ``rst_n``, returns its buffer
   depth (16 lines in the testbench) in the same way on ``eg_credit``.
@@ -323,33 +341,48 @@ free list threaded through it. A PDU starts a new chunk, and its descriptor
 holds its first and last chunk, so freeing a whole PDU is one link write onto
 the free list's tail.
 
-The egress read wins every bank conflict. A write waits in its source's write
-FIFO (eight lines). Because a line stream visits the banks in turn, the egress
-blocks each bank in one cycle of four.
+The egress read wins every bank conflict, and the writers to one bank take
+turns. A write waits in its source's write FIFO of four lines. Four are
+enough, because a partition sends one line per four ``d2`` cycles on average
+and four credits cover a credit round trip of about eight cycles. Because a
+line stream visits the banks in turn, the egress blocks each bank in one cycle
+of four.
+
+After reset the chunks are handed out in order from a counter, and only
+chunks that have been freed go through the free list, so the link table needs
+no reset. The simulation models of both macros are our own, with plain
+writes. The SRAM model keeps ``rd_out`` while ``ce_in`` is low. The regfile
+model returns the old word when a row is read at the edge that writes it, but
+the macro leaves that case undefined, so the design must never do it (see
+Model-checked rules).
 
 Sharing rules
 -------------
 
 These rules are fixed. No other rule skips a hole or drops a good PDU.
 
-1. A PDU reserves all its chunks when its first line reaches the top, from
-   ``line_length``: ceil(ceil(length / 16) / 4) chunks. Until the reservation
-   succeeds, its line stays at the head of the write FIFO, and the
-   partition's line port stops when its credits run out.
+1. A PDU reserves all its chunks when its first line reaches the head of
+   its write FIFO, from ``line_length``: ceil(length / 64) chunks. Until the
+   reservation succeeds, its line stays at the head of the write FIFO, and
+   the partition's line port stops when its credits run out. At most one
+   reservation is granted per ``d2`` cycle.
 2. Each carrier has a quota of 38 chunks that only it may use. The other
    256 - 4 x 38 = 104 chunks are shared. A carrier may therefore own at most
    38 + 104 = 142 chunks (568 lines, 9,088 bytes).
 3. A PDU that needs more than 142 chunks (a length of more than
    9,088 bytes) is discarded at the line port, however empty the buffer.
    Its lines are taken and dropped, its credits returned, and
-   ``OVERSIZE_COUNT`` increments. Its COUNT is a hole that only
-   t-Reordering skips.
+   ``OVERSIZE_COUNT`` increments. At most one such PDU is dropped per
+   ``d2`` cycle. Its COUNT is a hole that only t-Reordering skips.
 4. Shared chunks that are freed go first to the oldest waiting reservation,
    so a large PDU is never starved by smaller ones. A reservation that fits
-   in its carrier's own quota does not wait for it.
-5. A descriptor goes to ``count_derive`` only after the PDU's last line has
-   been written to its bank, so no egress read can overtake a pending write. A
-   forwarded descriptor carries no chunks and goes at once.
+   in its carrier's own quota does not wait for it. A grant takes the
+   carrier's own chunks first, and a free gives back shared chunks first.
+5. A descriptor goes to ``count_derive`` only once the PDU's last line has
+   been taken by its bank, whose request register writes it at the next
+   edge, so no egress read can overtake a pending write. A forwarded
+   descriptor carries no chunks and goes at once. Each carrier hands on at
+   most one descriptor per two ``d2`` cycles.
 
 The quota is the largest that still fits the largest legal PDU. A PDCP SDU of
 9,000 bytes with an 18-bit SN header and a MAC-I is 9,007 bytes, 563 lines
@@ -384,12 +417,14 @@ clear of the same bit. Two copies of one COUNT, in the same cycle or in
 adjacent cycles, can therefore never both be stored.
 
 Each carrier has four descriptor slots in ``count_derive``, which hold its
-waiting and its parked descriptors alike. A parked descriptor keeps its slot
-while later descriptors pass it. It is sent through the window again when the
-release steps over its COUNT modulo 32, which is the step that brings it into
-the window, and at once after a change of its bearer's configuration. When
-all four slots are taken, the carrier's next descriptor waits, and its write
-FIFO and line port stop behind it.
+waiting, its parked and its discarded descriptors (until their chunks are
+freed) alike. Within the merge reach nothing parks, and full rate needs
+three slots. A parked descriptor keeps its slot while later descriptors pass
+it. It is sent through the window again when the release steps over its
+COUNT modulo 32, which is the step that brings it into the window, and at
+once after a ``BEARER_CFG`` or ``RX_DELIV`` write for its bearer. When all
+four slots are taken, the carrier's next descriptor waits, and its write FIFO
+and line port stop behind it.
 
 Release and t-Reordering
 ------------------------
@@ -397,8 +432,9 @@ Release and t-Reordering
 The release step is one ``core`` cycle per bearer: test the bit at RX_DELIV,
 clear it and advance RX_DELIV. One bearer, picked round-robin among those
 that can step, steps in each ``core`` cycle, and the same bearer may step in
-consecutive cycles. A stored descriptor goes to a four-entry queue in front
-of ``egress``, and the release waits while that queue is full. A forwarded
+consecutive cycles. A bearer that is skipping steps at most every other
+cycle. A stored descriptor goes to a four-entry queue in front of ``egress``,
+and a step waits until that queue has room for what it may read. A forwarded
 COUNT is stepped over without an egress line.
 
 t-Reordering follows TS 38.323, section 5.2.2.2, with one addition: a parked
@@ -420,24 +456,27 @@ A skip step never passes a descriptor that is in the window stage with its
 COUNT at RX_DELIV. The step waits a cycle, the PDU is stored, and the release
 delivers it next.
 
-The timer of ``T_REORDERING`` = 0 expires at once. The timer must be
-programmed, so two bearers that wait on each other's carriers cannot stall
-for ever.
+A timer's expiry is the time of its start plus ``T_REORDERING`` in ticks of 256
+``core`` cycles, and a timer of ``T_REORDERING`` = 0 expires at once. A start
+and an expiry can each be seen a few cycles late (``interface.rst``, Bearer
+control), which is small against a tick. Disabling a bearer stops its timer.
+The timer must be programmed, so two bearers that wait on each other's carriers
+cannot stall for ever.
 
 Model-checked rules
 -------------------
 
 The ordering rules of the window are checked with two Murphi models in
 ``model/``, run by ``make model`` with a limit of five minutes each. Both use
-one bearer fed by two carriers, a window of 4 COUNTs standing for 32 and an
-SN space small enough to wrap. The message model has six PDUs, four chunks
-(quota 1, shared 2) and covers duplicates, forwarded and out-of-window COUNTs,
-reservations, quotas and t-Reordering. The pipeline model follows the path
-from the write FIFOs through ``count_derive`` and the window to the release,
-one rule per ``core`` cycle, with two banks, three chunks and five traffic
-scenarios. Both check chunk ownership, data, order and deadlock. They leave
-out the other 15 bearers, the arbitration between bearers and carriers beyond
-two, and the real sizes.
+one bearer fed by two carriers, a window of 3 or 4 COUNTs standing for 32 and
+an SN space small enough to wrap. The message model has five COUNTs and three
+chunks (quota 1 each, 1 shared) and covers duplicates, forwarded and
+out-of-window COUNTs, reservations, quotas and t-Reordering. The pipeline model
+follows the path from the write FIFOs through ``count_derive`` and the window
+to the release, one rule per ``core`` cycle, with two banks, three chunks and
+five traffic scenarios. Both check chunk ownership, data, order and deadlock.
+They leave out the other 15 bearers, the arbitration between bearers and
+carriers beyond two, and the real sizes.
 
 Writing the models settled four rules, which the sections above state:
 
@@ -454,11 +493,14 @@ Writing the models settled four rules, which the sections above state:
 * The clamp on expiry applies at every skip step, not once at expiry, since a
   PDU can be parked while the walk is under way. In the RTL a parked COUNT is
   rechecked from the step that brings it into the window, 31 steps before the
-  walk can reach it, and is back in the window within about 20 cycles, while
+  walk can reach it, and is back in the window within about 24 cycles, while
   a skipping bearer steps at most every other cycle.
 
-Each counterexample of the models is a directed test of the testbench
-(``+test=murphi``).
+Each counterexample of the models is a directed case of ``+test=murphi``:
+a copy that reaches the window as its COUNT is released, followed by the next
+33 COUNTs (both window bounds), a skip step that meets the insert of its
+COUNT, a COUNT that parks during the walk, and every slot of two carriers
+parked with one more descriptor waiting.
 
 Throughput and latency
 ======================
@@ -475,8 +517,15 @@ these are exactly equal:
 Egress has no slack, so it must move a line in every ``d2`` cycle across PDU,
 chunk, bank and bearer boundaries, and the credits must cover its credit
 round trip. The throughput run of the testbench (``+test=workload``) uses RLC
-UM headers and must show no ingress stall beat. The bank ports are less busy:
-one write and one read per ``d2`` cycle among four single-port banks.
+UM headers and must show no ingress stall beat. On the RTL of commit 3ae6591
+it showed none, and its slowest carrier took 15.729 Gb/s. The bank ports are
+less busy: one write and one read per ``d2`` cycle among four single-port
+banks.
+
+The CE and segment ports send one beat per ``d2`` cycle, which keeps up with
+ordinary traffic. A run of CEs (a DRX command is a bare one-byte subheader),
+or of segment-port PDUs of a byte or two, comes faster than that, so it holds
+the pipeline and may stall ingress for a while.
 
 At full rate about eight 1,500-byte PDUs (24 chunks each) are in the buffer:
 four being written and four waiting or draining. The buffer holds ten.
@@ -515,9 +564,10 @@ up. The budget and the stages of the RTL as written compare as follows:
      - 16
      - at most 10
 
-The RTL column is read from the code, not measured. The testbench reports the
-measured figure as ``ce_latency_cycles``. The skid buffer of the ingress
-stays out of the forward path while it is empty, otherwise it would add 4.
+The RTL column is read from the code. The testbench reports the measured
+figure as ``ce_latency_cycles``, which was 10 on the RTL of commit 3ae6591.
+The skid buffer of the ingress stays out of the forward path while it is
+empty, otherwise it would add 4.
 
 Floorplan
 =========
