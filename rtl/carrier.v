@@ -1,6 +1,6 @@
 // Carrier partition: ingress, gearbox, MAC parser, CE, segment and line ports
 module carrier #(
-  parameter LOGICAL_CHANNELS = 16
+  parameter LOGICAL_CHANNELS = 18
 ) (
   input  wire         clk_core,
   input  wire         div_sync,

@@ -3,7 +3,7 @@
 // the new sums forwarded to a following update of the same LCID. A request
 // on the configuration port is acknowledged exactly three cycles later.
 module lcid_table #(
-  parameter LOGICAL_CHANNELS = 16
+  parameter LOGICAL_CHANNELS = 18
 ) (
   input  wire        clk,
   input  wire        reset,

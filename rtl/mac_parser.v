@@ -6,7 +6,7 @@
 // cycle. The third stage looks up the LCID, keeps the subPDU context and
 // splits body bytes into the SDU stream and the CE stream.
 module mac_parser #(
-  parameter LOGICAL_CHANNELS = 16
+  parameter LOGICAL_CHANNELS = 18
 ) (
   input  wire        clk,
   input  wire        reset,

@@ -1,0 +1,3 @@
+# Setup repair after global placement, at both corners, before legalization
+estimate_parasitics -placement
+repair_timing_helper -setup
