@@ -29,13 +29,13 @@ set_input_delay {*}$at_d2 -min 0 $line_in
 # Configuration ports, east and west edges
 set config_in [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_*} -filter "direction == input"]
 set config_out [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_*} -filter "direction == output"]
-set_input_delay {*}$at_core -max 450 $config_in
+set_input_delay {*}$at_core -max 550 $config_in
 set_input_delay {*}$at_core -min 0 $config_in
-set_output_delay {*}$at_core -max 450 $config_out
+set_output_delay {*}$at_core -max 550 $config_out
 set_output_delay {*}$at_core -min 0 $config_out
 
 # Phase reference, north edge
-set_input_delay {*}$at_core -max 450 [get_ports div_sync]
+set_input_delay {*}$at_core -max 550 [get_ports div_sync]
 set_input_delay {*}$at_core -min 0 [get_ports div_sync]
 
 # Test inputs, north edge
@@ -43,20 +43,21 @@ set_input_delay {*}$at_core -min 0 [get_ports div_sync]
 # and clock gate, so they are timed as core inputs with the configuration
 # budget. That covers the scan_en fall ahead of an at-speed capture edge.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$at_core -max 450 $test_inputs
+set_input_delay {*}$at_core -max 550 $test_inputs
 set_input_delay {*}$at_core -min 0 $test_inputs
 
 # Scan chain ports, south edge
 # The chains shift through the functional paths when scan_en is free, so
 # their ports get the core budget, the tightest of the three domains.
-set_input_delay {*}$at_core -max 450 [get_ports scan_in*]
+set_input_delay {*}$at_core -max 550 [get_ports scan_in*]
 set_input_delay {*}$at_core -min 0 [get_ports scan_in*]
-set_output_delay {*}$at_core -max 450 [get_ports scan_out*]
+set_output_delay {*}$at_core -max 550 [get_ports scan_out*]
 set_output_delay {*}$at_core -min 0 [get_ports scan_out*]
 
 # Raw reset, north edge
-# rst_n gets the core input budget so that no input is left without a delay.
-set_input_delay {*}$at_core -max 450 [get_ports rst_n]
+# rst_n arrives at the partition pin within the top's 550 ps share of the
+# 1 ns reset bound, which leaves the partition 450 ps to its synchronizers.
+set_input_delay {*}$at_core -max 550 [get_ports rst_n]
 set_input_delay {*}$at_core -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only reaches the reset synchronizers, whose second
 # stage absorbs a late release, so its path is bounded to 1 ns from the pin

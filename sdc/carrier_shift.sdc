@@ -29,22 +29,22 @@ set d2_out [get_ports {ce_* seg_* line_* relay_out_line_* relay_in_line_credit} 
 set core_in [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_* div_sync scan_en test_mode scan_in*} -filter "direction == input"]
 set core_out [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_* scan_out*} -filter "direction == output"]
 
-set_input_delay {*}$at_d4 -max 3000 $d4_in
+set_input_delay {*}$at_d4 -max 3200 $d4_in
 set_input_delay {*}$at_d4 -min 0 $d4_in
-set_output_delay {*}$at_d4 -max 3000 $d4_out
+set_output_delay {*}$at_d4 -max 3200 $d4_out
 set_output_delay {*}$at_d4 -min 0 $d4_out
-set_input_delay {*}$at_d2 -max 3000 $d2_in
+set_input_delay {*}$at_d2 -max 3200 $d2_in
 set_input_delay {*}$at_d2 -min 0 $d2_in
-set_output_delay {*}$at_d2 -max 3000 $d2_out
+set_output_delay {*}$at_d2 -max 3200 $d2_out
 set_output_delay {*}$at_d2 -min 0 $d2_out
-set_input_delay {*}$at_core -max 3000 $core_in
+set_input_delay {*}$at_core -max 3200 $core_in
 set_input_delay {*}$at_core -min 0 $core_in
-set_output_delay {*}$at_core -max 3000 $core_out
+set_output_delay {*}$at_core -max 3200 $core_out
 set_output_delay {*}$at_core -min 0 $core_out
 
 # Raw reset
 # rst_n takes no part in shift and keeps its functional budget.
-set_input_delay {*}$at_core -max 450 [get_ports rst_n]
+set_input_delay {*}$at_core -max 550 [get_ports rst_n]
 set_input_delay {*}$at_core -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only reaches the reset synchronizers, so its path
 # is bounded to 1 ns from the pin instead of being timed to a clock edge.

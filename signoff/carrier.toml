@@ -34,3 +34,136 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "raw rst_n from the chip, asserted asynchronously and released through a reset synchronizer in each domain"
+
+# Partition port budgets, derived from the top's in doc/plan.rst (Port budgets)
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ce_*"
+modes = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "seg_*"
+modes = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "line_credit"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "line_*"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "relay_out_line_credit"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "relay_out_line_*"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "relay_in_line_credit"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "relay_in_line_*"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "relay_out_cfg_ack"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "relay_out_cfg_rdata"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "relay_out_cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "relay_in_cfg_ack"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "relay_in_cfg_rdata"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "relay_in_cfg_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_ack"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_rdata"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# Drive and load at every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
