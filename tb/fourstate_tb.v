@@ -150,21 +150,35 @@ module snowbell_fourstate;
 
   // One beat on every carrier at a d4 edge
   task beat(input [63:0] data, input first, input last, input [2:0] bytes);
+    integer waited;
     begin
       in_data = data;
       in_first = first;
       in_last = last;
       in_bytes = bytes;
       in_valid = 4'hF;
+      waited = 0;
       @(posedge clk_core);
-      while (!(edges % 4 == 0 && in_ready === 4'hF))
+      while (!(edges % 4 == 0 && in_ready === 4'hF) && waited < 2000) begin
         @(posedge clk_core);
+        waited = waited + 1;
+      end
+      if (waited >= 2000) begin
+        $display("in_ready %b never high on all carriers", in_ready);
+        unknowns = unknowns + 1;
+      end
       #0.25;
       in_valid = 4'h0;
     end
   endtask
 
   integer i;
+
+  initial begin
+    #20000;
+    $display("FOURSTATE FAIL: watchdog");
+    $finish;
+  end
 
   initial begin
     rst_n = 0;
@@ -230,7 +244,7 @@ module snowbell_fourstate;
     if (unknowns == 0)
       $display("FOURSTATE PASS");
     else
-      $display("FOURSTATE FAIL: %0d samples with an unknown control output", unknowns);
+      $display("FOURSTATE FAIL: %0d unknown control outputs or stalled steps", unknowns);
     $finish;
   end
 

@@ -187,8 +187,8 @@ module snowbell_tb;
   carrier_source source [0:3];
   bearer_source bearer_source_of [0:15];
 
-  int errors;
-  longint edge_number;
+  int errors = 0;
+  longint edge_number = 0;
   real drive_skew;
 
   task automatic fail(string message);
@@ -198,11 +198,6 @@ module snowbell_tb;
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
-  endtask
-
-  task automatic check(bit condition, string message);
-    if (!condition)
-      fail(message);
   endtask
 
   // ---------------------------------------------------------------------
@@ -252,14 +247,14 @@ module snowbell_tb;
   // that ends on a d4 edge.
 
   logic [1:0] bench_phase;
-  bit sync_enable;
+  bit sync_enable = 0;
   int sync_interval;
-  int sync_countdown;
-  bit d4_edge_now;
-  bit d2_edge_now;
-  longint d2_edge_before;
-  longint last_d2_edge;
-  bit next_div_sync;
+  int sync_countdown = 0;
+  bit d4_edge_now = 0;
+  bit d2_edge_now = 0;
+  longint d2_edge_before = 0;
+  longint last_d2_edge = 0;
+  bit next_div_sync = 0;
 
   // ---------------------------------------------------------------------
   // Sampling, one half period before each core edge
@@ -288,14 +283,18 @@ module snowbell_tb;
   logic [3:0] previous_ready;
   logic [564:0] output_signature;
   logic [564:0] previous_outputs;
-  int rst_high_cycles;
-  bit rst_fell;
-  bit last_edge_d2;
-  bit last_edge_d4;
-  int phase_errors;
+  int rst_high_cycles = 0;
+  bit rst_fell = 0;
+  bit last_edge_d2 = 0;
+  bit last_edge_d4 = 0;
+  int phase_errors = 0;
 
-  always @(negedge rst_n)
+  bit rst_n_seen = 0;
+
+  always @(negedge rst_n) begin
     rst_fell = 1;
+    rst_n_seen = 1;
+  end
 
   always @(negedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
@@ -331,8 +330,9 @@ module snowbell_tb;
                         seg_valid[3], seg_first[3], seg_last[3], seg_data[3], seg_bytes[3], seg_lcid[3],
                         eg_valid, eg_first, eg_last, eg_data, eg_bytes, eg_bearer, eg_count, eg_length};
 
-    // No port presents or accepts a transfer in reset
-    if (!rst_n || rst_fell) begin
+    // No port presents or accepts a transfer in reset, once a falling edge
+    // of rst_n has reached the synchronizers
+    if (rst_n_seen && (!rst_n || rst_fell)) begin
       for (int k = 0; k < 4; k++) begin
         if (in_ready[k] !== 1'b0)
           fail($sformatf("in%0d_ready is %b during rst_n", k, in_ready[k]));
@@ -387,11 +387,11 @@ module snowbell_tb;
   longint accepted_beats [0:3];
   longint enqueued_beats [0:3];
   longint accept_edge [0:3][longint];
-  bit record_accept_edges;
+  bit record_accept_edges = 0;
 
   // throughput
-  bit count_stalls;
-  longint stall_beats;
+  bit count_stalls = 0;
+  longint stall_beats = 0;
   longint stall_beats_of [0:3];
   real first_accept_ns [0:3];
   real last_accept_ns [0:3];
@@ -501,16 +501,16 @@ module snowbell_tb;
 
   localparam int ENGINE_DEPTH = 16;
   int credit_wait;
-  bit credit_hold;
-  bit hold_returns;
-  bit drive_credit;
-  int engine_wait_count;
-  bit engine_started;
-  int initial_credits;
-  int credits_to_return;
-  int dut_credits;
-  longint lines_taken;
-  longint lines_since_reset;
+  bit credit_hold = 0;
+  bit hold_returns = 0;
+  bit drive_credit = 0;
+  int engine_wait_count = 0;
+  bit engine_started = 0;
+  int initial_credits = 0;
+  int credits_to_return = 0;
+  int dut_credits = 0;
+  longint lines_taken = 0;
+  longint lines_since_reset = 0;
 
   task automatic engine_edge();
     if (!rst_n) begin
@@ -557,14 +557,13 @@ module snowbell_tb;
   // ---------------------------------------------------------------------
   // Egress, CE and segment monitors
 
-  bit eg_open;
+  bit eg_open = 0;
   octets_t eg_bytes_seen;
   bit [3:0] eg_bearer_open;
   bit [31:0] eg_count_open;
   bit [13:0] eg_length_open;
-  int eg_lines_open;
-  longint pdus_out;
-  longint pdus_out_of [0:15];
+  int eg_lines_open = 0;
+  longint pdus_out = 0;
 
   task automatic egress_edge();
     string problem;
@@ -607,12 +606,11 @@ module snowbell_tb;
     if (problem != "")
       fail(problem);
     pdus_out++;
-    pdus_out_of[eg_bearer_open]++;
   endtask
 
-  longint ce_latency_worst;
-  bit measure_ce_latency;
-  longint ces_out;
+  longint ce_latency_worst = 0;
+  bit measure_ce_latency = 0;
+  longint ces_out = 0;
 
   task automatic ce_edge();
     if (!rst_n)
@@ -640,7 +638,7 @@ module snowbell_tb;
   bit seg_open [0:3];
   octets_t seg_bytes_seen [0:3];
   bit [5:0] seg_lcid_open [0:3];
-  longint segments_out;
+  longint segments_out = 0;
 
   task automatic segment_edge();
     for (int k = 0; k < 4; k++) begin
@@ -675,11 +673,30 @@ module snowbell_tb;
     end
   endtask
 
+  // Gate-level runs start the bench's own variables at random values too
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      hold_cycles[k] = 0;
+      drive_valid[k] = 0;
+      current_beat[k] = 0;
+      beats_in_tb[k] = 0;
+      accepted_beats[k] = 0;
+      enqueued_beats[k] = 0;
+      stall_beats_of[k] = 0;
+      accepted_bits[k] = 0;
+      rate_started[k] = 0;
+      seg_open[k] = 0;
+    end
+    foreach (channel_used[k, n]) begin
+      channel_used[k][n] = 0;
+      channel_written[k][n] = 0;
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Core edge: clocks of the neighbours, monitors, drivers
 
-  bit [3:0] output_activity;
-  int quiet_cycles;
+  int quiet_cycles = 0;
 
   always @(posedge clk_core) begin
     edge_number++;
@@ -737,19 +754,11 @@ module snowbell_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic d4_cycles(int count);
-    repeat (count) begin
-      @(posedge clk_core);
-      while (!d4_edge_now)
-        @(posedge clk_core);
-    end
-  endtask
-
   // ---------------------------------------------------------------------
   // APB master
 
-  bit apb_aborted;
-  int apb_cycle;
+  bit apb_aborted = 0;
+  int apb_cycle = 0;
   event apb_setup;
   bit apb_last_slverr;
   int apb_wait_limit;
@@ -761,8 +770,13 @@ module snowbell_tb;
   end
 
   // pready is a ready output, so it must be low while presetn is
+  bit presetn_seen = 0;
+
+  always @(negedge presetn)
+    presetn_seen = 1;
+
   always @(negedge pclk) begin
-    if (!presetn && apb_pready !== 1'b0)
+    if (presetn_seen && !presetn && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b during presetn", apb_pready));
     if (presetn && ($isunknown(apb_pready) || (apb_pready && $isunknown(apb_pslverr))))
       fail("apb_pready or apb_pslverr unknown");
@@ -771,9 +785,9 @@ module snowbell_tb;
   // The master runs as one process that serves requests, because Verilator
   // copies a task into every caller and the register checks call it
   // hundreds of times.
-  bit apb_busy;
-  int apb_requests;
-  int apb_served;
+  bit apb_busy = 0;
+  int apb_requests = 0;
+  int apb_served = 0;
   bit request_write;
   bit [11:0] request_address;
   bit [31:0] request_wdata;
@@ -797,9 +811,6 @@ module snowbell_tb;
   endtask
 
   initial begin
-    apb_requests = 0;
-    apb_served = 0;
-    apb_busy = 0;
     forever begin
       wait (apb_served != apb_requests);
       apb_serve(request_write, request_address, request_wdata, answer_rdata, answer_slverr, answer_completed);
@@ -1006,7 +1017,12 @@ module snowbell_tb;
     end
   endtask
 
+  // Both resets fall just after time 0, so that even a random start sees
+  // an edge
   task automatic power_on(int start_phase, int first_sync_delay);
+    rst_n = 1;
+    presetn = 1;
+    #0.001;
     rst_n = 0;
     presetn = 0;
     div_sync = 0;
@@ -1068,8 +1084,8 @@ module snowbell_tb;
 
   // Every register against the model, served by one process for the same
   // reason as the APB master
-  int checks_requested;
-  int checks_done;
+  int checks_requested = 0;
+  int checks_done = 0;
 
   task automatic check_registers();
     checks_requested++;
@@ -1077,8 +1093,6 @@ module snowbell_tb;
   endtask
 
   initial begin
-    checks_requested = 0;
-    checks_done = 0;
     forever begin
       wait (checks_done != checks_requested);
       check_registers_now();
@@ -1183,8 +1197,8 @@ module snowbell_tb;
 
   // Each test is its own process, so that Verilator compiles it as its own
   // function
-  bit started;
-  bit finished;
+  bit started = 0;
+  bit finished = 0;
 
   initial begin
     wait (started);
@@ -1294,12 +1308,11 @@ module snowbell_tb;
 
   initial begin
     model = new();
-    rng = new(1);
-    #0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
     for (int k = 0; k < 4; k++)
       source[k] = new(k, rng);
-    errors = 0;
     credit_wait = 16;
     credit_hold = 0;
     hold_returns = 0;

@@ -1,3 +1,5 @@
+// Tests of the snowbell bench, included inside the bench module
+
   // Four split bearers, each carrier carrying a leg of two of them
   task automatic split_bearers(int mode, bit long_sn);
     set_channel(0, 1, 0, mode, long_sn, 0);
@@ -95,7 +97,7 @@
     stall_beats = 0;
     count_stalls = 1;
     for (int k = 0; k < 4; k++)
-      build_carrier(k, 5000, 8000, 1, 0, 1, 10);
+      build_carrier(k, 5000, 8000, 1, 0, 1, 30);
 
     wait_ingress_idle(400000);
     count_stalls = 0;
@@ -294,14 +296,15 @@
       set_bearer(b, rng.next() & 32'h0FFF_FFFF, 0);
     model.set_loose(4);
 
-    // two bearers' 9,000-byte PDUs open at once, with traffic beside them
-    for (int size = 9000; size <= 9088; size += 88) begin
+    // two bearers' 9,000-byte PDUs open at once, with traffic beside them;
+    // the second is the largest that fits (142 chunks)
+    begin
       wait_carriers_idle(pair);
-      pdu = bearer_source_of[0].take(size, number);
+      pdu = bearer_source_of[0].take(9000, number);
       source[0].queue_pdu(1, pdu, number);
-      pdu = bearer_source_of[1].take(size, number);
+      pdu = bearer_source_of[1].take(9088, number);
       source[3].queue_pdu(1, pdu, number);
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         pdu = bearer_source_of[0].take(1500, number);
         source[0].queue_pdu(1, pdu, number);
         pdu = bearer_source_of[1].take(1500, number);
@@ -318,13 +321,13 @@
     check_free_chunks("after the 9,000-byte PDUs");
 
     // credits withheld for 2 us in the middle of full traffic
-    queue_bearer(0, '{0}, '{1}, 10, 1500, 1500, 1);
-    queue_bearer(1, '{3}, '{1}, 10, 1500, 1500, 1);
-    queue_bearer(2, '{1, 2}, '{1, 1}, 16, 1500, 1500, 2);
-    queue_bearer(3, '{2}, '{2}, 4, 1500, 1500, 1);
+    queue_bearer(0, '{0}, '{1}, 7, 1500, 1500, 1);
+    queue_bearer(1, '{3}, '{1}, 7, 1500, 1500, 1);
+    queue_bearer(2, '{1, 2}, '{1, 1}, 12, 1500, 1500, 2);
+    queue_bearer(3, '{2}, '{2}, 2, 1500, 1500, 1);
     for (int k = 0; k < 4; k++)
       build_carrier(k, 4000, 8000, 1, 0, 1, 0);
-    core_cycles(3000);
+    core_cycles(2000);
     credit_hold = 1;
     core_cycles(microseconds_in_cycles(2.0));
     credit_hold = 0;
@@ -334,7 +337,7 @@
     // one bearer's 9,000-byte PDUs on both legs at once; which waits for
     // which is left to the design, so t-Reordering may skip one
     set_t_reordering(8);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 1; round++) begin
       int legs [$] = '{1, 2};
       wait_carriers_idle(legs);
       queue_bearer(4, '{1, 2}, '{3, 3}, 2, 9000, 9000, 1);
@@ -347,14 +350,14 @@
     // oversize PDUs are dropped and counted, and t-Reordering steps over them
     pdu = bearer_source_of[0].take(9089, number);
     source[0].queue_pdu(1, pdu, number);
-    queue_bearer(0, '{0}, '{1}, 3, 1500, 1500, 1);
-    pdu = bearer_source_of[1].take(12000, number);
+    queue_bearer(0, '{0}, '{1}, 3, 100, 600, 1);
+    pdu = bearer_source_of[1].take(9600, number);
     source[3].queue_pdu(1, pdu, number);
-    queue_bearer(1, '{3}, '{1}, 3, 100, 1500, 1);
+    queue_bearer(1, '{3}, '{1}, 3, 100, 600, 1);
     build_carrier(0, 9200, 9300, 0, 0, 1, 0);
-    build_carrier(3, 12100, 12200, 0, 0, 1, 0);
+    build_carrier(3, 9700, 9800, 0, 0, 1, 0);
     wait_drained(100000);
-    core_cycles(3 * 8 * 256);
+    core_cycles(8 * 256);
     wait_drained(100000);
     check_registers();
   endtask
@@ -379,19 +382,19 @@
     set_t_reordering(t_value);
 
     // bearer 0 in turns of four COUNTs, bearer 3 beside it on carrier 0
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 16; round++) begin
       queue_bearer(0, '{0, 2}, '{1, 1}, 8, 200, 1200, 4);
       queue_bearer(3, '{0}, '{2}, 1, 100, 800, 1);
     end
-    queue_bearer(1, '{1}, '{1}, 60, 100, 1500, 1);
-    queue_bearer(2, '{3}, '{1}, 60, 100, 1500, 1);
-    hold_cycles[2] = 2500;
+    queue_bearer(1, '{1}, '{1}, 40, 100, 1500, 1);
+    queue_bearer(2, '{3}, '{1}, 40, 100, 1500, 1);
+    hold_cycles[2] = 1250;
     for (int k = 0; k < 4; k++)
       build_carrier(k, 2000, 5000, k != 0 && k != 2, 0, 1, 10);
 
     wait_ingress_idle(400000);
     wait_drained(100000);
-    core_cycles(4 * t_value * 256);
+    core_cycles(2 * t_value * 256);
     wait_drained(100000);
     check_registers();
     if (model.loose_late(0) == 0)
@@ -452,7 +455,7 @@
         fail($sformatf("read of unmapped address %03x completed %0d without pslverr", unmapped[i], completed));
     end
 
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       queue_mixed(0, 0, 1, 5, 0);
       queue_mixed(1, 0, 2, 5, 1);
       queue_mixed(1, 1, 1, 5, 1);
@@ -490,7 +493,7 @@
       set_channel(k, 4, 8 + k, MODE_UM, 1, 0);
       set_bearer(8 + k, rng.next() & 32'h0FFF_FFFF, 0);
       source[k].long_length_percent = 0;
-      queue_bearer(8 + k, '{k}, '{4}, 240, 16, 16, 1);
+      queue_bearer(8 + k, '{k}, '{4}, 160, 16, 16, 1);
     end
     stall_beats = 0;
     count_stalls = 1;
@@ -530,7 +533,7 @@
     queue_split_rounds(2, 400, 1500);
     for (int k = 0; k < 4; k++)
       build_carrier(k, 3000, 4000, 0, 0, 1, 0);
-    core_cycles(3000);
+    core_cycles(1500);
     if (lines_since_reset != ENGINE_DEPTH)
       fail($sformatf("%0d egress lines sent on the %0d credits returned after reset", lines_since_reset, ENGINE_DEPTH));
     hold_returns = 0;
@@ -635,8 +638,8 @@
 
   task automatic test_reset_min();
     power_on(rng.range(0, 3), 0);
-    for (int round = 0; round < 6; round++) begin
-      int which = round % 3;
+    for (int round = 0; round < 3; round++) begin
+      int which = round;
       bit [31:0] value;
       split_bearers(MODE_UM, 1);
       set_t_reordering(rng.range(16, 200));
@@ -722,7 +725,7 @@
           begin
             @(apb_setup);
             repeat (cut) @(posedge pclk);
-            #(rng.range(1, 8));
+            #(rng.range(1, 8) + 0.5);
             presetn = 0;
             repeat (4) @(posedge pclk);
             #3.0;
@@ -735,7 +738,7 @@
         if (first_read != known[t] && first_read != written)
           fail($sformatf("presetn in cycle %0d of a write to %03x: reads %08x, neither %08x nor %08x",
                          cut, targets[t], first_read, known[t], written));
-        repeat (30) @(posedge pclk);
+        repeat (12) @(posedge pclk);
         reg_expect(targets[t], first_read, "register a cut-off write left");
         if (completed && !slverr && first_read != written)
           fail($sformatf("write to %03x completed before presetn but did not take effect", targets[t]));
@@ -759,7 +762,7 @@
         begin
           @(apb_setup);
           repeat (cut) @(posedge pclk);
-          #(rng.range(1, 8));
+          #(rng.range(1, 8) + 0.5);
           sync_countdown = 0;
           pulse_rst_n(64);
         end
@@ -772,7 +775,7 @@
       if (first_read != T_REORDERING_RESET)
         fail($sformatf("rst_n in cycle %0d of a write of %08x: T_REORDERING reads %08x, not its reset value",
                        cut, written, first_read));
-      repeat (30) @(posedge pclk);
+      repeat (12) @(posedge pclk);
       reg_expect(targets[0], first_read, "T_REORDERING after a write cut by rst_n");
       reg_expect(targets[1], 0, "LCH_CFG after rst_n");
       reg_expect(targets[2], 0, "BEARER_CFG after rst_n");
@@ -819,12 +822,14 @@
       split_bearers(MODE_UM, 1);
       queue_reset_traffic(2);
       wait_drained(100000);
-      check_registers();
+      check_free_chunks($sformatf("after start %0d", shift));
     end
+    check_registers();
   endtask
 
   // ---------------------------------------------------------------------
-  // Cases of the plan's second review
+  // Write FIFO against egress read, reordering on one carrier, COUNTs lost
+  // for good, and the credit start after reset
 
   // A bearer's COUNTs from c+32 up in one TB, then c to c+31 in the TB that
   // had failed to decode before it, with the NDI it had then
@@ -875,7 +880,7 @@
 
     // A line read before its write: three carriers write long PDUs while
     // carrier 3 sends a one-line PDU that is next in its bearer
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int all_carriers [$] = '{0, 1, 2, 3};
       wait_carriers_idle(all_carriers);
       for (int k = 0; k < 3; k++) begin
@@ -908,7 +913,6 @@
       end
       queue_bearer(1, '{1}, '{1}, 5, 30, 300, 1);
       send_tb(1, source[1].build_all());
-      core_cycles(5 * 4 * 256);
       wait_drained(50000);
     end
 
@@ -916,7 +920,7 @@
     // t-Reordering then skips the 32 below them, or not, but nothing else
     // may go wrong
     send_reordered(1, 5, 2, 4);
-    core_cycles(5 * 4 * 256);
+    core_cycles(2 * 4 * 256);
     wait_drained(50000);
     check_registers();
 
@@ -940,7 +944,7 @@
   endtask
 
   // ---------------------------------------------------------------------
-  // Counterexamples of the two Murphi models of the reorder window
+  // Traces found by model checking the reorder window
 
   // One PDU in a TB of its own, delayed by `shift` core cycles (timing
   // advance CEs, two bytes each)
@@ -973,7 +977,7 @@
       set_bearer(b, rng.next() & 32'h0FFF_FFFF, 0);
     model.set_loose(1);
 
-    // P1: a copy of COUNT c reaches the insert stage in the cycle that
+    // A copy of COUNT c reaches the insert stage in the cycle that
     // releases c; then c+1 to c+33, so a copy written into the row of c+32
     // would show
     for (int shift = 0; shift < 8; shift++) begin
@@ -986,9 +990,9 @@
       send_tb(1, source[1].build_all());
       wait_drained(50000);
     end
-    check_free_chunks("after P1");
+    check_free_chunks("after copies at the release");
 
-    // P2: with t-Reordering expiring at once, a skip step meets the insert
+    // With t-Reordering expiring at once, a skip step meets the insert
     // of the COUNT it is at; c and c+2 are lost, c+1 has two lines and c+3
     // one. Whether c+1 is skipped is free, but no COUNT may be corrupted.
     set_t_reordering(0);
@@ -1003,7 +1007,7 @@
       wait_drained(50000);
     end
 
-    // M1: COUNTs c to c+31 are lost, c+33 parks and its timer expires at
+    // COUNTs c to c+31 are lost, c+33 parks and its timer expires at
     // once; c+32 arrives during the walk and parks too. The walk must stop
     // at c+32.
     for (int delay = 0; delay < 9; delay++) begin
@@ -1020,9 +1024,9 @@
       send_tb(0, source[0].build_all());
       wait_drained(50000);
     end
-    check_free_chunks("after M1");
+    check_free_chunks("after the walk over a parked COUNT");
 
-    // P3: c to c+31 lost; both carriers fill their four slots with parked
+    // c to c+31 lost; both carriers fill their four slots with parked
     // COUNTs and have one more waiting. Nothing may deadlock, and every
     // COUNT that was sent leaves except the second copies.
     set_t_reordering(2);

@@ -95,14 +95,6 @@ package snowbell_reference_pkg;
     return part;
   endfunction
 
-  function automatic string octets_text(const ref octets_t data, input int first, input int count);
-    string text;
-    text = "";
-    for (int i = first; i < first + count && i < data.size(); i++)
-      text = {text, $sformatf("%02x", data[i])};
-    return text;
-  endfunction
-
   class pdcp_pdu;
     int bearer;
     int carrier;
