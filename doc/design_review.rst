@@ -255,3 +255,91 @@ Bench status
 On the RTL of commit 3ae6591, sign-off's bench check passed 11 of the 12
 runs named above. ``+test=apb_reset`` failed its check that ``apb_pready`` is
 low during ``presetn``, so R12 is not yet shown to hold.
+
+Review of the area changes
+==========================
+
+The top was cut to its cell budget with four changes: a write FIFO of four
+lines per line source (it was eight), a release queue of two entries in
+``egress``, four shared descriptor slots per carrier in ``count_derive`` with
+the candidate registered a cycle ahead, and one t-Reordering comparator that
+visits a bearer per ``core`` cycle. They were reviewed against the
+requirements and the specification, and the cases were run on the RTL of
+commit d2c6646 with throwaway stimulus that is not part of the testbench.
+
+The line credit loop was read from the RTL. A line launched at ``d2`` edge 0
+is in the top's edge register at edge 1 and in its write FIFO at edge 2. If
+it is written to its bank at once, the FIFO pops at edge 3, the credit pulse
+is registered by the partition at edge 4 and counted at edge 5, and the next
+line can leave at edge 6. The relay of carriers 0 and 3 adds a register each
+way, which makes 8 cycles. The first line of a PDU waits two more cycles at
+the FIFO head for its reservation. Four credits over 8 cycles give half a
+line per ``d2`` cycle, twice what a partition produces at full rate, and
+the FIFO and credits ride out a blocked head for about 28 ``d2`` cycles
+before the partition's line FIFO raises its hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Carrier 0 sends 16-byte PDUs (RLC UM) of its own bearer at full rate,
+       and carriers 1 to 3 send 1,500-byte PDUs of their own bearers at full
+       rate, about 96% of egress. When egress sends a run of one-line PDUs
+       it frees a chunk in every ``d2`` cycle, up to 45 cycles in a row, and
+       ``chunk_alloc`` makes no chain pop while a free is taken. The
+       1,500-byte writers then run out of open chunks, their FIFO heads wait
+       longer than four entries cover, and carriers 1 to 3 lost 3 to 16
+       ingress beats in each of three seeds. The same runs with eight
+       entries lost none.
+     - serious
+     - open
+     - not yet covered
+   * - A2
+     - In the traffic of A1 no bearer is split, yet carrier 0's bearer
+       parks. While egress reads three 1,500-byte PDUs (282 ``d2`` cycles),
+       carrier 0 delivers about 59 one-line PDUs, so its window of 32 fills,
+       36 to 66 descriptors park, all four slots of carrier 0 are taken and
+       its line port stops. Carrier 0 lost 379 to 500 of about 2,400 beats
+       (328 to 491 with eight FIFO entries). No PDU was lost. The
+       specification states that nothing parks within the merge reach.
+     - minor
+     - open
+     - not yet covered
+   * - A3
+     - RX_REORD is loaded with RX_NEXT when the start scan reaches the
+       bearer, up to 15 cycles after the timer should start, so it takes in
+       later arrivals. With RX_DELIV = *n*, ``T_REORDERING`` = 4 and COUNTs
+       *n* + 1 and *n* + 5 a few cycles apart, the timer started with
+       RX_REORD = *n* + 6 in 5 of 8 scan phases. The first expiry then
+       stepped RX_DELIV to *n* + 6, and COUNT *n* + 3, sent 1,250 cycles after
+       the first arrival, was discarded. TS 38.323 section 5.2.2.2 restarts
+       the timer at *n* + 2 with RX_REORD = *n* + 6 and delivers it, as the
+       RTL did in the other 3 phases.
+     - minor
+     - open
+     - not yet covered
+
+The other parts of the changes hold:
+
+* For 1,500-byte PDUs on four carriers a write FIFO of four is enough. The
+  ``+test=workload`` run had no ingress stall and no FIFO held more than two
+  lines, because a 1,500-byte PDU frees its chunks only once.
+* The release queue of two keeps egress busy, because ``egress`` takes the
+  next descriptor in the cycle of a PDU's last line and ``rel_ready``
+  depends only on the fill, while the release can push two descriptors per
+  ``d2`` cycle. A filled hole released 124 stored one-line PDUs of four
+  bearers, and egress sent them in 124 consecutive ``d2`` cycles.
+* Four slots keep up with small PDUs. A carrier hands on at most one
+  descriptor per two ``d2`` cycles and a slot is held for about 7 to 10
+  ``core`` cycles, so three slots are the most that traffic needs. The
+  16-byte part of ``+test=mixed`` had no stall beat and never used more than
+  two slots of a carrier.
+* An expiry seen up to 16 cycles late only holds a hole open longer, by far
+  less than one tick of 256 cycles, and TS 38.323 section 5.2.2.2 gives
+  every later step the same outcome.

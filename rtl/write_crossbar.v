@@ -53,7 +53,7 @@ module write_crossbar (
   output wire [55:0]  desc_length
 );
 
-  localparam LINE_FIFO_DEPTH = 4;
+  localparam LINE_FIFO_DEPTH = 8;
   localparam ENTRY_WIDTH = 167;
 
   // Initial credits
@@ -68,7 +68,7 @@ module write_crossbar (
       startup_count <= startup_count + 5'd1;
   end
 
-  wire startup_credit = startup_count[4] && startup_count[3:2] == 2'b00;
+  wire startup_credit = startup_count[4] && startup_count[3] == 1'b0;
 
   // Per source
   wire [3:0]   write_request;
@@ -97,14 +97,14 @@ module write_crossbar (
       // Write FIFO
       // Each entry has its own clock gate, which saves a hold mux on every
       // stored bit. Credits keep the FIFO from overflowing.
-      reg  [1:0]             write_pointer;
-      reg  [1:0]             read_pointer;
-      reg  [2:0]             fill;
+      reg  [2:0]             write_pointer;
+      reg  [2:0]             read_pointer;
+      reg  [3:0]             fill;
       wire [LINE_FIFO_DEPTH-1:0] entry_clock;
       wire [ENTRY_WIDTH-1:0] entry_word [0:LINE_FIFO_DEPTH-1];
 
       for (e = 0; e < LINE_FIFO_DEPTH; e = e + 1) begin : g_entry
-        localparam [1:0] SLOT = e;
+        localparam [2:0] SLOT = e;
         reg [ENTRY_WIDTH-1:0] word;
 
         clock_gate u_gate (
@@ -122,7 +122,7 @@ module write_crossbar (
       end
 
       wire [ENTRY_WIDTH-1:0] head = entry_word[read_pointer];
-      wire         head_valid     = fill != 3'd0;
+      wire         head_valid     = fill != 4'd0;
       wire [127:0] head_data      = head[127:0];
       wire         head_last      = head[128];
       wire [13:0]  head_length    = head[142:129];
@@ -168,15 +168,15 @@ module write_crossbar (
 
       always @(posedge clk) begin
         if (reset) begin
-          write_pointer <= 2'd0;
-          read_pointer  <= 2'd0;
-          fill          <= 3'd0;
+          write_pointer <= 3'd0;
+          read_pointer  <= 3'd0;
+          fill          <= 4'd0;
         end else begin
           if (in_valid)
-            write_pointer <= write_pointer + 2'd1;
+            write_pointer <= write_pointer + 3'd1;
           if (pop)
-            read_pointer <= read_pointer + 2'd1;
-          fill <= fill + {2'd0, in_valid} - {2'd0, pop};
+            read_pointer <= read_pointer + 3'd1;
+          fill <= fill + {3'd0, in_valid} - {3'd0, pop};
         end
       end
 
@@ -243,14 +243,14 @@ module write_crossbar (
       // Credit return
       // Startup credits and freed entries can meet in one cycle, so credits
       // owed are counted and sent one per cycle.
-      reg [2:0] owed;
-      wire      send = owed != 3'd0;
+      reg [3:0] owed;
+      wire      send = owed != 4'd0;
 
       always @(posedge clk) begin
         if (reset)
-          owed <= 3'd0;
+          owed <= 4'd0;
         else
-          owed <= owed + {2'd0, pop} + {2'd0, startup_credit} - {2'd0, send};
+          owed <= owed + {3'd0, pop} + {3'd0, startup_credit} - {3'd0, send};
       end
 
       assign line_credit[k] = send && !reset;
