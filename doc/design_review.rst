@@ -252,9 +252,10 @@ is fixed in the specification.
 Bench status
 ============
 
-On the RTL of commit 3ae6591, sign-off's bench check passed 11 of the 12
-runs named above. ``+test=apb_reset`` failed its check that ``apb_pready`` is
-low during ``presetn``, so R12 is not yet shown to hold.
+On the RTL of commit b033d8c, sign-off's bench check passed all 12 runs
+named above. The earlier failure of ``+test=apb_reset`` (``apb_pready`` seen
+high during ``presetn``) was a race in the bench, which sampled ``apb_pready``
+on the same edge on which it lowered ``presetn``.
 
 Review of the area changes
 ==========================
@@ -298,8 +299,8 @@ before the partition's line FIFO raises its hold.
        ingress beats in each of three seeds. The same runs with eight
        entries lost none.
      - serious
-     - open
-     - not yet covered
+     - The write FIFO is eight lines again (commit b033d8c).
+     - the review's own runs with eight lines; no bench case yet
    * - A2
      - In the traffic of A1 no bearer is split, yet carrier 0's bearer
        parks. While egress reads three 1,500-byte PDUs (282 ``d2`` cycles),

@@ -604,7 +604,7 @@ derived in ``plan.rst`` (Port budgets).
      - core
      - west
 
-The parameter ``LOGICAL_CHANNELS`` (16 by default, accepted from 16 to 32)
+The parameter ``LOGICAL_CHANNELS`` (18 by default, accepted from 16 to 32)
 sets the number of LCID entries. ``scan_out`` is tied to 0 in the RTL and
 driven once the chains are stitched. ``in_ready``, ``ce_valid``,
 ``seg_valid``, ``line_valid``, ``cfg_ack`` and the relay's valid, acknowledge
@@ -636,8 +636,8 @@ keep their order. The top uses neither ``line_first`` nor ``line_bytes``: a PDU
 starts on the line after a last line, and its bytes follow from its length.
 
 The partition sends a line only with a credit. Its counter resets to 0. The
-top returns its write FIFO depth (``LINE_FIFO_DEPTH``, 4) as one
-``line_credit`` pulse per ``d2`` cycle from 17 to 20 ``d2`` cycles after its
+top returns its write FIFO depth (``LINE_FIFO_DEPTH``, 8) as one
+``line_credit`` pulse per ``d2`` cycle from 17 to 24 ``d2`` cycles after its
 own reset release, then one pulse for every FIFO entry freed, never more than
 one per cycle. The partition registers the pulse, so a credit sampled at one
 edge pays for a line launched two edges later at the earliest. The top

@@ -64,8 +64,9 @@ costs no ``d4`` slot. A longer one fills the ingress skid buffer and drops
 ``in_ready``.
 
 The sizing parameter is ``LOGICAL_CHANNELS``, the number of entries of
-``lcid_table``. The RTL default is 16, which trial synthesis put nearest the
-23,000-cell partition, and any value from 16 to 32 is supported. Each entry
+``lcid_table``. The RTL default is 18, which trial synthesis put nearest the
+23,000-cell partition (23,097 logic cells at 18, 22,289 at 16, 32,117 at 32),
+and any value from 16 to 32 is supported. Each entry
 holds the mapping of one LCID and its three receive counters.
 
 Top ``snowbell``
@@ -324,7 +325,7 @@ longer than the worst release difference between two synchronizers (one
 ``d2`` cycle, plus one more for the relay register), so no credit is lost to a
 counter still held in reset:
 
-* the top returns ``LINE_FIFO_DEPTH`` (4) credits to each partition, one pulse
+* the top returns ``LINE_FIFO_DEPTH`` (8) credits to each partition, one pulse
   per ``d2`` cycle, then one per write FIFO entry freed,
 * the cipher engine, whose receive side shares ``rst_n``, returns its buffer
   depth (16 lines in the testbench) in the same way on ``eg_credit``.
@@ -342,9 +343,13 @@ holds its first and last chunk, so freeing a whole PDU is one link write onto
 the free list's tail.
 
 The egress read wins every bank conflict, and the writers to one bank take
-turns. A write waits in its source's write FIFO of four lines. Four are
-enough, because a partition sends one line per four ``d2`` cycles on average
-and four credits cover a credit round trip of about eight cycles. Because a
+turns. A write waits in its source's write FIFO of eight lines. A partition
+sends one line per four ``d2`` cycles on average, and the credit round trip is
+6 ``d2`` cycles (8 through a relay) plus about 2 for the reservation at the
+FIFO head. Four lines cover that, but not a FIFO head held by a run of egress
+frees: with carrier 0 sending 16-byte PDUs and the others 1,500-byte PDUs,
+four lines lost 3 to 16 ingress beats and eight lost none (see the review of
+the area changes in ``design_review.rst``). Because a
 line stream visits the banks in turn, the egress blocks each bank in one cycle
 of four.
 

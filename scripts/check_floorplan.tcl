@@ -173,6 +173,55 @@ foreach supply {VDD VSS} {
   }
 }
 
+# Supply connections
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne [$mterm getSigType] } {
+      incr unsupplied
+      if { $unsupplied <= 5 } {
+        fail "[$inst getName]/[$mterm getName] is not on a [$mterm getSigType] net"
+      }
+    }
+  }
+}
+if { $unsupplied > 5 } {
+  fail "$unsupplied supply pins in all are not on a supply net"
+}
+
+# Macros
+set grid [$tech getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if { ![$inst isPlaced] } {
+    fail "macro $name is not placed"
+    continue
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    fail "macro $name lies outside the die"
+  }
+  if { [$box xMin] % $grid || [$box yMin] % $grid } {
+    fail "macro $name is off the manufacturing grid"
+  }
+  foreach {other other_box} $macros {
+    if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+      && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      fail "macro $name overlaps $other"
+    }
+  }
+  lappend macros $name $box
+}
+
 # Signal pins
 set die_middle [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2.0}]
 set heights {}

@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(CARRIER_ROOT)/flow/common/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(CARRIER_ROOT)/flow/common/supply_connect.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
