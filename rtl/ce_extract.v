@@ -38,9 +38,16 @@ module ce_extract (
   wire [1:0]  position0 = ce_start[0] ? 2'd0 : position;
   reg  [31:0] with0;
 
+  // Byte lanes by case rather than an indexed part-select, whose shifted
+  // mask Yosys writes out in a form that simulates wrongly for lane 3.
   always @(*) begin
     with0 = base0;
-    with0[8*position0 +: 8] = byte0;
+    case (position0)
+      2'd0: with0[7:0]   = byte0;
+      2'd1: with0[15:8]  = byte0;
+      2'd2: with0[23:16] = byte0;
+      default: with0[31:24] = byte0;
+    endcase
   end
 
   wire [31:0] after0     = ce_done[0] ? 32'd0 : (ce_byte[0] ? with0 : partial);
@@ -51,7 +58,12 @@ module ce_extract (
 
   always @(*) begin
     with1 = base1;
-    with1[8*position1 +: 8] = byte1;
+    case (position1)
+      2'd0: with1[7:0]   = byte1;
+      2'd1: with1[15:8]  = byte1;
+      2'd2: with1[23:16] = byte1;
+      default: with1[31:24] = byte1;
+    endcase
   end
 
   wire [31:0] data0 = ce_byte[0] ? with0 : 32'd0;

@@ -3,4 +3,4 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # Supply pins of the repair buffers
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
