@@ -194,8 +194,11 @@ LCID                         Handling
 ===========================  ================================================
 
 A subPDU cut off by the end of its TB is handled as far as it goes. A
-cut-off subheader produces nothing, and a cut-off CE is neither sent nor
-counted. A cut-off MAC SDU bound for the line port is completed with zero
+cut-off subheader produces no output. ``UNKNOWN_COUNT`` is counted from the
+LCID byte alone, so a cut-off subheader of an LCID that the count covers
+(LCID 0, an LCID that is disabled, above ``LOGICAL_CHANNELS`` or in RLC mode
+3, and eLCIDs 33 and 34) adds one, as a whole one would. A cut-off CE is
+neither sent nor counted. A cut-off MAC SDU bound for the line port is completed with zero
 bytes up to the length in its L field, so the top still gets the lines that
 its length promised. One bound for the segment port, or cut off before its
 first PDCP byte, leaves on the segment port and ends with the TB's last byte.

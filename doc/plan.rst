@@ -423,8 +423,13 @@ adjacent cycles, can therefore never both be stored.
 
 Each carrier has four descriptor slots in ``count_derive``, which hold its
 waiting, its parked and its discarded descriptors (until their chunks are
-freed) alike. Within the merge reach nothing parks, and full rate needs
-three slots. A parked descriptor keeps its slot while later descriptors pass
+freed) alike. Full rate needs three slots. A descriptor parks when its
+COUNT is 32 or more past RX_DELIV, which happens when a leg runs ahead of the
+other, and also when a bearer of small PDUs gets 32 COUNTs ahead of the
+egress. The second case showed in the review of the area changes (finding
+A2): with carrier 0 sending 16-byte PDUs while egress was busy with three
+1,500-byte PDUs of other carriers, its four slots filled and its line port
+stopped for a while. No PDU is lost, but such a load stalls ingress. A parked descriptor keeps its slot while later descriptors pass
 it. It is sent through the window again when the release steps over its
 COUNT modulo 32, which is the step that brings it into the window, and at
 once after a ``BEARER_CFG`` or ``RX_DELIV`` write for its bearer. When all

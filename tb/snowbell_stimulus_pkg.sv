@@ -47,6 +47,7 @@ package snowbell_stimulus_pkg;
     bit ndi;
     bit [15:0] slot;
     int gap_percent;
+    int padding_start = -1;
     string note;
   endclass
 
@@ -175,6 +176,44 @@ package snowbell_stimulus_pkg;
       ce_bytes.push_back(8'(lcid));
       foreach (payload[i])
         ce_bytes.push_back(payload[i]);
+    endfunction
+
+    // Any subPDU, written out whole, ahead of the SDUs of the next TB
+    function void queue_bytes(const ref octets_t bytes);
+      foreach (bytes[i])
+        ce_bytes.push_back(bytes[i]);
+    endfunction
+
+    // A subPDU that is skipped without a count: LCID 47 to 56, by its fixed
+    // size or its L field
+    function void queue_random_skipped();
+      int sizes [10] = '{2, 2, 3, -1, 2, 2, -1, -1, -1, 1};
+      int lcid = rng.range(47, 56);
+      int size = sizes[lcid - 47];
+      octets_t bytes;
+      if (size < 0) begin
+        size = rng.range(0, 40);
+        mac_subheader(bytes, lcid, size, rng.chance(30));
+      end else begin
+        bytes.push_back(8'(lcid));
+      end
+      rng.append(bytes, size);
+      queue_bytes(bytes);
+    endfunction
+
+    // eLCID 33 (two eLCID bytes) or 34 (one), counted as unknown
+    function void queue_random_extended();
+      int lcid = rng.range(33, 34);
+      int size = rng.range(0, 40);
+      bit long_length = rng.chance(30);
+      octets_t bytes;
+      bytes.push_back({1'b0, long_length, 6'(lcid)});
+      rng.append(bytes, lcid == 33 ? 2 : 1);
+      if (long_length)
+        bytes.push_back(8'(size >> 8));
+      bytes.push_back(8'(size));
+      rng.append(bytes, size);
+      queue_bytes(bytes);
     endfunction
 
     function void queue_random_ce(int lcid);
@@ -358,6 +397,7 @@ package snowbell_stimulus_pkg;
 
       // padding
       if (tb.size() < size) begin
+        block.padding_start = tb.size();
         tb.push_back(8'd63);
         while (tb.size() < size)
           tb.push_back(rng.chance(50) ? 8'd0 : 8'(rng.next()));

@@ -358,6 +358,10 @@ module snowbell_tb;
         phase_errors++;
         fail("in_ready changed on a core edge that is not a d4 edge");
       end
+      if (!eg_valid && (eg_first || eg_last) && phase_errors < 5) begin
+        phase_errors++;
+        fail($sformatf("eg_first %b and eg_last %b while eg_valid is low", eg_first, eg_last));
+      end
     end
     previous_outputs = output_signature;
     previous_ready = ready_signature;
@@ -564,6 +568,8 @@ module snowbell_tb;
   bit [13:0] eg_length_open;
   int eg_lines_open = 0;
   longint pdus_out = 0;
+  // core edge of a bearer's first egress line since the test cleared it
+  longint first_line_edge [16];
 
   task automatic egress_edge();
     string problem;
@@ -573,6 +579,8 @@ module snowbell_tb;
     end
     if (!s_eg_valid)
       return;
+    if (s_eg_first && first_line_edge[s_eg_bearer] < 0)
+      first_line_edge[s_eg_bearer] = edge_number;
     if (s_eg_first) begin
       if (eg_open)
         fail($sformatf("eg_first inside PDU bearer %0d COUNT %0d", eg_bearer_open, eg_count_open));
@@ -594,6 +602,12 @@ module snowbell_tb;
                      eg_lines_open, eg_bearer_open, eg_count_open, s_eg_bytes));
     for (int i = 0; i <= s_eg_bytes; i++)
       eg_bytes_seen.push_back(s_eg_data[8 * i +: 8]);
+    for (int i = s_eg_bytes + 1; i < 16; i++)
+      if (s_eg_data[8 * i +: 8] != 0) begin
+        fail($sformatf("egress bearer %0d COUNT %0d: unused byte %0d of a line is %02x", eg_bearer_open, eg_count_open,
+                       i, s_eg_data[8 * i +: 8]));
+        break;
+      end
     eg_lines_open++;
     if (!s_eg_last)
       return;
@@ -661,8 +675,13 @@ module snowbell_tb;
       end
       if (s_seg_lcid[k] != seg_lcid_open[k])
         fail($sformatf("seg%0d_lcid changed inside a PDU", k));
+      if (!s_seg_last[k] && s_seg_bytes[k] != 2'd3)
+        fail($sformatf("seg%0d beat of %0d bytes is not the last of its PDU", k, s_seg_bytes[k] + 1));
       for (int i = 0; i <= s_seg_bytes[k]; i++)
         seg_bytes_seen[k].push_back(s_seg_data[k][8 * i +: 8]);
+      for (int i = s_seg_bytes[k] + 1; i < 4; i++)
+        if (s_seg_data[k][8 * i +: 8] != 0)
+          fail($sformatf("seg%0d: unused byte %0d of a beat is %02x", k, i, s_seg_data[k][8 * i +: 8]));
       if (s_seg_last[k]) begin
         seg_open[k] = 0;
         segments_out++;
@@ -691,6 +710,8 @@ module snowbell_tb;
       channel_used[k][n] = 0;
       channel_written[k][n] = 0;
     end
+    foreach (first_line_edge[b])
+      first_line_edge[b] = 0;
   end
 
   // ---------------------------------------------------------------------
@@ -1103,6 +1124,7 @@ module snowbell_tb;
   task automatic check_registers_now();
     bit [31:0] value;
     bit [31:0] final_rx_deliv [BEARERS];
+    model.settle();
     for (int i = 0; i < model.problems.size(); i++)
       fail(model.problems[i]);
     model.problems.delete();
@@ -1128,7 +1150,7 @@ module snowbell_tb;
       reg_expect(carrier_address(k, 0), model.tb_duplicates[k], $sformatf("TB_DUP_COUNT[%0d]", k));
       reg_expect(carrier_address(k, 1), model.unknown_count[k], $sformatf("UNKNOWN_COUNT[%0d]", k));
       reg_expect(carrier_address(k, 2), model.ce_count[k], $sformatf("CE_COUNT[%0d]", k));
-      for (int n = 1; n <= 16; n++) begin
+      for (int n = 1; n <= CHANNELS; n++) begin
         if (!channel_used[k][n])
           continue;
         reg_expect(channel_address(k, n, 0), model.channel_cfg[k][n - 1], $sformatf("LCH_CFG[%0d][%0d]", k, n - 1));

@@ -404,8 +404,11 @@
 
   // ---------------------------------------------------------------------
   // Every header form: RLC TM, UM with 6- and 12-bit SN, AM with 12- and
-  // 18-bit SN and STATUS PDUs, PDCP control PDUs, 18-bit PDCP SN, SN wrap,
-  // every CE, unknown LCIDs, short beats and gaps; then 16-byte PDUs
+  // 18-bit SN and STATUS PDUs, segments, PDCP control PDUs, 18-bit PDCP SN,
+  // every CE, eLCIDs, skipped and reserved LCIDs, unknown LCIDs, short beats
+  // and gaps. Then TBs cut short, forwarded copies, a bearer disabled while
+  // it holds PDUs, SN wraps, an LCH_CFG write under traffic, register
+  // writes that change nothing, and 16-byte PDUs.
 
   task automatic queue_mixed(int b, int k, int lcid, int count, bit am);
     for (int i = 0; i < count; i++) begin
@@ -416,7 +419,15 @@
       end else if (choice < 15 && am) begin
         source[k].queue_status(lcid, rng.range(3, 20));
       end else if (choice < 20) begin
-        source[k].queue_raw(k == 0 ? 3 : 0, random_octets(rng.range(1, 80)));
+        int unknown = rng.chance(50) ? rng.range(LOGICAL_CHANNELS + 1, CHANNELS) : (k == 0 ? 3 : 0);
+        source[k].queue_raw(unknown, random_octets(rng.range(1, 80)));
+      end else if (choice < 25 && source[k].channel[lcid].mode != MODE_TM) begin
+        // middle or last segment of an SDU the bench never completes
+        rlc_channel c = source[k].channel[lcid];
+        int top = c.mode == MODE_UM ? (c.long_sn ? 4095 : 63) : (c.long_sn ? 262143 : 4095);
+        octets_t rlc = source[k].segment_header(lcid, rng.range(2, 3), rng.range(0, top), rng.range(1, 9000));
+        rng.append(rlc, rng.range(1, 300));
+        source[k].queue_raw(lcid, rlc);
       end else begin
         bit [31:0] number;
         octets_t pdu = bearer_source_of[b].take(rng.range(5, 1800), number);
@@ -425,28 +436,329 @@
     end
   endtask
 
+  // A TB whose bytes the test writes itself, on the carrier's HARQ turn
+  task automatic send_bytes(int k, octets_t bytes);
+    transport_block block = source[k].build_all();
+    foreach (bytes[i])
+      block.bytes.push_back(bytes[i]);
+    send_tb(k, block);
+  endtask
+
+  // RLC AM data header of a complete SDU with a 12-bit SN
+  function automatic octets_t am_header(int sn);
+    octets_t header;
+    header.push_back({2'b10, 2'b00, 4'(sn >> 8)});
+    header.push_back(8'(sn));
+    return header;
+  endfunction
+
+  // TBs cut off inside their last subPDU: a PDU for the line port, a
+  // complete SDU cut after its RLC header, segments, CEs and subheaders
+  task automatic send_cut(int k, int lcid, int b, int kind);
+    octets_t tail;
+    octets_t rlc;
+    int keep;
+    bit [31:0] number;
+    if (rng.chance(50)) begin
+      octets_t pdu = bearer_source_of[b].take(rng.range(5, 200), number);
+      source[k].queue_pdu(lcid, pdu, number);
+    end
+    source[k].queue_random_ce(61);
+    case (kind)
+      // line port: at least the PDCP header and one byte arrive
+      0: begin
+        octets_t pdu = bearer_source_of[b].take(rng.range(40, 700), number);
+        rlc = {source[k].complete_header(lcid), pdu};
+        keep = rlc.size() - pdu.size() + (bearer_source_of[b].sn18 ? 3 : 2) + 1;
+        keep = rng.range(keep, rlc.size() - 1);
+      end
+      // complete SDU, nothing after its RLC header
+      1: begin
+        rlc = source[k].complete_header(lcid);
+        keep = rlc.size();
+        rlc = {rlc, bearer_source_of[b].data_pdu(0, rng.range(10, 300))};
+      end
+      // last or middle segment
+      2: begin
+        int si = rng.range(2, 3);
+        int top = source[k].channel[lcid].mode == MODE_UM ? (source[k].channel[lcid].long_sn ? 4095 : 63)
+                                                          : (source[k].channel[lcid].long_sn ? 262143 : 4095);
+        rlc = source[k].segment_header(lcid, si, rng.range(0, top), rng.range(1, 9000));
+        rng.append(rlc, rng.range(10, 300));
+        keep = rng.range(rlc.size() - 8, rlc.size() - 1);
+      end
+      // CE without all its bytes
+      3: begin
+        int kinds [3] = '{57, 58, 61};
+        int ce = kinds[rng.range(0, 2)];
+        tail.push_back(8'(ce));
+        rng.append(tail, ce == 57 ? rng.range(0, 3) : 0);
+      end
+      // subheader without all its bytes
+      default: begin
+        int form = rng.range(0, 3);
+        if (form == 0)
+          tail.push_back(8'(lcid));
+        else if (form == 1)
+          tail = '{{2'b01, 6'(lcid)}, 8'(rng.range(1, 3))};
+        else if (form == 2)
+          tail = '{{2'b01, 6'd33}, 8'(rng.next()), 8'(rng.next()), 8'd1};
+        else
+          tail.push_back({1'b0, rng.next() & 1'b1, 6'(rng.chance(50) ? 0 : rng.range(LOGICAL_CHANNELS + 1, 34))});
+      end
+    endcase
+    if (kind <= 2) begin
+      carrier_source::mac_subheader(tail, lcid, rlc.size(), rng.chance(50));
+      for (int i = 0; i < keep; i++)
+        tail.push_back(rlc[i]);
+    end
+    send_bytes(k, tail);
+  endtask
+
+  // A first segment (SI = 01) holding the PDCP header of a data PDU
+  function automatic octets_t first_segment(int k, int lcid, const ref octets_t pdu);
+    octets_t rlc;
+    rlc_channel c = source[k].channel[lcid];
+    int part = rng.range(4, pdu.size() - 1);
+    rlc = source[k].segment_header(lcid, 1, c.um_sn, 0);
+    c.um_sn = (c.um_sn + 1) % (c.long_sn ? 4096 : 64);
+    for (int i = 0; i < part; i++)
+      rlc.push_back(pdu[i]);
+    return rlc;
+  endfunction
+
+  // A forwarded copy and a complete copy of one COUNT above a hole: the
+  // forwarded one first, the complete one first, or both at once
+  task automatic send_forwarded_race(int b, int lcid, int order);
+    int pair [$];
+    bit [31:0] hole;
+    bit [31:0] number;
+    octets_t hole_pdu;
+    octets_t pdu;
+    octets_t segment;
+    pair = rng.chance(50) ? '{1, 2} : '{2, 1};
+    hole_pdu = bearer_source_of[b].take(rng.range(8, 60), hole);
+    pdu = bearer_source_of[b].take(rng.range(8, 16), number);
+    segment = first_segment(pair[0], lcid, pdu);
+    wait_carriers_idle(pair);
+    if (order == 2) begin
+      model.declare_race(b, number);
+      repeat (rng.range(0, 3))
+        source[pair[0]].queue_random_ce(61);
+      repeat (rng.range(0, 3))
+        source[pair[1]].queue_random_ce(61);
+      source[pair[0]].queue_raw(lcid, segment);
+      send_tb(pair[0], source[pair[0]].build_all());
+      source[pair[1]].queue_pdu(lcid, pdu, number);
+      send_tb(pair[1], source[pair[1]].build_all());
+    end else begin
+      if (order == 0)
+        source[pair[0]].queue_raw(lcid, segment);
+      else
+        source[pair[0]].queue_pdu(lcid, pdu, number);
+      send_tb(pair[0], source[pair[0]].build_all());
+      wait_carriers_idle(pair);
+      wait_drained(20000);
+      core_cycles(200);
+      if (order == 0)
+        source[pair[1]].queue_pdu(lcid, pdu, number);
+      else
+        source[pair[1]].queue_raw(lcid, segment);
+      send_tb(pair[1], source[pair[1]].build_all());
+    end
+    wait_carriers_idle(pair);
+    wait_drained(20000);
+    core_cycles(200);
+    source[pair[1]].queue_pdu(lcid, hole_pdu, hole);
+    send_tb(pair[1], source[pair[1]].build_all());
+    wait_drained(20000);
+  endtask
+
+  // Eight COUNTs across an SN wrap, those after the wrap first, then a copy
+  // of one from before the wrap, which is now below RX_DELIV
+  task automatic send_across_wrap(int k, int lcid, int b);
+    int order [8] = '{6, 5, 7, 1, 3, 2, 0, 4};
+    octets_t pdus [8];
+    bit [31:0] numbers [8];
+    int carrier [$] = '{k};
+    for (int i = 0; i < 8; i++)
+      pdus[i] = bearer_source_of[b].take(rng.range(20, 400), numbers[i]);
+    wait_carriers_idle(carrier);
+    foreach (order[i])
+      source[k].queue_pdu(lcid, pdus[order[i]], numbers[order[i]]);
+    send_tb(k, source[k].build_all());
+    wait_drained(20000);
+    source[k].queue_pdu(lcid, pdus[2], numbers[2]);
+    send_tb(k, source[k].build_all());
+    wait_drained(20000);
+  endtask
+
+  // Bearer b holds PDUs above a hole when it is disabled: they leave in
+  // COUNT order, and PDUs that come while it is disabled are discarded
+  task automatic disable_holding(int k, int lcid, int b, bit [31:0] restart);
+    bit [31:0] hole;
+    bit [31:0] number;
+    octets_t hole_pdu;
+    int carrier [$] = '{k};
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    hole_pdu = bearer_source_of[b].take(rng.range(20, 200), hole);
+    queue_bearer(b, '{k}, '{lcid}, 5, 20, 600, 1);
+    send_tb(k, source[k].build_all());
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    core_cycles(300);
+
+    // the RX_DELIV write waits until the window is empty
+    model.write_bearer_enable(b, 0);
+    reg_write(bearer_cfg_address(b), 0);
+    model.write_rx_deliv(b, restart);
+    reg_write(rx_deliv_address(b), restart);
+    wait_drained(20000);
+
+    // late PDUs, the hole and a forwarded copy, all while disabled
+    queue_bearer(b, '{k}, '{lcid}, 2, 20, 300, 1);
+    source[k].queue_pdu(lcid, hole_pdu, hole);
+    begin
+      octets_t pdu = bearer_source_of[b].take(rng.range(20, 100), number);
+      source[k].queue_raw(lcid, first_segment(k, lcid, pdu));
+    end
+    send_tb(k, source[k].build_all());
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    core_cycles(200);
+
+    reg_write(bearer_cfg_address(b), 1);
+    model.write_bearer_enable(b, 1);
+    bearer_source_of[b].next_count = restart;
+  endtask
+
+  // An LCH_CFG write lands while its LCID's long PDU is being parsed: the
+  // next subheader of the LCID uses the new entry
+  task automatic change_during_traffic(int k, int lcid, int old_bearer, int new_bearer);
+    octets_t tb;
+    octets_t rlc;
+    bit [31:0] number;
+    bit [31:0] new_word;
+    int positions [4];
+    longint first_beat;
+    int carrier [$] = '{k};
+    int am_sn = rng.range(0, 4095);
+    new_word = channel_word(1, new_bearer, MODE_AM, 0, 0);
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    if (source[k].pending() != 0 || source[k].ce_bytes.size() != 0)
+      fail("bench: carrier source not empty before the LCH_CFG change");
+
+    // A on the old entry, B and C on the new one, D once it is disabled
+    positions[0] = 0;
+    rlc = {source[k].complete_header(lcid), bearer_source_of[old_bearer].take(3000, number)};
+    carrier_source::mac_subheader(tb, lcid, rlc.size(), 1);
+    tb = {tb, rlc};
+    positions[1] = tb.size();
+    rlc = {am_header(am_sn), bearer_source_of[new_bearer].take(rng.range(20, 200), number)};
+    carrier_source::mac_subheader(tb, lcid, rlc.size(), 1);
+    tb = {tb, rlc};
+    positions[2] = tb.size();
+    rlc = {am_header(am_sn + 1), bearer_source_of[new_bearer].take(3000, number)};
+    carrier_source::mac_subheader(tb, lcid, rlc.size(), 1);
+    tb = {tb, rlc};
+    positions[3] = tb.size();
+    rlc = random_octets(rng.range(10, 60));
+    carrier_source::mac_subheader(tb, lcid, rlc.size(), 0);
+    tb = {tb, rlc};
+
+    model.schedule_channel(k, lcid, new_word, positions[1]);
+    model.schedule_channel(k, lcid, 0, positions[3]);
+    first_beat = enqueued_beats[k];
+    send_bytes(k, tb);
+    for (int step = 0; step < 2; step++) begin
+      while (accepted_beats[k] < first_beat + positions[2 * step] / 8 + 8)
+        @(posedge clk_core);
+      reg_write(channel_address(k, lcid, 0), step == 0 ? new_word : 0);
+      if (accepted_beats[k] > first_beat + positions[2 * step + 1] / 8)
+        fail($sformatf("LCH_CFG write %0d ended after the next subheader had arrived, so it tests nothing", step));
+    end
+    source[k].channel[lcid].enable = 0;
+    wait_drained(20000);
+  endtask
+
+  // Writes that must change nothing, and bits that read 0
+  task automatic write_read_only();
+    bit [31:0] value;
+    bit slverr;
+    bit completed;
+    bit [11:0] read_only [$] = '{ADDR_ID, ADDR_STATUS, ADDR_DISCARD, ADDR_OVERSIZE, ADDR_SKIP};
+    bit [11:0] unaligned [4] = '{12'h001, 12'h086, 12'h40B, 12'hC03};
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 3; r++)
+        read_only.push_back(carrier_address(k, r));
+      for (int r = 1; r < 4; r++)
+        read_only.push_back(channel_address(k, 1, r));
+    end
+    foreach (read_only[i])
+      reg_write(read_only[i], rng.next() | 32'h1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // entries at or above LOGICAL_CHANNELS
+    for (int n = LOGICAL_CHANNELS + 1; n <= CHANNELS; n += rng.range(1, 5)) begin
+      int k = rng.range(0, 3);
+      reg_write(channel_address(k, n, 0), channel_word(1, rng.range(0, 15), rng.range(0, 2), 1, 0));
+      reg_expect(channel_address(k, n, 0), 0, $sformatf("LCH_CFG[%0d][%0d] above the table", k, n - 1));
+      watch_channel(k, n);
+    end
+
+    // bits not listed
+    reg_write(ADDR_T_REORDERING, 32'hFFFF_0000 | 32'(model.t_reordering));
+    reg_write(bearer_cfg_address(15), 32'hFFFF_FFFF);
+    reg_write(channel_address(0, 6, 0), 32'hFFFF_FE00 | model.channel_cfg[0][5]);
+    value = rng.next();
+    model.write_rx_deliv(15, value);
+    reg_write(rx_deliv_address(15), value);
+
+    foreach (unaligned[i]) begin
+      apb_transfer(i % 2, unaligned[i], 32'hFFFF_FFFF, value, slverr, completed);
+      if (!completed || !slverr)
+        fail($sformatf("access to unaligned address %03x completed %0d without pslverr", unaligned[i], completed));
+    end
+  endtask
+
   task automatic test_mixed();
     bit [31:0] value;
     bit slverr;
     bit completed;
     bit [11:0] unmapped [7] = '{12'h018, 12'h07C, 12'h100, 12'h3FC, 12'hC0C, 12'hD00, 12'hFFC};
+    int cut_carrier [$] = '{0, 0, 1, 1, 2, 2, 3, 3};
+    int cut_lcid [$] = '{1, 2, 1, 2, 1, 17, 1, 16};
+    int cut_bearer [$] = '{0, 1, 1, 2, 3, 6, 4, 15};
     power_on(rng.range(0, 3), rng.range(0, 12));
     set_channel(0, 1, 0, MODE_UM, 0, 0);
     set_channel(0, 2, 1, MODE_AM, 0, 1);
     watch_channel(0, 3);
+    set_channel(0, 6, 0, 3, 0, 0);
     set_channel(1, 1, 1, MODE_AM, 1, 1);
     set_channel(1, 2, 2, MODE_TM, 0, 0);
     set_channel(1, 5, 0, MODE_UM, 1, 0);
+    set_channel(1, 9, 14, MODE_UM, 1, 0);
+    set_channel(1, LOGICAL_CHANNELS + 1, 1, MODE_UM, 1, 0);
     set_channel(2, 1, 3, MODE_UM, 1, 1);
     set_channel(2, 7, 5, MODE_AM, 0, 0);
+    set_channel(2, 9, 14, MODE_UM, 1, 0);
+    set_channel(2, 17, 6, MODE_AM, 1, 0);
+    set_channel(2, CHANNELS, 3, MODE_UM, 1, 1);
     set_channel(3, 1, 4, MODE_UM, 1, 0);
     set_channel(3, 16, 15, MODE_UM, 0, 0);
+    set_channel(3, 18, 7, MODE_UM, 1, 1);
     set_bearer(0, rng.next() & 32'h0FFF_FFFF, 0);
     set_bearer(1, 32'h0ABF_FFF0, 1);
     set_bearer(2, rng.next() & 32'h0FFF_FFFF, 0);
     set_bearer(3, 32'h0003_FFF8, 1);
     set_bearer(4, 32'h0000_0FF8, 0);
     set_bearer(5, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(6, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(7, 32'h0123_FFFB, 1);
+    set_bearer(12, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(14, rng.next() & 32'h0FFF_FFFF, 0);
     set_bearer(15, rng.next() & 32'h0FFF_FFFF, 0);
 
     for (int i = 0; i < 7; i++) begin
@@ -460,10 +772,12 @@
       queue_mixed(1, 0, 2, 5, 1);
       queue_mixed(1, 1, 1, 5, 1);
       queue_mixed(0, 1, 5, 4, 0);
-      queue_mixed(3, 2, 1, 6, 0);
+      queue_mixed(3, 2, 1, 5, 0);
       queue_mixed(5, 2, 7, 4, 1);
+      queue_mixed(6, 2, 17, 2, 1);
       queue_mixed(4, 3, 1, 6, 0);
       queue_mixed(15, 3, 16, 4, 0);
+      source[0].queue_raw(6, random_octets(rng.range(1, 40)));
       // TM carries no header, so it never splits
       for (int i = 0; i < 3; i++) begin
         bit [31:0] number;
@@ -477,16 +791,51 @@
         transport_block block;
         repeat (rng.range(0, 2))
           source[k].queue_random_ce(rng.range(57, 62));
+        if (rng.chance(20))
+          source[k].queue_random_skipped();
+        if (rng.chance(15))
+          source[k].queue_random_extended();
+        // an enabled LCID with L = 0
+        if (rng.chance(10)) begin
+          octets_t empty = '{8'd1, 8'd0};
+          source[k].queue_bytes(empty);
+        end
         if (k == 1 && source[k].items.size() != 0 && source[k].items[0].lcid == 2)
           block = source[k].build(rng.range(20, 3000), 0);
         else
           block = source[k].build(rng.range(20, 3000), 1);
+        // a reserved LCID where the padding was: the rest is ignored
+        if (block.padding_start >= 0 && rng.chance(20))
+          block.bytes[block.padding_start] = 8'(rng.range(35, 46));
         block.gap_percent = 20;
         send_tb(k, block);
       end
     end
     wait_drained(200000);
     check_free_chunks("after mixed traffic");
+
+    // TBs cut off inside their last subPDU
+    for (int kind = 0; kind < 5; kind++)
+      foreach (cut_carrier[i]) begin
+        int k = cut_carrier[i];
+        if ((kind == 1 || kind == 2) && source[k].channel[cut_lcid[i]].mode == MODE_TM)
+          continue;
+        send_cut(k, cut_lcid[i], cut_bearer[i], kind);
+      end
+    wait_drained(50000);
+
+    // a forwarded and a complete copy of one COUNT, in each order and at once
+    for (int round = 0; round < 6; round++)
+      send_forwarded_race(14, 9, round % 3);
+
+    // bearer 6 disabled while it holds PDUs, then COUNTs across a 12-bit
+    // SN wrap; then an 18-bit wrap on bearer 7
+    disable_holding(2, 17, 6, 32'h0000_0FFB);
+    send_across_wrap(2, 17, 6);
+    send_across_wrap(3, 18, 7);
+
+    change_during_traffic(3, 18, 7, 12);
+    write_read_only();
 
     // 16-byte PDUs on four carriers at full rate
     for (int k = 0; k < 4; k++) begin
@@ -905,15 +1254,31 @@
 
     // COUNTs lost for good: gaps of 31, 32 and 40 below a PDU, stepped over
     // by t-Reordering without discarding the PDU that waited
+    // The skip must come between (T - 1) x 256 cycles after the first beat
+    // and T x 256 after the last, plus the timer's polling and pipeline
     set_t_reordering(4);
     foreach (gaps[i]) begin
+      longint first_beat;
+      longint first_edge;
+      longint last_edge;
       for (int j = 0; j < gaps[i]; j++) begin
         model.declare_lost(1, bearer_source_of[1].next_count);
         bearer_source_of[1].next_count++;
       end
       queue_bearer(1, '{1}, '{1}, 5, 30, 300, 1);
+      first_beat = enqueued_beats[1];
       send_tb(1, source[1].build_all());
+      first_line_edge[1] = -1;
+      while (accepted_beats[1] <= first_beat)
+        @(posedge clk_core);
+      first_edge = edge_number;
+      while (accepted_beats[1] < enqueued_beats[1])
+        @(posedge clk_core);
+      last_edge = edge_number;
       wait_drained(50000);
+      if (first_line_edge[1] < first_edge + 3 * 256 || first_line_edge[1] > last_edge + 4 * 256 + 250)
+        fail($sformatf("gap of %0d: t-Reordering of 4 released the PDUs %0d cycles after their first beat and %0d after the last",
+                       gaps[i], first_line_edge[1] - first_edge, first_line_edge[1] - last_edge));
     end
 
     // Four parked PDUs take every slot, which is past the merge reach:

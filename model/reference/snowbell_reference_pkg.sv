@@ -14,6 +14,8 @@ package snowbell_reference_pkg;
 
   localparam int CARRIERS = 4;
   localparam int CHANNELS = 32;
+  // LCH_CFG entries of the design as built (its LOGICAL_CHANNELS default)
+  localparam int LOGICAL_CHANNELS = 18;
   localparam int BEARERS = 16;
   localparam int HARQ_PROCESSES = 16;
   localparam int CHUNKS = 256;
@@ -101,6 +103,8 @@ package snowbell_reference_pkg;
     int lcid;
     bit [31:0] count;
     octets_t bytes;
+    // a data copy that raced a forwarded copy of its COUNT
+    bit optional;
   endclass
 
   class segment_pdu;
@@ -123,8 +127,10 @@ package snowbell_reference_pkg;
     pdcp_pdu stored[bit [31:0]];
     bit forwarded[bit [31:0]];
     bit lost[bit [31:0]];
+    bit race[bit [31:0]];
     pdcp_pdu expected[$];
     int discards;
+    int race_lost;
     int skips;
     int forwards;
 
@@ -183,6 +189,14 @@ package snowbell_reference_pkg;
     int unsigned channel_bytes[CARRIERS][CHANNELS];
     int unsigned channel_segments[CARRIERS][CHANNELS];
     int unsigned oversize_count;
+    int unsigned retired_discards;
+    int unsigned retired_skips;
+
+    // LCH_CFG writes that land inside a TB, from a byte position on
+    int change_carrier[$];
+    int change_lcid[$];
+    int change_position[$];
+    bit [31:0] change_value[$];
 
     string problems[$];
 
@@ -218,25 +232,86 @@ package snowbell_reference_pkg;
         end
       end
       oversize_count = 0;
+      retired_discards = 0;
+      retired_skips = 0;
+      change_carrier.delete();
+      change_lcid.delete();
+      change_position.delete();
+      change_value.delete();
     endfunction
 
     // Configuration, mirrored from the APB writes
 
+    // Entries at or above LOGICAL_CHANNELS ignore writes
     function void write_channel(int carrier, int lcid, bit [31:0] value);
+      if (lcid > LOGICAL_CHANNELS)
+        return;
       channel_cfg[carrier][lcid - 1] = value & 32'h1FF;
     endfunction
 
+    // The bench writes the design when the parser is at `position` of the
+    // next TB of the carrier, so subheaders from there on see the new value
+    function void schedule_channel(int carrier, int lcid, bit [31:0] value, int position);
+      change_carrier.push_back(carrier);
+      change_lcid.push_back(lcid);
+      change_value.push_back(value);
+      change_position.push_back(position);
+    endfunction
+
+    function void apply_changes(int carrier, int position);
+      for (int i = 0; i < change_carrier.size(); i++) begin
+        if (change_carrier[i] != carrier || change_position[i] > position)
+          continue;
+        write_channel(carrier, change_lcid[i], change_value[i]);
+        change_carrier.delete(i);
+        change_lcid.delete(i);
+        change_value.delete(i);
+        change_position.delete(i);
+        i--;
+      end
+    endfunction
+
+    // Disabling a bearer releases what its window holds in COUNT order and
+    // steps over the holes without counting them
     function void write_bearer_enable(int b, bit enable);
+      bearer_state state = bearer[b];
       bearer_enable[b] = enable;
+      if (enable)
+        return;
+      while (state.stored.size() != 0) begin
+        bit [31:0] count;
+        void'(state.stored.first(count));
+        if (!state.loose)
+          state.expected.push_back(state.stored[count]);
+        state.stored.delete(count);
+      end
+      state.forwarded.delete();
+      state.lost.delete();
     endfunction
 
     // Only takes effect while the bearer is disabled, as the register does
     function void write_rx_deliv(int b, bit [31:0] value);
+      bearer_state old;
       if (bearer_enable[b])
         return;
+      old = bearer[b];
+      if (old.loose && old.copies != 0)
+        problems.push_back($sformatf("model: RX_DELIV of timing-dependent bearer %0d written after traffic", b));
+      retired_discards += old.discards + old.race_lost;
+      retired_skips += old.skips;
+      old.discards = 0;
+      old.race_lost = 0;
+      old.skips = 0;
       bearer_start[b] = value;
       bearer[b] = new(value);
       bearer[b].loose = loose_bearer[b];
+      bearer[b].expected = old.expected;
+    endfunction
+
+    // Both copies of this COUNT reach the window close together, so either
+    // may be first
+    function void declare_race(int b, bit [31:0] count);
+      bearer[b].race[count] = 1;
     endfunction
 
     // The bench marks bearers whose holes are left to t-Reordering on purpose
@@ -266,24 +341,27 @@ package snowbell_reference_pkg;
       while (position < tb.size()) begin
         bit [7:0] header;
         int lcid;
+        int size;
         header = tb[position];
         lcid = header[5:0];
+        apply_changes(carrier, position);
 
         // padding to the end
         if (lcid == 63)
           break;
 
-        // fixed-size CEs
-        if (lcid >= 57 && lcid <= 62) begin
-          int size;
-          case (lcid)
-            57: size = 4;
-            58: size = 1;
-            61: size = 1;
-            62: size = 6;
-            default: size = 0;
-          endcase
-          if (lcid != 62) begin
+        // a reserved code ends the TB
+        if (lcid >= 35 && lcid <= 46) begin
+          unknown_count[carrier]++;
+          break;
+        end
+
+        // fixed sizes: CEs, and codes that are skipped
+        size = fixed_size(lcid);
+        if (size >= 0) begin
+          if (position + 1 + size > tb.size())
+            break;
+          if (lcid >= 57 && lcid <= 61) begin
             control_element ce = new();
             ce.kind = 61 - lcid;
             ce.data = 0;
@@ -298,43 +376,76 @@ package snowbell_reference_pkg;
           continue;
         end
 
-        // MAC SDU with an 8- or 16-bit L field
-        if (lcid <= 32) begin
-          int length;
+        // an L field, after the eLCID bytes of 33 and 34
+        begin
+          int extension;
           int header_size;
+          int length;
+          int available;
           octets_t sdu;
-          header_size = header[6] ? 3 : 2;
-          length = header[6] ? {tb[position + 1], tb[position + 2]} : int'(tb[position + 1]);
-          sdu = octets_slice(tb, position + header_size, length);
-          if (position + header_size + length > tb.size())
-            problems.push_back($sformatf("model: carrier %0d subPDU at %0d overruns the TB", carrier, position));
+          extension = lcid == 33 ? 2 : (lcid == 34 ? 1 : 0);
+          header_size = 1 + extension + (header[6] ? 2 : 1);
+          // A cut-off subheader is counted by its LCID byte alone
+          if (position + header_size > tb.size()) begin
+            if (lcid < 47 && !(lcid >= 1 && lcid <= LOGICAL_CHANNELS && channel_cfg[carrier][lcid - 1][0] &&
+                               channel_cfg[carrier][lcid - 1][6:5] != 3))
+              unknown_count[carrier]++;
+            break;
+          end
+          length = header[6] ? {tb[position + 1 + extension], tb[position + 2 + extension]}
+                             : int'(tb[position + 1 + extension]);
+          available = tb.size() - position - header_size;
+          if (available > length)
+            available = length;
+          sdu = octets_slice(tb, position + header_size, available);
           position += header_size + length;
-          if (lcid >= 1 && channel_cfg[carrier][lcid - 1][0] && channel_cfg[carrier][lcid - 1][6:5] != 3)
-            take_sdu(carrier, lcid, sdu);
-          else
+          if (lcid >= 47)
+            continue;
+          if (lcid >= 1 && lcid <= LOGICAL_CHANNELS && channel_cfg[carrier][lcid - 1][0] &&
+              channel_cfg[carrier][lcid - 1][6:5] != 3) begin
+            if (length != 0 && available == 0)
+              problems.push_back($sformatf("model: carrier %0d SDU cut off right after its subheader", carrier));
+            else if (length != 0)
+              take_sdu(carrier, lcid, sdu, length);
+          end else begin
             unknown_count[carrier]++;
-          continue;
+          end
         end
-
-        problems.push_back($sformatf("model: carrier %0d LCID %0d is outside the bench's stimulus", carrier, lcid));
-        break;
       end
     endfunction
 
+    // Bytes after the subheader of a code without an L field, -1 otherwise
+    static function int fixed_size(int lcid);
+      case (lcid)
+        47, 48, 51, 52: return 2;
+        49: return 3;
+        56: return 1;
+        57: return 4;
+        58: return 1;
+        59, 60: return 0;
+        61: return 1;
+        62: return 6;
+        default: return -1;
+      endcase
+    endfunction
+
     // RLC header by mode
-    function void take_sdu(int carrier, int lcid, const ref octets_t sdu);
+    // A cut-off SDU (fewer bytes than `length`) is handled as far as it goes
+    function void take_sdu(int carrier, int lcid, const ref octets_t sdu, input int length);
       bit [31:0] cfg;
       int mode;
       bit long_sn;
       int header_size;
       int si;
+      bit cut;
       octets_t pdcp;
       cfg = channel_cfg[carrier][lcid - 1];
       mode = cfg[6:5];
       long_sn = cfg[7];
+      cut = sdu.size() < length;
 
       if (mode == MODE_TM) begin
-        take_complete(carrier, lcid, sdu, sdu);
+        take_complete(carrier, lcid, sdu, sdu, length);
         return;
       end
 
@@ -342,7 +453,7 @@ package snowbell_reference_pkg;
         si = sdu[0][7:6];
         if (si == 0) begin
           pdcp = octets_slice(sdu, 1, sdu.size() - 1);
-          take_complete(carrier, lcid, sdu, pdcp);
+          take_complete(carrier, lcid, sdu, pdcp, length - 1);
           return;
         end
         header_size = long_sn ? 2 : 1;
@@ -355,8 +466,12 @@ package snowbell_reference_pkg;
         si = sdu[0][5:4];
         header_size = long_sn ? 3 : 2;
         if (si == 0) begin
+          if (sdu.size() < header_size) begin
+            take_segment(carrier, lcid, sdu);
+            return;
+          end
           pdcp = octets_slice(sdu, header_size, sdu.size() - header_size);
-          take_complete(carrier, lcid, sdu, pdcp);
+          take_complete(carrier, lcid, sdu, pdcp, length - header_size);
           return;
         end
       end
@@ -364,6 +479,8 @@ package snowbell_reference_pkg;
       // Segments go out whole, a first segment also forwards its COUNT
       take_segment(carrier, lcid, sdu);
       if (si == 1) begin
+        if (cut)
+          problems.push_back($sformatf("model: carrier %0d first segment cut off", carrier));
         pdcp = octets_slice(sdu, header_size, sdu.size() - header_size);
         if (pdcp.size() >= pdcp_header_size(carrier, lcid) && pdcp[0][7])
           take_forwarded(carrier, lcid, pdcp);
@@ -388,7 +505,10 @@ package snowbell_reference_pkg;
       return {pdcp[0][3:0], pdcp[1]};
     endfunction
 
-    function void take_complete(int carrier, int lcid, const ref octets_t rlc_pdu, const ref octets_t pdcp);
+    // `length` is the PDCP length the L field gives; a cut-off PDU on its
+    // way to the line port is completed with zeros up to it
+    function void take_complete(int carrier, int lcid, const ref octets_t rlc_pdu, input octets_t pdcp,
+                                input int length);
       int b;
       bit sn18;
       bit [31:0] count;
@@ -396,10 +516,14 @@ package snowbell_reference_pkg;
 
       // PDCP control PDUs, and PDUs too short for their PDCP header, leave on
       // the segment port as their RLC PDU
+      if (pdcp.size() < length && pdcp.size() != 0 && pdcp.size() < pdcp_header_size(carrier, lcid))
+        problems.push_back($sformatf("model: carrier %0d PDU cut off inside its PDCP header", carrier));
       if (pdcp.size() < pdcp_header_size(carrier, lcid) || !pdcp[0][7]) begin
         take_segment(carrier, lcid, rlc_pdu);
         return;
       end
+      while (pdcp.size() < length)
+        pdcp.push_back(8'h00);
 
       channel_sdus[carrier][lcid - 1]++;
       channel_bytes[carrier][lcid - 1] += pdcp.size();
@@ -432,8 +556,23 @@ package snowbell_reference_pkg;
         end
       end
 
-      // below RX_DELIV, already stored, or for a disabled bearer
-      if (count < state.rx_deliv || state.stored.exists(count) || !bearer_enable[b]) begin
+      // a forwarded copy came first, where the race leaves the order free
+      if (state.race.exists(count) && state.forwarded.exists(count) && bearer_enable[b]) begin
+        pdcp_pdu pdu = new();
+        pdu.bearer = b;
+        pdu.carrier = carrier;
+        pdu.lcid = lcid;
+        pdu.count = count;
+        pdu.bytes = pdcp;
+        pdu.optional = 1;
+        state.forwarded.delete(count);
+        state.stored[count] = pdu;
+        return;
+      end
+
+      // below RX_DELIV, already stored or forwarded, or for a disabled bearer
+      if (count < state.rx_deliv || state.stored.exists(count) || state.forwarded.exists(count) ||
+          !bearer_enable[b]) begin
         if (!state.loose)
           state.discards++;
         return;
@@ -462,8 +601,14 @@ package snowbell_reference_pkg;
       count = derive_count(state.rx_deliv, read_sn(carrier, lcid, pdcp), channel_cfg[carrier][lcid - 1][8]);
       if (state.loose)
         problems.push_back($sformatf("model: forwarded COUNT %0d on timing-dependent bearer %0d", count, b));
-      if (count < state.rx_deliv || !bearer_enable[b])
+      if (count < state.rx_deliv || !bearer_enable[b] || state.forwarded.exists(count))
         return;
+      // a data copy that came first is kept, and this one is dropped
+      if (state.stored.exists(count)) begin
+        if (state.race.exists(count))
+          state.stored[count].optional = 1;
+        return;
+      end
       state.forwarded[count] = 1;
       state.forwards++;
       if (count >= state.rx_next)
@@ -480,6 +625,11 @@ package snowbell_reference_pkg;
       state = bearer[b];
       if (!state.loose) begin
         pdcp_pdu pdu;
+        // a raced copy that did not come out lost to its forwarded copy
+        while (state.expected.size() != 0 && state.expected[0].optional && state.expected[0].count != count) begin
+          void'(state.expected.pop_front());
+          state.race_lost++;
+        end
         if (state.expected.size() == 0)
           return $sformatf("egress bearer %0d COUNT %0d length %0d not expected (RX_DELIV in model %0d)",
                            b, count, data.size(), state.rx_deliv);
@@ -548,9 +698,20 @@ package snowbell_reference_pkg;
         if (ce_expected[k].size() != 0 || segment_expected[k].size() != 0)
           return 0;
       for (int b = 0; b < BEARERS; b++)
-        if (!bearer[b].loose && bearer[b].expected.size() != 0)
-          return 0;
+        if (!bearer[b].loose)
+          foreach (bearer[b].expected[i])
+            if (!bearer[b].expected[i].optional)
+              return 0;
       return 1;
+    endfunction
+
+    // Once drained, raced copies still owed lost their race
+    function void settle();
+      for (int b = 0; b < BEARERS; b++)
+        while (bearer[b].expected.size() != 0 && bearer[b].expected[0].optional) begin
+          void'(bearer[b].expected.pop_front());
+          bearer[b].race_lost++;
+        end
     endfunction
 
     // What is still owed at the end of a run
@@ -587,19 +748,19 @@ package snowbell_reference_pkg;
     endfunction
 
     function int unsigned expected_discards();
-      int unsigned total = 0;
+      int unsigned total = retired_discards;
       for (int b = 0; b < BEARERS; b++) begin
         bearer_state state = bearer[b];
         if (state.loose)
           total += state.copies - state.delivered;
         else
-          total += state.discards;
+          total += state.discards + state.race_lost;
       end
       return total;
     endfunction
 
     function int unsigned expected_skips(const ref bit [31:0] final_rx_deliv[BEARERS]);
-      int unsigned total = 0;
+      int unsigned total = retired_skips;
       for (int b = 0; b < BEARERS; b++) begin
         bearer_state state = bearer[b];
         if (state.loose)
