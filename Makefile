@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all model test ci-bench ci-fourstate ci-flow ci-early ci-floorplan signoff clean
+.PHONY: all model test ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan signoff clean
 
 all: snowbell-place
 
@@ -18,11 +18,14 @@ model:
 	$(MAKE) -C model model
 
 # CI: the README's test command
-test: ci-bench ci-fourstate ci-flow ci-early ci-floorplan
+test: ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/carrier.toml --only lock,design,bench --out build/signoff/ci-carrier-bench
 	signoff run signoff/snowbell.toml --only lock,design,bench --out build/signoff/ci-snowbell-bench
+
+ci-mutants:
+	signoff run signoff/snowbell.toml --only mutants -j 4 --out build/signoff/ci-snowbell-mutants
 
 ci-fourstate:
 	bash tb/fourstate.sh

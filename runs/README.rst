@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at the
+slow corner (SS, 5% derates, 3% uncertainty) with ideal clocks and placement
+parasitics, worst over the clock groups. Hold is at the fast corner with
+ideal clocks. Overflow and DRC counts come with routing, which no run has
+reached yet. The records behind the rows are in ``carrier/`` and
+``snowbell/``.
+
+=====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
+Run                    Level     Stage reached         WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area       Outcome
+=====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
+synth-32               carrier   synthesis             n/a        n/a       n/a        n/a       n/a  n/a        32,661 logic cells at the
+                                                                                                                 RTL default of 32
+synth-trials           carrier   synthesis             n/a        n/a       n/a        n/a       n/a  3,405 um2  18 nearest 23,000 cells
+place-ties             carrier   floorplan             n/a        n/a       n/a        n/a       n/a  58.5%      5,260 tie cells, stopped
+place-donttouch        carrier   global placement      n/a        n/a       n/a        n/a       n/a  65.6%      RSZ-3006 on scan_en
+place-16               carrier   detailed placement    +100.2     0         +0.22      n/a       n/a  65%        met, no derates in stages
+place-16-derate        carrier   detailed placement    +93.8      0         +0.21      n/a       n/a  61.4%      met with derates
+place-18               carrier   detailed placement    +119.3     0         -4.97      n/a       n/a  65.0%      met, 0.45 ns budgets
+carrier-r2             carrier   detailed placement    +31.7      0         +10.8      n/a       n/a  65%        met, 0.55 ns budgets;
+                                                                                                                 3,108 floating supply pins
+carrier-r2c            carrier   detailed placement    +35.2      0         -5.05      n/a       n/a  65.1%      met, supplies connected
+=====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
+
+The hold figure of carrier-r2 was read at the slow corner. The carrier runs
+are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
+``carrier/placement-r2.rst``.
