@@ -773,8 +773,13 @@ Between two registers on either side of a boundary, a source output delay *O*
 and a receiver input delay *I* compose only if *O* + *I* is at least the
 period plus the wire and the skew between the two trees. The first-cut
 ``core`` figures of 0.45 ns fail this on the relay: 0.45 + 0.45 = 0.90 ns,
-against 1.017 + 0.03 (channel wire) + 0.03 (skew) = 1.08 ns. We raise them to
-0.55 ns (1.10 ns in sum). The ``d2`` figures of 1.2 ns compose with 0.37 ns to
+against 1.017 + 0.03 (channel wire) + 0.03 (skew) = 1.08 ns, and the top's
+check also takes the 30 ps setup uncertainty. We raise them to 0.6 ns (1.2 ns
+in sum). A partition output that a top port repeats must also leave room for
+the top's uncertainty: ``in_ready`` at 2.1 ns left the top 80 ps after the
+120 ps of ``d4`` uncertainty, and placement of the top missed it by 38 ps, so
+it is 2.3 ns. Both are registered outputs or inputs at the partition's edge,
+so the partition does not feel the change. The ``d2`` figures of 1.2 ns compose with 0.37 ns to
 spare (2.4 against 2.03).
 
 .. list-table::
@@ -794,8 +799,8 @@ spare (2.4 against 2.03).
    * - ``in_ready`` (output)
      - d4
      - 2.1
-     - 1.9 + 0.2
-     - 2.1
+     - 1.9 + 0.12 uncertainty + 0.28
+     - 2.3
    * - ``ce_*``, ``seg_*`` (output)
      - d2
      - 1.1
@@ -824,13 +829,13 @@ spare (2.4 against 2.03).
    * - ``cfg_*``, ``relay_out_cfg_*`` (input)
      - core
      - 0.45
-     - relay: 0.55 x 2 >= 1.08
-     - 0.55
+     - relay: 0.6 x 2 >= 1.08 + 0.03 uncertainty
+     - 0.6
    * - ``cfg_ack``, ``cfg_rdata``, ``relay_*_cfg_*`` (output)
      - core
      - 0.45
      - as above
-     - 0.55
+     - 0.6
    * - ``div_sync`` (input)
      - core
      - 0.45

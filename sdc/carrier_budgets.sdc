@@ -10,7 +10,7 @@ set at_d4 [at_mean_arrival d4]
 set ingress [get_ports {in_data* in_valid in_first in_last in_bytes* in_harq* in_ndi in_slot*}]
 set_input_delay {*}$at_d4 -max 2000 $ingress
 set_input_delay {*}$at_d4 -min 0 $ingress
-set_output_delay {*}$at_d4 -max 2100 [get_ports in_ready]
+set_output_delay {*}$at_d4 -max 2300 [get_ports in_ready]
 set_output_delay {*}$at_d4 -min 0 [get_ports in_ready]
 
 # CE and segment ports, south edge
@@ -29,9 +29,9 @@ set_input_delay {*}$at_d2 -min 0 $line_in
 # Configuration ports, east and west edges
 set config_in [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_*} -filter "direction == input"]
 set config_out [get_ports {cfg_* relay_in_cfg_* relay_out_cfg_*} -filter "direction == output"]
-set_input_delay {*}$at_core -max 550 $config_in
+set_input_delay {*}$at_core -max 600 $config_in
 set_input_delay {*}$at_core -min 0 $config_in
-set_output_delay {*}$at_core -max 550 $config_out
+set_output_delay {*}$at_core -max 600 $config_out
 set_output_delay {*}$at_core -min 0 $config_out
 
 # Phase reference, north edge

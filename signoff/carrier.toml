@@ -39,7 +39,7 @@ reason = "raw rst_n from the chip, asserted asynchronously and released through 
 [[timing.port]]
 name = "in_ready"
 modes = ["func"]
-output_ns = [0.0, 2.1]
+output_ns = [0.0, 2.3]
 
 [[timing.port]]
 name = "in_*"
@@ -89,47 +89,47 @@ input_ns = [0.0, 1.2]
 [[timing.port]]
 name = "relay_out_cfg_ack"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "relay_out_cfg_rdata"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "relay_out_cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "relay_in_cfg_ack"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "relay_in_cfg_rdata"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "relay_in_cfg_*"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "cfg_ack"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "cfg_rdata"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "div_sync"
