@@ -24,14 +24,18 @@ Partitions                        76.032 x 82.62 um, carrier 0 and 1 in
 Partition channels                10.032 and 9.984 um
 Top region                        218.424 um wide
 East column                       4.992 um
-SRAM row                          212.2 um, 3.116 um free at each end
-Pin channels in the row           6 of 7.5 um
+SRAM row                          212.2 um of macros, 3.116 um free at
+                                  the west end
+Pin channels in the row           6, of 7.516 to 7.526 um
 Pins                              788 south, 191 north, 83 east
 ================================  =======================================
 
 ``place_macro`` moves each partition onto the M4 and M5 pin tracks, which
 shifts carrier 1 to 3 by up to 0.048 um from the outline; the check allows
-0.1 um.
+0.1 um. The SRAMs stand on the site grid, so units that stand back to back
+are up to 0.02 um apart, and each macro's bottom edge lies in an MX row,
+which the legalizer requires (see the placement record). The regfiles' top
+edges are therefore 0.156 um under the north strip.
 
 The first floorplan stopped in the macro step because the stock macro placer
 still ran after the script and treated the partitions with its 10 um halo::
@@ -66,7 +70,7 @@ fakeregfile_128x64 (19.2 mW), at 0.7 V::
   Net              : VDD
   Total power      : 1.92e-02 W
   Worstcase IR drop: 1.02e-02 V
-  Percentage drop  : 1.45 %
+  Percentage drop  : 1.46 %
   Net              : VSS
   Worstcase IR drop: 1.07e-02 V
   Percentage drop  : 1.53 %
@@ -83,6 +87,8 @@ Check
 ``scripts/check_floorplan.tcl`` on the floorplan passed the partitions,
 channels, east column, SRAM orientation and pin channels, pin sides and the
 supply pins. It failed, as it must on a floorplan, on the unplaced cells and
-on the top region's use (0.379, macros only).
+on the top region's use (0.379, macros only). The first check also found the
+strips one row short, which is the row the core gives up at each edge, so
+the strips are now measured from the core edge.
 
 .. image:: floorplan.png

@@ -1,0 +1,83 @@
+# Top level stages, run by ORFS in build/snowbell
+
+FLOW_HOME ?= /opt/orfs/flow
+SNOWBELL_WORK = $(CURDIR)/build/snowbell
+SNOWBELL_RESULTS = $(SNOWBELL_WORK)/results/asap7/snowbell/base
+SNOWBELL_REPORTS = $(SNOWBELL_WORK)/reports/asap7/snowbell/base
+
+# Partition views
+# The LEF comes from the partition's placed database once it exists, and from
+# the outline and RTL ports until then. Timing comes from the partition's
+# budgets until the partition has a clock tree: a model written before it
+# puts the unbuffered clk_core net, several ns, into every arc.
+CARRIER_RESULTS_DIR = $(CURDIR)/build/carrier/results/asap7/carrier/base
+CARRIER_PLACED = $(CARRIER_RESULTS_DIR)/3_place.odb
+CARRIER_CTS = $(CARRIER_RESULTS_DIR)/4_cts.odb
+SNOWBELL_ABSTRACT = $(SNOWBELL_WORK)/abstract
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+SNOWBELL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SNOWBELL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/snowbell/config.mk \
+  WORK_HOME=$(SNOWBELL_WORK) \
+  NUM_CORES=$(NUM_CORES) \
+  CARRIER_ABSTRACT=$(SNOWBELL_ABSTRACT) \
+  DONT_USE_CELLS="$(SNOWBELL_DONT_USE)"
+
+# Netlist that CI judges early, and the floorplan check of the placed top
+SNOWBELL_EARLY = $(SNOWBELL_RESULTS)/1_2_yosys.v
+SNOWBELL_FLOORPLAN_CHECK = ODB_FILE=$(SNOWBELL_RESULTS)/3_place.odb openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+.PHONY: snowbell-abstract snowbell-synth snowbell-floorplan snowbell-place snowbell-ir snowbell-check snowbell-picture snowbell-clean
+
+CARRIER_VIEW_SOURCES = flow/outline.mk rtl/carrier.v flow/snowbell/provisional_abstract.tcl \
+  $(wildcard $(CARRIER_PLACED) $(CARRIER_CTS)) flow/snowbell/carrier_abstract.tcl
+
+$(SNOWBELL_ABSTRACT)/carrier.lib: $(CARRIER_VIEW_SOURCES)
+	mkdir -p $(SNOWBELL_ABSTRACT)
+	tclsh flow/snowbell/provisional_abstract.tcl flow/outline.mk rtl/carrier.v $(SNOWBELL_ABSTRACT)
+	if [ -f $(CARRIER_PLACED) ]; then \
+	  CARRIER_DB=$(CARRIER_PLACED) LEF_FILE=$(SNOWBELL_ABSTRACT)/carrier.lef \
+	    openroad -no_init -exit $(CURDIR)/flow/snowbell/carrier_abstract.tcl || exit 1; \
+	fi
+	if [ -f $(CARRIER_CTS) ]; then \
+	  for corner in slow fast; do \
+	    CARRIER_DB=$(CARRIER_CTS) CORNER_NAME=$$corner LIB_FILE=$(SNOWBELL_ABSTRACT)/carrier_$$corner.lib \
+	      openroad -no_init -exit $(CURDIR)/flow/snowbell/carrier_abstract.tcl || exit 1; \
+	  done; \
+	  cp $(SNOWBELL_ABSTRACT)/carrier_slow.lib $@; \
+	else \
+	  cp $@ $(SNOWBELL_ABSTRACT)/carrier_slow.lib; \
+	  cp $@ $(SNOWBELL_ABSTRACT)/carrier_fast.lib; \
+	fi
+
+snowbell-abstract: $(SNOWBELL_ABSTRACT)/carrier.lib
+
+snowbell-synth: snowbell-abstract
+	$(SNOWBELL_FLOW) synth
+	python3 flow/common/cell_count.py $(SNOWBELL_RESULTS)/1_2_yosys.v snowbell
+
+snowbell-floorplan: snowbell-synth
+	$(SNOWBELL_FLOW) floorplan
+
+snowbell-place: snowbell-floorplan
+	$(SNOWBELL_FLOW) place
+
+# Static drop of the floorplan grid, fed at the bumps
+snowbell-ir: snowbell-floorplan
+	ODB_FILE=$(SNOWBELL_RESULTS)/2_floorplan.odb REPORT_DIR=$(SNOWBELL_REPORTS) \
+	  openroad -no_init -exit $(CURDIR)/flow/snowbell/ir.tcl
+
+snowbell-check:
+	$(SNOWBELL_FLOORPLAN_CHECK)
+
+# Layout picture of the placed top for the run records
+snowbell-picture:
+	mkdir -p $(SNOWBELL_WORK)/pictures
+	ODB_FILE=$(SNOWBELL_RESULTS)/3_place.odb BOXES=$(SNOWBELL_WORK)/pictures/place.boxes \
+	  openroad -no_init -exit $(CURDIR)/flow/snowbell/picture.tcl
+	python3 flow/snowbell/picture.py $(SNOWBELL_WORK)/pictures/place.boxes $(SNOWBELL_WORK)/pictures/place.png
+
+snowbell-clean:
+	rm -rf $(SNOWBELL_WORK)
