@@ -323,8 +323,14 @@ before the partition's line FIFO raises its hold.
        the timer at *n* + 2 with RX_REORD = *n* + 6 and delivers it, as the
        RTL did in the other 3 phases.
      - minor
-     - open
-     - not yet covered
+     - The start is flagged per bearer at its event and RX_REORD is loaded
+       from RX_NEXT, which cannot move before the load, because a raise of
+       RX_NEXT on a flagged or stopping bearer starts the timer at once from
+       the RX_NEXT before the raise. It costs 16 flag flops and no
+       comparator per bearer.
+     - throwaway smoke runs of the release units with this case and a
+       restart at the step that reaches RX_REORD, in every scan phase. No
+       bench case yet.
 
 The other parts of the changes hold:
 

@@ -130,7 +130,7 @@ Ports                                        Clock   Input (ns)  Output (ns)
 ``eg_credit``                                d2      0.9
 ``apb_*``                                    pclk    4.0         4.5
 ``div_sync``                                 core    0.45
-``scan_en``, ``test_mode``                   core    0.2
+``scan_en``, ``test_mode``                   core    0.1
 ``scan_in``, ``scan_out`` (func)             core    0.45        0.45
 every port, shift mode                       10 ns   3.0         3.0
 ===========================================  ======  ==========  ===========
@@ -140,7 +140,7 @@ every port, shift mode                       10 ns   3.0         3.0
 synchronizers see a rising edge within one ``core`` period. The requirements
 give no figure for the core-clocked ports. ``div_sync`` is registered by
 ``top_clocks`` right at its pin. ``scan_en`` and ``test_mode`` run unregistered
-to every partition, so their 0.2 ns leaves the top 0.35 ns to reach the end
+to every partition, so their 0.1 ns leaves the top 0.45 ns to reach the end
 partitions' 0.55 ns budget. The scan ports sit under their partition, and
 0.45 ns leaves 0.1 ns for the strip's buffer.
 
@@ -385,10 +385,12 @@ PDUs that reach the window while it is disabled, parked ones included, are
 discarded and counted, except forwarded descriptors.
 
 ``T_REORDERING`` applies to timers started after the write. A stopped timer
-starts within 16 ``core`` cycles of RX_DELIV falling below RX_NEXT, and a
-timer expires between (T - 1) x 256 and T x 256 ``core`` cycles after it
-starts, plus up to 16 cycles until its expiry is seen and a few cycles of
-pipeline.
+starts within 16 ``core`` cycles of RX_DELIV falling below RX_NEXT, and 16
+later when an RX_NEXT update of another bearer with a start due falls in that
+cycle. A timer expires between (T - 1) x 256 and T x 256 ``core`` cycles
+after it starts, plus up to 16 cycles until its expiry is seen and a few
+cycles of pipeline. RX_REORD is always the RX_NEXT of the event that started
+the timer, so PDUs that arrive before the start is seen do not move it.
 
 Partition ports
 ===============

@@ -469,9 +469,14 @@ delivers it next.
 A timer's expiry is the time of its start plus ``T_REORDERING`` in ticks of 256
 ``core`` cycles, and a timer of ``T_REORDERING`` = 0 expires at once. A start
 and an expiry can each be seen a few cycles late (``interface.rst``, Bearer
-control), which is small against a tick. Disabling a bearer stops its timer.
-The timer must be programmed, so two bearers that wait on each other's carriers
-cannot stall for ever.
+control), which is small against a tick. A late start still sets RX_REORD to
+RX_NEXT as it was at the event that started the timer, which is the raise of
+RX_NEXT, the release step that reached RX_REORD or the end of an expiry walk,
+so a PDU that arrives in between never moves RX_REORD. The start is flagged
+per bearer at its event, and a raise of RX_NEXT on a flagged bearer starts
+the timer at once from the RX_NEXT before the raise. Disabling a bearer stops
+its timer. The timer must be programmed, so two bearers that wait on each
+other's carriers cannot stall for ever.
 
 Model-checked rules
 -------------------

@@ -60,9 +60,10 @@ module window_release (
   reg [15:0] expiry     [0:15];
   reg [15:0] running;
   reg [15:0] skipping;
+  reg [15:0] start_pending;
 
   wire [15:0] at_reord;
-  wire [15:0] start_here;
+  wire [15:0] stopping;
   wire [15:0] expired;
 
   // Reorder timer base
@@ -231,14 +232,22 @@ module window_release (
   wire [31:0] deliv_bus = set_all ? set_value : step_after;
   wire [18:0] next_bus  = set_all ? set_value[18:0] : update_count;
 
-  // Timer start scan
-  // A stopped timer is started from the same scan, one bearer per cycle, so
-  // RX_REORD loads from one bus. A start then waits up to 15 cycles.
-  wire [18:0] scan_next      = rx_next[scan_bearer];
-  wire [18:0] scan_deliv     = rx_deliv[scan_bearer][18:0];
-  wire        scan_caught_up = scan_deliv == scan_next;
-  wire        scan_start     = ~scan_caught_up & ~write_apply;
-  wire [18:0] reord_bus      = set_all ? set_value[18:0] : scan_next;
+  // Timer start
+  // A start is flagged in start_pending at its event, an RX_NEXT raise with
+  // the timer stopped or a stop at RX_REORD, and RX_REORD is loaded later by
+  // the scan. This is exact only while RX_NEXT stays put, so a raise of a
+  // flagged or stopping bearer starts the timer at once from the RX_NEXT
+  // before the raise, and the scan waits a round for the bus. A raise by one
+  // is left flagged, because the COUNT at the old RX_NEXT has just arrived
+  // and the new value gives the same skips. This also covers the step that
+  // may deliver that COUNT in the same cycle.
+  wire        take_pending = update_valid & |((start_pending | stopping) & (16'd1 << update_bearer));
+  wire        take_raise   = raise & (advance != 19'd1);
+  wire [18:0] scan_next    = rx_next[scan_bearer];
+  wire [18:0] scan_deliv   = rx_deliv[scan_bearer][18:0];
+  wire        scan_serve   = ~take_pending & ~write_apply;
+  wire        scan_start   = scan_serve & (scan_deliv != scan_next);
+  wire [18:0] reord_bus    = set_all ? set_value[18:0] : take_pending ? current_next : scan_next;
 
   genvar b;
   generate
@@ -251,9 +260,13 @@ module window_release (
       wire reord_clock;
       wire expiry_clock;
 
-      assign at_reord[b]  = rx_deliv[b][18:0] == rx_reord[b];
-      assign start_here[b] = scan_start & (scan_bearer == b);
-      assign expired[b]   = scan_hit & (scan_bearer == b);
+      wire scan_here  = scan_bearer == b;
+      wire serve_here = scan_serve & scan_here & start_pending[b];
+      wire take_here  = take_raise & (update_bearer == b) & (start_pending[b] | stopping[b]);
+
+      assign at_reord[b] = rx_deliv[b][18:0] == rx_reord[b];
+      assign stopping[b] = (running[b] | skipping[b]) & at_reord[b];
+      assign expired[b]  = scan_hit & scan_here;
 
       clock_gate u_gate_deliv (
         .clk         (clk),
@@ -280,10 +293,15 @@ module window_release (
       end
 
       // t-Reordering
+      wire timer_start = bearer_enable[b] & (take_here | (serve_here & scan_start));
+
       always @(posedge clk) begin
         if (reset | ~bearer_enable[b] | write_here) begin
           running[b]  <= 1'b0;
           skipping[b] <= 1'b0;
+        end else if (timer_start) begin
+          running[b]  <= ~expire_now;
+          skipping[b] <= expire_now;
         end else if (running[b]) begin
           if (at_reord[b]) begin
             running[b] <= 1'b0;
@@ -294,13 +312,21 @@ module window_release (
         end else if (skipping[b]) begin
           if (at_reord[b])
             skipping[b] <= 1'b0;
-        end else if (start_here[b]) begin
-          running[b]  <= ~expire_now;
-          skipping[b] <= expire_now;
         end
       end
 
-      wire timer_start = bearer_enable[b] & ~running[b] & ~skipping[b] & start_here[b];
+      // A disabled or rewritten bearer is flagged, so the scan restarts its
+      // timer on enable if RX_DELIV is still below RX_NEXT.
+      always @(posedge clk) begin
+        if (reset)
+          start_pending[b] <= 1'b0;
+        else if (~bearer_enable[b] | write_here)
+          start_pending[b] <= 1'b1;
+        else if (take_here | serve_here)
+          start_pending[b] <= 1'b0;
+        else if (stopping[b] | (raise_here & ~running[b] & ~skipping[b]))
+          start_pending[b] <= 1'b1;
+      end
 
       clock_gate u_gate_reord (
         .clk         (clk),
