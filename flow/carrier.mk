@@ -8,7 +8,9 @@ CARRIER_RESULTS = $(CARRIER_WORK)/results/asap7/carrier/base
 # DFFHQx4 has no scan twin, and SDF and ICG cells are placed by script only.
 CARRIER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-CARRIER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS chains its stages through files that it copies on the way, so it runs
+# one job at a time even when CI runs several targets side by side.
+CARRIER_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/carrier/config.mk \
   WORK_HOME=$(CARRIER_WORK) \
   NUM_CORES=$(NUM_CORES) \
@@ -28,6 +30,7 @@ carrier-floorplan:
 	$(CARRIER_FLOW) floorplan
 
 carrier-gpl:
+	$(CARRIER_FLOW) floorplan
 	$(CARRIER_FLOW) 3_3_place_gp
 
 carrier-place:

@@ -18,7 +18,8 @@ SNOWBELL_ABSTRACT = $(SNOWBELL_WORK)/abstract
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 SNOWBELL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-SNOWBELL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job at a time, as for the carrier
+SNOWBELL_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/snowbell/config.mk \
   WORK_HOME=$(SNOWBELL_WORK) \
   NUM_CORES=$(NUM_CORES) \
