@@ -247,7 +247,9 @@ is fixed in the specification.
      - Neither signal is held at 1 by case analysis in any SDC. The shift SDC
        makes ``d2`` and ``d4`` divide-by-1 clocks at 10 ns, and a register
        without a clock fails the run.
-     - not yet covered
+     - ``signoff run --early`` of each level in CI, whose ``constrained``
+       check fails on an unclocked register in either mode (passed on the
+       carrier's placed database); hold after routing is not yet run
 
 Bench status
 ============

@@ -273,6 +273,46 @@
       send_tb(3, source[3].build_all());
     end
     wait_drained(20000);
+
+    // n+3 and n+1 on two carriers at once, above the holes n and n+2. When
+    // n+1 reaches the window in the cycle after n+3, RX_NEXT must stay at
+    // n+4, and t-Reordering then steps RX_DELIV to n+4. Each order of the
+    // two carriers is tried with every lead of zero to three timing advance
+    // CEs on either side, which is what makes the two inserts adjacent.
+    begin
+      int pairs [3][2];
+      int sent [2];
+      pairs = '{'{1, 2}, '{2, 1}, '{0, 3}};
+      sent = '{3, 1};
+      set_t_reordering(2);
+      for (int round = 0; round < 48; round++) begin
+        int pair [$];
+        int ces [2];
+        int length;
+        bit [31:0] numbers [4];
+        octets_t pdus [4];
+        pair = '{pairs[round / 16][0], pairs[round / 16][1]};
+        ces[0] = round % 4;
+        ces[1] = (round / 4) % 4;
+        length = rng.range(20, 80);
+        for (int i = 0; i < 4; i++)
+          pdus[i] = bearer_source_of[0].take(length, numbers[i]);
+        model.declare_lost(0, numbers[0]);
+        model.declare_lost(0, numbers[2]);
+
+        wait_carriers_idle(pair);
+        foreach (pair[c]) begin
+          repeat (ces[c])
+            source[pair[c]].queue_random_ce(61);
+          source[pair[c]].queue_pdu(1, pdus[sent[c]], numbers[sent[c]]);
+          send_tb(pair[c], source[pair[c]].build_all());
+        end
+
+        wait_drained(4000);
+        reg_expect(rx_deliv_address(0), numbers[3] + 1,
+                   $sformatf("RX_DELIV[0] after skipping %0d and %0d", numbers[0], numbers[2]));
+      end
+    end
     check_registers();
   endtask
 
@@ -333,6 +373,35 @@
     credit_hold = 0;
     wait_drained(100000);
     check_free_chunks("after the credit stall");
+
+    // carrier 0 holds every shared chunk while credits are withheld, so a
+    // 45-chunk PDU on carrier 2 must wait beyond its quota of 38
+    begin
+      bit [31:0] status;
+      int waiting [$];
+      waiting = '{0, 2};
+      wait_carriers_idle(waiting);
+      credit_hold = 1;
+      pdu = bearer_source_of[0].take(9088, number);
+      source[0].queue_pdu(1, pdu, number);
+      build_carrier(0, 9100, 9100, 0, 0, 1, 0);
+      wait_ingress_idle(40000);
+      core_cycles(200);
+      pdu = bearer_source_of[2].take(45 * 64 - 20, number);
+      source[2].queue_pdu(1, pdu, number);
+      build_carrier(2, 2900, 2900, 0, 0, 1, 0);
+      core_cycles(3000);
+      // up to 16 lines (4 chunks) of carrier 0's PDU may have left on the
+      // credits held before the stall, which is short of the 7 shared
+      // chunks carrier 2 needs
+      reg_read(ADDR_STATUS, status);
+      if (status[8:0] < CHUNKS - 142 || status[8:0] > CHUNKS - 142 + 4)
+        fail($sformatf("STATUS shows %0d free chunks while carrier 2 waits for shared chunks, expected %0d to %0d",
+                       status[8:0], CHUNKS - 142, CHUNKS - 142 + 4));
+      credit_hold = 0;
+      wait_drained(100000);
+      check_free_chunks("after the quota wait");
+    end
 
     // one bearer's 9,000-byte PDUs on both legs at once; which waits for
     // which is left to the design, so t-Reordering may skip one
@@ -708,6 +777,17 @@
       watch_channel(k, n);
     end
 
+    // every word of entries above the table, on every carrier
+    for (int k = 0; k < 4; k++) begin
+      int above [2];
+      above[0] = LOGICAL_CHANNELS + 1;
+      above[1] = rng.range(LOGICAL_CHANNELS + 2, CHANNELS);
+      foreach (above[i])
+        for (int r = 0; r < 4; r++)
+          reg_expect(channel_address(k, above[i], r), 0,
+                     $sformatf("word %0d of LCH entry %0d on carrier %0d, above the table", r, above[i] - 1, k));
+    end
+
     // bits not listed
     reg_write(ADDR_T_REORDERING, 32'hFFFF_0000 | 32'(model.t_reordering));
     reg_write(bearer_cfg_address(15), 32'hFFFF_FFFF);
@@ -833,6 +913,27 @@
     disable_holding(2, 17, 6, 32'h0000_0FFB);
     send_across_wrap(2, 17, 6);
     send_across_wrap(3, 18, 7);
+
+    // a hole on bearers 6 and 7 that only t-Reordering can step over
+    begin
+      int saved_timer;
+      int carrier_of [2];
+      saved_timer = model.t_reordering;
+      carrier_of = '{2, 3};
+      set_t_reordering(2);
+      for (int b = 6; b < 8; b++) begin
+        bit [31:0] number;
+        octets_t pdu;
+        model.declare_lost(b, bearer_source_of[b].next_count);
+        void'(bearer_source_of[b].take(40, number));
+        pdu = bearer_source_of[b].take(rng.range(20, 200), number);
+        source[carrier_of[b - 6]].queue_pdu(b + 11, pdu, number);
+        send_tb(carrier_of[b - 6], source[carrier_of[b - 6]].build_all());
+        wait_drained(4000);
+        reg_expect(rx_deliv_address(b), number + 1, $sformatf("RX_DELIV[%0d] after the hole at %0d", b, number - 1));
+      end
+      set_t_reordering(saved_timer);
+    end
 
     change_during_traffic(3, 18, 7, 12);
     write_read_only();
