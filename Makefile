@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all model test ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan signoff clean
+.PHONY: all model test ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan clean
 
 all: snowbell-place
 

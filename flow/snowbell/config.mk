@@ -65,7 +65,9 @@ export POST_PDN_TCL = $(SNOWBELL_ROOT)/flow/snowbell/pins.tcl
 # phase bit never join a chain. Nor does the APB side's reset synchronizer,
 # whose flops have an asynchronous reset and no scan twin.
 export SCAN_EXCLUDE = u_clocks/* u_regs/u_reset_pclk/*
-export KEEP_INSTANCES = u_clocks/*u_icg u_clocks/*u_core_root
+# Only the core root buffer is kept. A dont_touch ICG stops the buffering of
+# test_mode and scan_en into its SE pin (RSZ-3006).
+export KEEP_INSTANCES = u_clocks/*u_core_root
 export SCAN_TIE_FANOUT = 16
 
 # Placement
