@@ -23,8 +23,16 @@ place-18               carrier   detailed placement    +119.3     0         -4.9
 carrier-r2             carrier   detailed placement    +31.7      0         +10.8      n/a       n/a  65%        met, 0.55 ns budgets;
                                                                                                                  3,108 floating supply pins
 carrier-r2c            carrier   detailed placement    +35.2      0         -5.05      n/a       n/a  65.1%      met, supplies connected
+snowbell run 1         snowbell  resize (stopped)      -196       n/a       n/a        n/a       n/a  n/a        scan_en budget left no wire
+snowbell run 2         snowbell  global placement      -2328      -311000   n/a        n/a       n/a  n/a        pre-tree view unusable
+snowbell run 3         snowbell  detailed (failed)     -179       -27000    -18.9      n/a       n/a  0.708      DPL-0011 on the regfiles
+snowbell run 5         snowbell  detailed placement    -179       -27000    -19.9      n/a       n/a  0.708      cfg relay and in_ready short
+snowbell run 7         snowbell  detailed placement    +12.6      0         -19.35     n/a       n/a  0.748      met with widened budgets
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
 are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
-``carrier/placement-r2.rst``.
+``carrier/placement-r2.rst``, and the top's in ``snowbell/synthesis.rst``,
+``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
+``snowbell/placement-r7.rst``. For the top the area column gives the top
+region's use (cells and SRAMs over the region), against 52%.

@@ -17,6 +17,11 @@ export DESIGN_NICKNAME = snowbell
 export VERILOG_FILES := $(shell python3 $(SNOWBELL_ROOT)/flow/common/rtl_files.py snowbell $(SNOWBELL_ROOT)/rtl)
 export SDC_FILE = $(SNOWBELL_ROOT)/sdc/snowbell.sdc
 
+# The stage SDCs that write_sdc gives have no derates, so each stage reads
+# the environment again with the wire parasitics.
+export LAYER_PARASITICS_FILE = $(SNOWBELL_ROOT)/flow/common/stage_timing.tcl
+export TIMING_ENVIRONMENT_SDC = $(SNOWBELL_ROOT)/sdc/snowbell_environment.sdc
+
 # Hardened partition and SRAMs
 # CARRIER_ABSTRACT is the folder with carrier.lef and carrier.lib: the
 # partition's own abstract once it exists, a provisional one until then.
