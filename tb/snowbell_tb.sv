@@ -1169,7 +1169,7 @@ module snowbell_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic tasks
 
   // Queue `count` PDUs of a bearer on its legs, in turns of `burst` COUNTs
   task automatic queue_bearer(int b, int legs[$], int lcid_of_leg[$], int count, int length_low, int length_high,
