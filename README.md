@@ -94,7 +94,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test`
+    .ci/run                 # CI: installs what it needs, then runs `make test` (10 min 40 s on commit 66f6717)
     make test               # lock, design and bench at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-place      # the partition through detailed placement
