@@ -9,6 +9,7 @@
     "rtl/ce_extract.v",
     "rtl/chunk_alloc.v",
     "rtl/clock_gate.v",
+    "rtl/core_to_d2_fifo.v",
     "rtl/count_derive.v",
     "rtl/egress.v",
     "rtl/lcid_table.v",

@@ -7,6 +7,7 @@
     "rtl/carrier_ingress.v",
     "rtl/ce_extract.v",
     "rtl/clock_gate.v",
+    "rtl/core_to_d2_fifo.v",
     "rtl/lcid_table.v",
     "rtl/line_packer.v",
     "rtl/line_relay.v",

@@ -34,37 +34,32 @@ module ce_extract (
   wire [7:0] byte0 = ce_bytes[7:0];
   wire [7:0] byte1 = ce_bytes[15:8];
 
-  wire [31:0] base0     = ce_start[0] ? 32'd0 : partial;
-  wire [1:0]  position0 = ce_start[0] ? 2'd0 : position;
-  reg  [31:0] with0;
-
   // Byte lanes by case rather than an indexed part-select, whose shifted
   // mask Yosys writes out in a form that simulates wrongly for lane 3.
-  always @(*) begin
-    with0 = base0;
-    case (position0)
-      2'd0: with0[7:0]   = byte0;
-      2'd1: with0[15:8]  = byte0;
-      2'd2: with0[23:16] = byte0;
-      default: with0[31:24] = byte0;
-    endcase
-  end
+  function [31:0] place_byte;
+    input [31:0] word;
+    input [1:0]  lane;
+    input [7:0]  value;
+    begin
+      place_byte = word;
+      case (lane)
+        2'd0: place_byte[7:0]   = value;
+        2'd1: place_byte[15:8]  = value;
+        2'd2: place_byte[23:16] = value;
+        default: place_byte[31:24] = value;
+      endcase
+    end
+  endfunction
+
+  wire [31:0] base0     = ce_start[0] ? 32'd0 : partial;
+  wire [1:0]  position0 = ce_start[0] ? 2'd0 : position;
+  wire [31:0] with0     = place_byte(base0, position0, byte0);
 
   wire [31:0] after0     = ce_done[0] ? 32'd0 : (ce_byte[0] ? with0 : partial);
   wire [1:0]  position_a = ce_done[0] ? 2'd0 : (ce_byte[0] ? position0 + 2'd1 : position);
   wire [31:0] base1      = ce_start[1] ? 32'd0 : after0;
   wire [1:0]  position1  = ce_start[1] ? 2'd0 : position_a;
-  reg  [31:0] with1;
-
-  always @(*) begin
-    with1 = base1;
-    case (position1)
-      2'd0: with1[7:0]   = byte1;
-      2'd1: with1[15:8]  = byte1;
-      2'd2: with1[23:16] = byte1;
-      default: with1[31:24] = byte1;
-    endcase
-  end
+  wire [31:0] with1      = place_byte(base1, position1, byte1);
 
   wire [31:0] data0 = ce_byte[0] ? with0 : 32'd0;
   wire [31:0] data1 = ce_byte[1] ? with1 : 32'd0;

@@ -68,7 +68,7 @@ module line_packer (
   reg  [3:0]   fill;
   reg          close_pending;
   reg          drain;
-  reg          fifo_hold;
+  wire         fifo_hold;
 
   wire [3:0] fill_base = start ? 4'd0 : fill;
   wire [4:0] fill_sum  = {1'b0, fill_base} + {4'd0, lanes[0]} + {4'd0, lanes[1]};
@@ -169,85 +169,53 @@ module line_packer (
     end
   end
 
-  // FIFO, written on core and read on d2
-  reg [2:0] write_pointer;
-  reg [2:0] read_pointer;
-
-  wire write = go & out_valid;
-
-  // Each entry has its own clock gate instead of an enable mux per bit
-  wire [WIDTH*4-1:0] entries;
-
-  genvar e;
-  generate
-    for (e = 0; e < 4; e = e + 1) begin : entry
-      localparam [1:0] INDEX = e;
-
-      wire            entry_clk;
-      reg [WIDTH-1:0] stored;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .reset       (reset),
-        .enable      (write & (write_pointer[1:0] == INDEX)),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        stored <= out_entry;
-      end
-
-      assign entries[WIDTH*e +: WIDTH] = stored;
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (reset)
-      write_pointer <= 3'd0;
-    else if (write)
-      write_pointer <= write_pointer + 3'd1;
-  end
-
-  wire [2:0] used = write_pointer - read_pointer;
-
-  // A cleared fifo_hold guarantees room for one write in that cycle
-  wire fifo_hold_next = ({1'b0, used} + {3'd0, out_valid}) >= 4'd4;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      fifo_hold <= 1'b0;
-      hold      <= 1'b0;
-    end else begin
-      fifo_hold <= fifo_hold_next;
-      hold      <= fifo_hold_next | (go ? drain_next : drain);
-    end
-  end
-
-  // Line port with credits
+  // Line credits
   reg       credit_q;
   reg [4:0] credits;
-  reg       valid_q;
-
-  wire pop = (write_pointer != read_pointer) & (credits != 5'd0) & ~reset_d2;
+  wire      pop;
 
   always @(posedge clk_d2) begin
     if (reset_d2) begin
-      credit_q     <= 1'b0;
-      credits      <= 5'd0;
-      read_pointer <= 3'd0;
-      valid_q      <= 1'b0;
+      credit_q <= 1'b0;
+      credits  <= 5'd0;
     end else begin
-      credit_q     <= line_credit;
-      credits      <= credits + {4'd0, credit_q} - {4'd0, pop};
-      read_pointer <= read_pointer + {2'd0, pop};
-      valid_q      <= pop;
+      credit_q <= line_credit;
+      credits  <= credits + {4'd0, credit_q} - {4'd0, pop};
     end
   end
 
-  wire [WIDTH-1:0] head = read_pointer[1] ? (read_pointer[0] ? entries[WIDTH*3 +: WIDTH] : entries[WIDTH*2 +: WIDTH])
-                                          : (read_pointer[0] ? entries[WIDTH*1 +: WIDTH] : entries[0 +: WIDTH]);
+  // FIFO to d2
+  wire             fifo_hold_next;
+  wire             popped;
+  wire [WIDTH-1:0] head;
 
+  core_to_d2_fifo #(
+    .WIDTH (WIDTH)
+  ) u_fifo (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .clk_d2       (clk_d2),
+    .reset_d2     (reset_d2),
+    .write        (go & out_valid),
+    .write_data   (out_entry),
+    .staged       (out_valid),
+    .hold_next    (fifo_hold_next),
+    .hold         (fifo_hold),
+    .read_enable  (credits != 5'd0),
+    .pop          (pop),
+    .head         (head),
+    .popped       (popped)
+  );
+
+  always @(posedge clk) begin
+    if (reset)
+      hold <= 1'b0;
+    else
+      hold <= fifo_hold_next | (go ? drain_next : drain);
+  end
+
+  // Line port
   always @(posedge clk_d2) begin
     if (pop) begin
       line_data      <= head[127:0];
@@ -262,6 +230,6 @@ module line_packer (
     end
   end
 
-  assign line_valid = valid_q & ~reset_d2;
+  assign line_valid = popped & ~reset_d2;
 
 endmodule

@@ -14,7 +14,7 @@ module segment_packer (
   input  wire        seg_eop,
   input  wire        seg_drop,
   input  wire [5:0]  seg_lcid_in,
-  output reg         hold,
+  output wire        hold,
   output wire        seg_valid,
   output reg         seg_first,
   output reg         seg_last,
@@ -113,71 +113,31 @@ module segment_packer (
       lcid_held <= seg_lcid_in;
   end
 
-  // FIFO, written on core and read on d2
-  reg [2:0] write_pointer;
-  reg [2:0] read_pointer;
+  // FIFO to d2
+  wire             pop;
+  wire             popped;
+  wire [WIDTH-1:0] head;
 
-  wire write = advance & out_valid;
-
-  wire [WIDTH*4-1:0] entries;
-
-  genvar e;
-  generate
-    for (e = 0; e < 4; e = e + 1) begin : entry
-      localparam [1:0] INDEX = e;
-
-      wire            entry_clk;
-      reg [WIDTH-1:0] stored;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .reset       (reset),
-        .enable      (write & (write_pointer[1:0] == INDEX)),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        stored <= out_entry;
-      end
-
-      assign entries[WIDTH*e +: WIDTH] = stored;
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (reset)
-      write_pointer <= 3'd0;
-    else if (write)
-      write_pointer <= write_pointer + 3'd1;
-  end
-
-  wire [2:0] used = write_pointer - read_pointer;
-
-  always @(posedge clk) begin
-    if (reset)
-      hold <= 1'b0;
-    else
-      hold <= ({1'b0, used} + {3'd0, out_valid}) >= 4'd4;
-  end
+  core_to_d2_fifo #(
+    .WIDTH (WIDTH)
+  ) u_fifo (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .clk_d2       (clk_d2),
+    .reset_d2     (reset_d2),
+    .write        (advance & out_valid),
+    .write_data   (out_entry),
+    .staged       (out_valid),
+    .hold_next    (),
+    .hold         (hold),
+    .read_enable  (1'b1),
+    .pop          (pop),
+    .head         (head),
+    .popped       (popped)
+  );
 
   // Segment port
-  reg  valid_q;
-  wire pop = (write_pointer != read_pointer) & ~reset_d2;
-
-  always @(posedge clk_d2) begin
-    if (reset_d2) begin
-      read_pointer <= 3'd0;
-      valid_q      <= 1'b0;
-    end else begin
-      read_pointer <= read_pointer + {2'd0, pop};
-      valid_q      <= pop;
-    end
-  end
-
-  wire [WIDTH-1:0] head = read_pointer[1] ? (read_pointer[0] ? entries[WIDTH*3 +: WIDTH] : entries[WIDTH*2 +: WIDTH])
-                                          : (read_pointer[0] ? entries[WIDTH*1 +: WIDTH] : entries[0 +: WIDTH]);
-
   always @(posedge clk_d2) begin
     if (pop) begin
       seg_data  <= head[31:0];
@@ -197,6 +157,6 @@ module segment_packer (
     end
   end
 
-  assign seg_valid = valid_q & ~reset_d2;
+  assign seg_valid = popped & ~reset_d2;
 
 endmodule
