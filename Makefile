@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all model test ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan clean
+.PHONY: all model test ci-bench ci-coverage ci-mutants ci-fourstate ci-flow ci-early ci-floorplan clean
 
 all: snowbell-place
 
@@ -18,11 +18,17 @@ model:
 	$(MAKE) -C model model
 
 # CI: the README's test command
-test: ci-bench ci-mutants ci-fourstate ci-flow ci-early ci-floorplan
+test: ci-bench ci-coverage ci-mutants ci-fourstate ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/carrier.toml --only lock,design,bench --out build/signoff/ci-carrier-bench
 	signoff run signoff/snowbell.toml --only lock,design,bench --out build/signoff/ci-snowbell-bench
+
+# Coverage from RTL freeze on. Each run empties its own folder, so each
+# gets one apart from the bench check's.
+ci-coverage:
+	signoff run signoff/snowbell.toml -j 2 --only coverage --out build/signoff/ci-snowbell-coverage
+	signoff run signoff/carrier.toml -j 2 --only coverage --out build/signoff/ci-carrier-coverage
 
 ci-mutants:
 	signoff run signoff/snowbell.toml --only mutants -j 4 --out build/signoff/ci-snowbell-mutants

@@ -26,8 +26,8 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "carrier"
-lef = "build/carrier/results/asap7/carrier/base/carrier.lef"
-gds = "build/carrier/results/asap7/carrier/base/6_final.gds"
+lef = "build/carrier/views/carrier.lef"
+gds = "build/carrier/views/carrier.gds"
 lib = { slow = "build/carrier/views/carrier_slow.lib", fast = "build/carrier/views/carrier_fast.lib", typical = "build/carrier/views/carrier_typical.lib" }
 
 [[inserted]]
@@ -68,3 +68,9 @@ input_ns = [0.0, 0.1]
 name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.1]
+
+# Coverage
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["if (request_seen) begin"]
+reason = "Reached only when rst_n is shorter than its minimum of 64 core cycles. The APB side drops its request within 43 core cycles of the reset (doc/plan.rst, Minimum lengths), so the core side never leaves reset with the request still high."

@@ -477,7 +477,8 @@
   // every CE, eLCIDs, skipped and reserved LCIDs, unknown LCIDs, short beats
   // and gaps. Then TBs cut short, forwarded copies, a bearer disabled while
   // it holds PDUs, SN wraps, an LCH_CFG write under traffic, register
-  // writes that change nothing, and 16-byte PDUs.
+  // writes that change nothing, 16-byte PDUs, one-byte SDUs back to back,
+  // and cut-off PDUs whose L field is past the largest line_length.
 
   task automatic queue_mixed(int b, int k, int lcid, int count, bit am);
     for (int i = 0; i < count; i++) begin
@@ -581,6 +582,34 @@
       for (int i = 0; i < keep; i++)
         tail.push_back(rlc[i]);
     end
+    send_bytes(k, tail);
+  endtask
+
+  // One- and two-byte SDUs on a TM channel, each subPDU three or four bytes,
+  // so two decisions of one LCID often fall in adjacent core cycles
+  task automatic send_tiny_segments(int k, int lcid, int count);
+    int carrier [$] = '{k};
+    wait_carriers_idle(carrier);
+    repeat (count) begin
+      octets_t body = random_octets(rng.range(1, 2));
+      // a PDCP control PDU, so a two-byte SDU also leaves on the segment port
+      if (body.size() == 2)
+        body[0] = body[0] & 8'h7F;
+      source[k].queue_raw(lcid, body);
+    end
+    send_tb(k, source[k].build_all());
+  endtask
+
+  // A TB that ends inside a complete SDU whose L field gives `length` bytes
+  task automatic send_cut_long(int k, int lcid, int b, int length);
+    octets_t tail;
+    octets_t rlc;
+    bit [31:0] number;
+    octets_t pdu = bearer_source_of[b].take(rng.range(40, 200), number);
+    rlc = {source[k].complete_header(lcid), pdu};
+    carrier_source::mac_subheader(tail, lcid, length, 1);
+    foreach (rlc[i])
+      tail.push_back(rlc[i]);
     send_bytes(k, tail);
   endtask
 
@@ -953,6 +982,28 @@
     count_stalls = 0;
     $display("16-byte PDUs: %0d ingress stall beats", stall_beats);
     wait_drained(50000);
+
+    // counters of one LCID updated in adjacent cycles
+    for (int round = 0; round < 4; round++)
+      send_tiny_segments(1, 2, 40);
+
+    // cut-off PDUs past the saturated line_length, one of them 4,096 lines;
+    // the top counts both as oversize and t-Reordering steps over them
+    begin
+      int saved_timer = model.t_reordering;
+      set_t_reordering(2);
+      send_cut_long(0, 1, 0, rng.range(16386, 20000));
+      queue_bearer(0, '{0}, '{1}, 2, 20, 300, 1);
+      send_tb(0, source[0].build_all());
+      send_cut_long(0, 1, 0, rng.range(65522, 65535));
+      queue_bearer(0, '{0}, '{1}, 2, 20, 300, 1);
+      send_tb(0, source[0].build_all());
+      wait_drained(50000);
+      core_cycles(3 * 256);
+      wait_drained(20000);
+      set_t_reordering(saved_timer);
+    end
+    check_free_chunks("after the long cut-off PDUs");
     check_registers();
   endtask
 
@@ -1137,7 +1188,68 @@
   endtask
 
   // ---------------------------------------------------------------------
-  // presetn, and rst_n, in each cycle of an APB write
+  // presetn, and rst_n, in each cycle of an APB write, and an RX_DELIV
+  // write that waits for its window
+
+  // Bearer b is disabled while its PDUs wait behind withheld credits, and
+  // RX_DELIV is written. Egress sends at most 16 lines on the credits it has,
+  // and the queue in front of it holds four descriptors, so ten PDUs of 25
+  // lines or more keep the window busy and the write must wait.
+  task automatic write_rx_deliv_stalled(int k, int lcid, int b, bit cut);
+    int carrier [$] = '{k};
+    bit [31:0] restart;
+    bit [31:0] rdata;
+    bit slverr;
+    bit completed;
+    bit done;
+    restart = rng.next() & 32'h0FFF_FFFF;
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    credit_hold = 1;
+    queue_bearer(b, '{k}, '{lcid}, 10, 400, 600, 1);
+    send_tb(k, source[k].build_all());
+    wait_carriers_idle(carrier);
+    core_cycles(500);
+    model.write_bearer_enable(b, 0);
+    reg_write(bearer_cfg_address(b), 0);
+
+    done = 0;
+    fork
+      begin
+        apb_transfer(1, rx_deliv_address(b), restart, rdata, slverr, completed);
+        done = 1;
+      end
+      begin
+        repeat (100) @(posedge pclk);
+        if (done)
+          fail($sformatf("RX_DELIV[%0d] write completed while its window held PDUs behind withheld credits", b));
+        if (cut)
+          pulse_presetn(4);
+        credit_hold = 0;
+      end
+    join
+
+    if (cut) begin
+      if (completed)
+        fail($sformatf("RX_DELIV[%0d] write completed although presetn cut it off", b));
+      wait_drained(20000);
+      reg_expect(rx_deliv_address(b), model.expected_rx_deliv(b),
+                 $sformatf("RX_DELIV[%0d] after presetn cut off a waiting write", b));
+    end else begin
+      if (!completed || slverr)
+        fail($sformatf("RX_DELIV[%0d] write behind a stalled window: completed %0d pslverr %0d", b, completed, slverr));
+      model.write_rx_deliv(b, restart);
+      bearer_source_of[b].next_count = restart;
+      wait_drained(20000);
+      reg_expect(rx_deliv_address(b), restart, $sformatf("RX_DELIV[%0d] after a write that waited", b));
+    end
+
+    reg_write(bearer_cfg_address(b), 1);
+    model.write_bearer_enable(b, 1);
+    queue_bearer(b, '{k}, '{lcid}, 3, 20, 300, 1);
+    send_tb(k, source[k].build_all());
+    wait_drained(20000);
+  endtask
 
   task automatic test_apb_reset();
     bit [31:0] value;
@@ -1241,6 +1353,11 @@
     split_bearers(MODE_UM, 1);
     queue_reset_traffic(3);
     wait_drained(100000);
+
+    // an RX_DELIV write that waits for its window, then one cut off there
+    write_rx_deliv_stalled(0, 1, 0, 0);
+    write_rx_deliv_stalled(0, 1, 0, 1);
+    check_free_chunks("after the stalled RX_DELIV writes");
     check_registers();
   endtask
 
@@ -1428,6 +1545,31 @@
     end
   endtask
 
+  // COUNT c + 31 reaches the window first on one carrier, and with a timer
+  // that expires at once the bearer walks from c towards it. The other
+  // carrier meanwhile sends c + 1, c + 3 and so on in one TB, and the walk
+  // overtakes them, so now and then a PDU reaches the window stage in the
+  // cycle in which the walk steps at its COUNT. PDUs behind the walk are
+  // discarded and the rest delivered, each once and in order.
+  task automatic race_walk(int b, int lcid, int leading, int trailing);
+    int pair [$];
+    bit [31:0] c;
+    pair = '{leading, trailing};
+    wait_carriers_idle(pair);
+    wait_drained(50000);
+    c = bearer_source_of[b].next_count;
+    bearer_source_of[b].next_count = c + 32;
+    send_pdu(leading, lcid, bearer_source_of[b].data_pdu(c + 31, 8), c + 31, 0);
+    repeat (rng.range(0, 3))
+      source[trailing].queue_random_ce(61);
+    for (int i = 1; i < 31; i += 2)
+      source[trailing].queue_pdu(lcid, bearer_source_of[b].data_pdu(c + i, 8), c + i);
+    hold_cycles[trailing] = rng.range(0, 6);
+    send_tb(trailing, source[trailing].build_all());
+    wait_drained(50000);
+    core_cycles(300);
+  endtask
+
   task automatic test_murphi();
     int both [$] = '{0, 1};
     power_on(rng.range(0, 3), rng.range(0, 12));
@@ -1521,6 +1663,20 @@
       core_cycles(4 * 2 * 256);
       wait_drained(50000);
     end
+
+    // Walks that overtake a stream of PDUs, so that skip steps meet the
+    // insert of their COUNT, on an even and an odd bearer
+    set_channel(2, 1, 4, MODE_UM, 1, 0);
+    set_channel(3, 1, 4, MODE_UM, 1, 0);
+    set_channel(2, 2, 5, MODE_UM, 1, 0);
+    set_channel(3, 2, 5, MODE_UM, 1, 0);
+    set_bearer(4, rng.next() & 32'h0FFF_FFFF, 0);
+    set_bearer(5, rng.next() & 32'h0FFF_FFFF, 0);
+    model.set_loose(4);
+    model.set_loose(5);
+    set_t_reordering(0);
+    for (int round = 0; round < 16; round++)
+      race_walk(4 + round % 2, 1 + round % 2, 2 + (round / 2) % 2, 3 - (round / 2) % 2);
 
     set_t_reordering(64);
     wait_drained(50000);
