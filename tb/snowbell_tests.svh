@@ -118,7 +118,31 @@
 
   // ---------------------------------------------------------------------
   // CE latency without contention: every CE type with its last byte in
-  // each of the eight lanes of a beat, one TB at a time per carrier
+  // each of the eight lanes of a beat, one TB at a time per carrier. Then
+  // TBs packed with CEs, which fill the CE FIFO.
+
+  // Fixed-size CEs back to back, mostly one-byte DRX and long DRX commands,
+  // so two CEs end in most core cycles
+  task automatic queue_packed_ces(int k, int count);
+    repeat (count) begin
+      int pick = rng.range(0, 9);
+      case (pick)
+        0, 1, 2, 3: source[k].queue_random_ce(60);
+        4, 5, 6: source[k].queue_random_ce(59);
+        7: source[k].queue_random_ce(61);
+        8: source[k].queue_random_ce(58);
+        default: source[k].queue_random_ce(57);
+      endcase
+    end
+  endtask
+
+  task automatic queue_data_pdus(int k, int count);
+    repeat (count) begin
+      bit [31:0] number;
+      octets_t pdu = bearer_source_of[k].take(rng.range(8, 300), number);
+      source[k].queue_pdu(1, pdu, number);
+    end
+  endtask
 
   task automatic test_ce_latency();
     int kinds [5] = '{61, 60, 59, 58, 57};
@@ -166,6 +190,41 @@
     wait_drained(5000);
     check_registers();
     $display("FIGURE ce_latency_cycles %0d", ce_latency_worst);
+
+    // CE FIFO full, on every carrier at once
+    // Two CEs can end in one core cycle and the port takes one per d2 cycle,
+    // so only the FIFO's hold keeps these CEs. They queue behind each other,
+    // which the latency bound leaves out, so their latency is not measured.
+    measure_ce_latency = 0;
+    wait_carriers_idle(all_carriers);
+    for (int k = 0; k < 4; k++) begin
+      stall_beats_of[k] = 0;
+      hold_cycles[k] = 0;
+    end
+    stall_beats = 0;
+    count_stalls = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_packed_ces(k, rng.range(100, 140));
+        queue_data_pdus(k, rng.range(1, 3));
+        send_tb(k, source[k].build_all());
+      end
+    end
+
+    // ingress after the stall
+    for (int k = 0; k < 4; k++) begin
+      queue_data_pdus(k, rng.range(4, 8));
+      source[k].queue_random_ce(kinds[rng.range(0, 4)]);
+      send_tb(k, source[k].build_all());
+    end
+    wait_ingress_idle(20000);
+    count_stalls = 0;
+    wait_drained(20000);
+    for (int k = 0; k < 4; k++)
+      if (stall_beats_of[k] == 0)
+        fail($sformatf("packed CEs on carrier %0d never stalled ingress, so its CE FIFO never filled", k));
+    $display("packed CEs: %0d ingress stall beats", stall_beats);
+    check_registers();
   endtask
 
   // ---------------------------------------------------------------------
