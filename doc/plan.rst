@@ -596,47 +596,51 @@ pins of carriers 2 and 3 on the side facing the centre.
 Sizes
 -----
 
-The sizes are estimates from about 0.13 um2 per cell. Trial synthesis
-replaces them, and the outline is fixed at RTL freeze.
+The plan sized the block from about 0.13 um2 per cell: a partition of about
+23,000 cells (3,000 um2, so 5,200 um2 at 58%), a top region as wide as its
+macro row (about 216 um), two channels of 10 um, a 5 um east column and 4 um
+strips along both long edges. Synthesis of the frozen RTL replaces these
+figures, and the outline below is fixed from RTL freeze on.
 
-* A partition has about 23,000 cells, 3,000 um2, so 5,200 um2 at 58%.
-* The top region is as wide as its macro row (below), about 216 um.
-* Two channels of 10 um, a 5 um east column and 4 um strips along both long
-  edges complete the outline.
+The frozen RTL gives the partition 3,379.2 um2 of cells at
+``LOGICAL_CHANNELS`` = 18, so its core needs 5,826 um2 at 58%. It keeps a
+margin of 1.728 um (32 sites) east and west for its 498 and 249 edge pins
+and 1.08 um (4 rows) north and south. The top's own cells take 7,330.8 um2
+and its twelve SRAMs 6,604.5 um2, so at 52% the top region needs 26,799 um2
+over the partition height. Its logic, not its macro row, now sets the top
+region, because the top has 2.7 times its estimated cells (see Limits of the
+block). With a partition of width *w* and height *h*, a top region of width
+*t* and strips of 4.32 um (16 rows), the outline must satisfy
 
-With partitions of width *w* and height *h* = *H* - 8 in an outline of
-*W* x *H*, we need *W* = 4 *w* + 20 + 216 + 5, *w* *h* = 5,200 and
-*W* = 6 *H*.
+* 6 (*h* + 8.64) = 4 *w* + 20 + *t* + 5 (the 6:1 outline),
+* (*w* - 3.456) (*h* - 2.16) = 5,826 (58% in the partition core),
+* *t* *h* = 26,799 (52% in the top region).
 
-Trial synthesis of the partition gave 26,664 cells at ``LOGICAL_CHANNELS`` =
-16, 30,937 at 24 and 35,220 at 32, most of the difference in ``lcid_table``.
-The flow sizes the partition at 16, with 3,467.8 um2 of cells (0.13 um2 per
-cell, as estimated), which needs 5,979 um2 at 58%. The partition also keeps a
-margin of 1.728 um (32 sites) east and west for its 498 and 249 edge pins and
-1.08 um (4 rows) north and south. Solving the same equations with these
-figures, and rounding the height to row pairs, the width to 16 sites and the
-strips to 16 rows, gives the second column, which the flow now uses:
+The root is *h* = 90.82 um, *w* = 69.17 um and *t* = 295.1 um. Rounding the
+height to row pairs (0.54 um) and the width to 16 sites (0.864 um) gives the
+frozen outline:
 
 ==========================  ====================  ======================
-Item                        Estimate (um)         After trial synthesis
+Item                        Estimate (um)         Frozen (um)
 ==========================  ====================  ======================
-outline                     511 x 85              550.8 x 91.8
-partition                   67.4 x 77.1           76.896 x 83.16
-partition core utilization  58%                   58.3%
-top region                  216 x 77.1            218.216 x 83.16
-channel                     10 x 77.1             10 x 83.16
-east column                 5 x 77.1              5 x 83.16
-strips (north and south)    511 x 4               550.8 x 4.32
+die                         511 x 85              596.16 x 99.36
+die area                    43,435 um2            59,234.5 um2
+partition                   67.4 x 77.1           69.12 x 90.72
+partition core              n/a                   65.664 x 88.56
+partition core utilization  58%                   58.1%
+top region                  216 x 77.1            294.68 x 90.72
+top region utilization      52%                   52.1%
+channel                     10 x 77.1             10 x 90.72
+east column                 5 x 77.1              5 x 90.72
+strips (north and south)    511 x 4               596.16 x 4.32
 ==========================  ====================  ======================
 
-The outline is not frozen yet. It is fixed at RTL freeze, from a synthesis at
-the final ``LOGICAL_CHANNELS``.
-
-The top has about 15,000 cells, 1,950 um2, which at 52% needs 3,750 um2. The
-logic band under the macro row is about 216 x 33 um, 7,100 um2, so the macro
-row, not the top's logic, sets the top region. At the estimate the band is
-filled to about 27%, and the spare area takes the buffering of the 128-bit
-crossbar. The top's own cell count from synthesis replaces this estimate.
+Partition origins from the west edge are 0, 79.12, 442.92 and 522.04 um,
+with the top region from 148.24 um and the east column from 591.16 um, all
+at 4.32 um above the south edge. ``flow/outline.mk`` holds these figures for
+both flows. Utilization here is synthesized cell area over the core or
+region, before scan swap, the clock tree and repair, which add about 7 to 10
+points by placement.
 
 Macro row
 ---------
