@@ -1,6 +1,7 @@
 # Snowbell-MAC: models, flow stages by level, CI and sign-off
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 export TMPDIR ?= /tmp
 
 # Runs repeat exactly at a fixed thread count
@@ -47,3 +48,35 @@ ci-floorplan: carrier-gpl
 
 clean:
 	rm -rf build/carrier build/snowbell build/signoff build/model
+
+# Sign-off
+# Every level from a clean checkout to GDS, the sign-off command at both
+# levels, then the project's own checks of the targets that the command does
+# not measure. It takes hours and runs outside CI. Run it as make -k
+# signoff, so that one failing check does not hide the others.
+.PHONY: signoff signoff-carrier signoff-snowbell own-checks
+
+SIGNOFF_OWN = build/signoff/own
+
+signoff: signoff-carrier signoff-snowbell own-checks
+
+signoff-carrier: carrier-final
+	$(MAKE) carrier-views
+	signoff run signoff/carrier.toml --out build/signoff/carrier
+
+signoff-snowbell: signoff-carrier snowbell-final
+	$(MAKE) snowbell-views
+	signoff run signoff/snowbell.toml --out build/signoff/snowbell
+
+own-checks: signoff-snowbell
+	mkdir -p $(SIGNOFF_OWN)
+	bash scripts/scan_shift.sh carrier 2>&1 | tee $(SIGNOFF_OWN)/scan_shift_carrier.txt
+	bash scripts/scan_shift.sh snowbell 2>&1 | tee $(SIGNOFF_OWN)/scan_shift_snowbell.txt
+	ODB_FILE=$(CARRIER_RESULTS)/6_final.odb SPEF_FILE=$(CARRIER_RESULTS)/6_final.spef \
+	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(SIGNOFF_OWN)/clock_report_carrier.txt
+	ODB_FILE=$(CARRIER_RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_utilization.tcl 2>&1 | \
+	  tee $(SIGNOFF_OWN)/vt_utilization_carrier.txt
+	ODB_FILE=$(SNOWBELL_RESULTS)/6_final.odb openroad -no_init -exit scripts/vt_utilization.tcl 2>&1 | \
+	  tee $(SIGNOFF_OWN)/vt_utilization_snowbell.txt
+	python3 scripts/ir_total.py build/signoff/carrier/report.json build/signoff/snowbell/report.json 2>&1 | \
+	  tee $(SIGNOFF_OWN)/ir_total.txt

@@ -41,3 +41,39 @@ carrier-check:
 
 carrier-clean:
 	rm -rf $(CARRIER_WORK)
+
+# Clock tree, routing and the final database with its GDS
+.PHONY: carrier-cts carrier-route carrier-final carrier-views
+
+carrier-cts:
+	$(CARRIER_FLOW) cts
+
+carrier-route:
+	$(CARRIER_FLOW) route
+
+carrier-final:
+	$(CARRIER_FLOW) finish
+
+# Hand-off views
+# LEF, GDS, netlist, SPEF and one Liberty file a corner, each corner in a
+# session of its own.
+CARRIER_VIEWS = $(CARRIER_WORK)/views
+
+carrier-views:
+	mkdir -p $(CARRIER_VIEWS)
+	CARRIER_DB=$(CARRIER_RESULTS)/6_final.odb LEF_FILE=$(CARRIER_VIEWS)/carrier.lef \
+	  openroad -no_init -exit flow/carrier/abstract.tcl
+	for corner in slow:WC fast:BC typical:TC; do \
+	  libs=$$(cd /tmp && $(CARRIER_FLOW) -s print-$${corner#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //'); \
+	  CARRIER_DB=$(CARRIER_RESULTS)/6_final.odb CARRIER_SPEF=$(CARRIER_RESULTS)/6_final.spef \
+	    CORNER_NAME=$${corner%:*} CORNER_LIBS="$$libs" LIB_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}.lib \
+	    openroad -no_init -exit flow/carrier/views.tcl || exit 1; \
+	done
+	cp $(CARRIER_RESULTS)/6_final.gds $(CARRIER_VIEWS)/carrier.gds
+	cp $(CARRIER_RESULTS)/6_final.v $(CARRIER_VIEWS)/carrier.v
+	cp $(CARRIER_RESULTS)/6_final.spef $(CARRIER_VIEWS)/carrier.spef
+
+# One stage again without remaking the stages before it, after a change that
+# only that stage reads (for example: make carrier-do-cts)
+carrier-do-%:
+	$(CARRIER_FLOW) do-$*

@@ -39,9 +39,8 @@ set_input_delay {*}$at_core -max 550 [get_ports div_sync]
 set_input_delay {*}$at_core -min 0 [get_ports div_sync]
 
 # Test inputs, north edge
-# scan_en and test_mode are held by the tester, but they reach every scan mux
-# and clock gate, so they are timed as core inputs with the configuration
-# budget. That covers the scan_en fall ahead of an at-speed capture edge.
+# scan_en and test_mode are held by the tester. They keep the core budget
+# here, and sign-off's functional mode holds them at 0.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$at_core -max 550 $test_inputs
 set_input_delay {*}$at_core -min 0 $test_inputs
@@ -57,8 +56,10 @@ set_output_delay {*}$at_core -min 0 [get_ports scan_out*]
 # Raw reset, north edge
 # rst_n arrives at the partition pin within the top's 550 ps share of the
 # 1 ns reset bound, which leaves the partition 450 ps to its synchronizers.
-set_input_delay {*}$at_core -max 550 [get_ports rst_n]
-set_input_delay {*}$at_core -min 0 [get_ports rst_n]
+# Its bound ignores clock latency, so the delay counts from the clock's
+# source and not from the registers' mean arrival.
+set_input_delay -clock core -max 550 [get_ports rst_n]
+set_input_delay -clock core -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only reaches the reset synchronizers, whose second
 # stage absorbs a late release, so its path is bounded to 1 ns from the pin
 # instead of being timed to a clock edge.

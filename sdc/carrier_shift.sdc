@@ -44,8 +44,10 @@ set_output_delay {*}$at_core -min 0 $core_out
 
 # Raw reset
 # rst_n takes no part in shift and keeps its functional budget.
-set_input_delay {*}$at_core -max 550 [get_ports rst_n]
-set_input_delay {*}$at_core -min 0 [get_ports rst_n]
+# Its bound ignores clock latency, so the delay counts from the clock's
+# source and not from the registers' mean arrival.
+set_input_delay -clock core -max 550 [get_ports rst_n]
+set_input_delay -clock core -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only reaches the reset synchronizers, so its path
 # is bounded to 1 ns from the pin instead of being timed to a clock edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

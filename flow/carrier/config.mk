@@ -19,11 +19,15 @@ CARRIER_LOGICAL_CHANNELS ?= 18
 export VERILOG_TOP_PARAMS = LOGICAL_CHANNELS $(CARRIER_LOGICAL_CHANNELS)
 
 # Corners
-# Synthesis maps at the slow corner, and every repair sees both corners.
+# Synthesis maps at the slow corner, and the flow's repairs see the slow
+# corner alone. With both corners in one session, OpenSTA gives d2 and d4 at
+# the fast corner the slow corner's latency up to their dividers, about
+# 150 ps too late, and the flow would repair thousands of hold misses that
+# do not exist (-123 ps on scan inputs of d2 registers, 5,274 buffers).
+# Hold at the fast corner is repaired afterwards in a session of its own.
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT. SLVT is offered to ABC
@@ -54,12 +58,37 @@ export SCAN_EXCLUDE = u_clocks/*
 export KEEP_INSTANCES = u_clocks/u_core_root
 export SCAN_TIE_FANOUT = 16
 
+# Scan chains
+# Four chains on scan_in[3:0], stitched by location after global placement
+# (flow/common/scan_stitch.tcl): one each for d4 and d2, two for core.
+export SCAN_CHAIN_BITS = 0 1 2 3
+
 # Placement
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(CARRIER_ROOT)/flow/common/place_repair.tcl
-export POST_GLOBAL_PLACE_TCL = $(CARRIER_ROOT)/flow/common/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(CARRIER_ROOT)/flow/common/global_place_post.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# The flow repairs hold at the slow corner only (see Corners), where the
+# clock tree run met it at +2.7 ps and the fast corner was still at -19 ps.
+# The margin at the slow corner stands in for the fast corner's.
+export HOLD_SLACK_MARGIN = 35
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The three trees start at the core root buffer and the two divider ICGs.
+# BUFx12 throughout with clock wires estimated on M5 keeps the insertion
+# near the partition's 220 ps share of the budget. The flow's repair after
+# the tree is skipped, and flow/common/cts_post.tcl repairs once the SDC has
+# been read again with the tree built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(CARRIER_ROOT)/sdc/carrier.sdc
+# flow/common/clock_balance.tcl then brings the three roots to one mean
+# arrival with BUFx12 stages of 21 ps.
+export CLOCK_PORT = clk_core
+export CLOCK_ROOTS = core:u_clocks/u_core_root d2:u_clocks/u_gate_d2/u_icg d4:u_clocks/u_gate_d4/u_icg
+export CLOCK_BALANCE_CELL = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(CARRIER_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(CARRIER_ROOT)/flow/common/cts_post.tcl

@@ -4,12 +4,7 @@
 # The core clock-root buffer matches the divider ICGs' delay and must survive
 # buffer removal and sizing. The ICGs themselves stay free, because a
 # dont_touch SE pin stops the buffering of scan_en.
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach pattern $::env(KEEP_INSTANCES) {
-    if { [string match $pattern [$inst getName]] } {
-      $inst setDoNotTouch 1
-    }
-  }
-}
+source [file join [file dirname [info script]] .. common keep.tcl]
+keep_instances 1
 
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
