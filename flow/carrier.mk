@@ -55,8 +55,8 @@ carrier-final:
 	$(CARRIER_FLOW) finish
 
 # Hand-off views
-# LEF, GDS, netlist, SPEF and one Liberty file a corner, each corner in a
-# session of its own.
+# LEF, GDS, netlist, SPEF, scan chains and one Liberty file a corner, each
+# corner in a session of its own.
 CARRIER_VIEWS = $(CARRIER_WORK)/views
 
 carrier-views:
@@ -72,6 +72,7 @@ carrier-views:
 	cp $(CARRIER_RESULTS)/6_final.gds $(CARRIER_VIEWS)/carrier.gds
 	cp $(CARRIER_RESULTS)/6_final.v $(CARRIER_VIEWS)/carrier.v
 	cp $(CARRIER_RESULTS)/6_final.spef $(CARRIER_VIEWS)/carrier.spef
+	cp $(CARRIER_RESULTS)/scan_chains.txt $(CARRIER_VIEWS)/scan_chains.txt
 
 # One stage again without remaking the stages before it, after a change that
 # only that stage reads (for example: make carrier-do-cts)
