@@ -80,3 +80,10 @@ own-checks: signoff-snowbell
 	  tee $(SIGNOFF_OWN)/vt_utilization_snowbell.txt
 	python3 scripts/ir_total.py build/signoff/carrier/report.json build/signoff/snowbell/report.json 2>&1 | \
 	  tee $(SIGNOFF_OWN)/ir_total.txt
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_FROM=signoff FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl 2>&1 | \
+	      tee $(SIGNOFF_OWN)/flat_timing_$${mode}_$${corner}.txt || exit 1; \
+	  done; \
+	done

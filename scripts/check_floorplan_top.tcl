@@ -113,7 +113,7 @@ foreach inst $macros {
   if { $x0 < $region_x - 0.001 || $x1 > $region_x + $region_width + 0.001 } {
     fail "[$inst getName] lies outside the top region"
   }
-  if { $band_top - $y1 < 0 || $band_top - $y1 > 0.27 } {
+  if { $band_top - $y1 < -0.001 || $band_top - $y1 > 0.27 } {
     fail [format "%s top edge at %.3f, not within a row under the north strip at %.3f" [$inst getName] $y1 $band_top]
   }
   lappend row [list $x0 $x1 [$inst getOrient] [$inst getName]]

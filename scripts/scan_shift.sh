@@ -27,7 +27,7 @@ case $level in
     snowbell_results=build/snowbell/results/asap7/snowbell/base
     netlist=${2:-$snowbell_results/6_final.v}
     chains=${3:-$snowbell_results/scan_chains.txt}
-    partition=("${4:-build/carrier/views/carrier.v}" "${5:-$carrier_results/scan_chains.txt}")
+    partition=("${4:-build/carrier/views/carrier.v}" "${5:-build/carrier/views/scan_chains.txt}")
     ;;
   *)
     sed -n '3,5s/^# //p' "$0" >&2
