@@ -88,14 +88,16 @@ Review of the plan
      - serious
      - Bank halves and regfile pairs face one shared 7.5 um channel, six
        channels in a 212 um row, and the top region is sized from the row.
-     - not yet covered
+     - top run 8 on the frozen outline: 12 macros placed, six pin channels
+       of 7.5 um, floorplan check passed (``runs/snowbell/cts-r8.rst``)
    * - R8
      - Three trunks split at the clock port left 530 ps unshared on every
        crossing, about 110 ps of skew against 100 ps.
      - serious
      - Only ``core`` is distributed, and each level makes ``d2`` and ``d4``
        at its own root, so about 250 ps is unshared.
-     - not yet covered
+     - ``scripts/clock_report.tcl`` on carrier run 4: crossings at most
+       84.2 ps. The flat report has not run on a routed top yet.
    * - R9
      - With feeds 90 um apart, the top's 2.0% IR share failed (SRAMs about
        3.2%, region about 4.6%).
@@ -103,7 +105,8 @@ Review of the plan
      - Bumps at most 45 um apart per rail, several feed points per bump,
        wide M8 and M9 straps, and a split of 0.5% in the partition and 2.5%
        above it.
-     - not yet covered
+     - sign-off ir on carrier run 4: 0.39% (VDD), 0.34% (VSS). The top's
+       sign-off ir has not run on the frozen outline yet.
    * - R10
      - Gated registers kept stale state through a synchronous reset. With
        SE held at 1 by case analysis, the timer passed no clock through the
@@ -112,8 +115,9 @@ Review of the plan
      - The clock-gate wrapper ORs the domain's reset into the enable. No SDC
        holds ``scan_en`` or ``test_mode`` at 1 by case analysis.
      - ``+test=reset_traffic`` and ``+test=reset_min`` (an access in the
-       first cycle after each reset). The shift-mode timing is not yet
-       covered.
+       first cycle after each reset). Shift-mode timing in the sign-off run
+       of carrier run 4: setup met, hold -16.8 ps at FF (listed in
+       ``signoff/pending``).
    * - R11
      - After ``rst_n`` alone the egress credit counter reset to its full
        value while the engine still held lines, and egress overran it.
@@ -149,7 +153,9 @@ Review of the plan
      - Trunk 280 ps and partition tree 220 ps with the late derate, 525 ps
        against 595 ps. The trunk is estimated from the kit before the
        outline is frozen.
-     - not yet covered
+     - not met: about 653 ps at the partition flops on ``core`` (trunk 246
+       to 257 ps in top run 8, partition tree 403 ps in carrier run 4),
+       listed in ``signoff/pending``
    * - R16
      - With RLC UM headers the 1,500-byte workload needs exactly 100% of
        egress.
@@ -172,7 +178,8 @@ Review of the plan
      - minor
      - A 5 um top column on the east edge, and 4 um strips that carry the
        APB nets to the centre.
-     - not yet covered
+     - floorplan check of pin sides in top run 8 (83 east, 788 south,
+       191 north). Global route overflow in the strips: top run 9.
 
 Second review of the plan
 =========================

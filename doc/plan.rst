@@ -584,6 +584,25 @@ figure as ``ce_latency_cycles``, which was 10 on the RTL of commit 3ae6591.
 The skid buffer of the ingress stays out of the forward path while it is
 empty, otherwise it would add 4.
 
+RTL freeze
+==========
+
+The RTL is frozen from commit 93c5c1d on. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+=======================================  =====================================
+Item                                     At freeze
+=======================================  =====================================
+``LOGICAL_CHANNELS``                     18
+partition cells (synthesis)              22,729 logic cells, 24,983 in all,
+                                         3,379.2 um2
+top cells (synthesis, partitions and     40,971 logic cells, 45,094 in all,
+SRAMs excluded)                          7,322.6 um2
+die                                      596.16 x 99.36 um, 59,234.5 um2
+partition                                69.12 x 90.72 um, 58.1% of its core
+top region                               294.68 x 90.72 um, 52.1%
+=======================================  =====================================
+
 Floorplan
 =========
 
@@ -606,7 +625,8 @@ The frozen RTL gives the partition 3,379.2 um2 of cells at
 ``LOGICAL_CHANNELS`` = 18, so its core needs 5,826 um2 at 58%. It keeps a
 margin of 1.728 um (32 sites) east and west for its 498 and 249 edge pins
 and 1.08 um (4 rows) north and south. The top's own cells take 7,330.8 um2
-and its twelve SRAMs 6,604.5 um2, so at 52% the top region needs 26,799 um2
+(run 7; the freeze synthesis of the same top RTL gives 7,322.6) and its
+twelve SRAMs 6,604.5 um2, so at 52% the top region needs 26,799 um2
 over the partition height. Its logic, not its macro row, now sets the top
 region, because the top has 2.7 times its estimated cells (see Limits of the
 block). With a partition of width *w* and height *h*, a top region of width
@@ -729,6 +749,18 @@ limit, ``d2`` and ``d4``                  714
 
 This leaves 70 ps on ``core``. The trunk figure is an estimate from the kit's
 buffers and is checked against a routed trunk before the outline is frozen.
+
+The first clock trees on the frozen outline did not meet this budget. The
+partition's tree takes 413 ps at the mean ``core`` register (carrier run 4,
+slow corner with derates, placement parasitics), because the stock builder
+puts two levels under each of the 54 clock gates and then delays the free
+registers to match. ``d2`` and ``d4`` get BUFx12 stages at their roots to
+the same mean (411 ps), so the three roots of a partition agree and a
+crossing stays within the skew limit. The top's trunk reaches the four
+partition pins at 246 to 257 ps (top run 8), so the ``core`` insertion at
+partition flops comes to about 660 ps, over the 595 ps limit. ``d2`` and
+``d4`` stay under 714 ps. The miss stands in ``signoff/pending`` until a
+shallower partition tree is built.
 
 On a crossing among ``core``, ``d2`` and ``d4`` the launch and capture clocks
 share everything up to the root cells. Only the root cell and the tree below

@@ -43,9 +43,12 @@ OUTLINE_DIE_HEIGHT = 99.36
 OUTLINE_TOP_REGION = 294.68
 
 # Partition origins (lower left, before mirroring)
-# Carrier 0 at x = 0, carrier 1 at 69.12 + 10, the top region at
-# 2 x 69.12 + 10, carrier 2 after it, carrier 3 one channel further.
-OUTLINE_CARRIER0_X = 0.0
+# Carrier 1 at 69.12 + 10, the top region at 2 x 69.12 + 10, carrier 2 after
+# it, carrier 3 one channel further. Carrier 0 stands 0.432 um (8 sites, 9
+# M4 tracks) in from the west edge, because its west pins reach 0.12 um past
+# its outline and global routing refuses pins outside the die (GRT-0028).
+# Its channel is 9.568 um.
+OUTLINE_CARRIER0_X = 0.432
 OUTLINE_CARRIER1_X = 79.12
 OUTLINE_TOP_REGION_X = 148.24
 OUTLINE_CARRIER2_X = 442.92

@@ -6,14 +6,27 @@ SNOWBELL_RESULTS = $(SNOWBELL_WORK)/results/asap7/snowbell/base
 SNOWBELL_REPORTS = $(SNOWBELL_WORK)/reports/asap7/snowbell/base
 
 # Partition views
-# The LEF comes from the partition's placed database once it exists, and from
-# the outline and RTL ports until then. Timing comes from the partition's
-# budgets until the partition has a clock tree: a model written before it
-# puts the unbuffered clk_core net, several ns, into every arc.
+# The partition's hand-off views from its routed database are used as soon
+# as its LEF is there. Until then the top runs on a provisional abstract: the
+# LEF comes from the partition's placed database once it exists, and from
+# the outline and RTL ports until then. Its timing comes from the partition's
+# budgets. A model written from the partition's database before routing puts
+# the unbuffered clk_core net, several ns, into every arc, and one written
+# after the tree gives the pins on d2 and d4 (775 of 985) no arc at all.
+CARRIER_VIEW_DIR = $(CURDIR)/build/carrier/views
 CARRIER_RESULTS_DIR = $(CURDIR)/build/carrier/results/asap7/carrier/base
 CARRIER_PLACED = $(CARRIER_RESULTS_DIR)/3_place.odb
-CARRIER_CTS = $(CARRIER_RESULTS_DIR)/4_cts.odb
 SNOWBELL_ABSTRACT = $(SNOWBELL_WORK)/abstract
+
+ifneq ($(wildcard $(CARRIER_VIEW_DIR)/carrier.lef),)
+CARRIER_VIEWS_USED = $(CARRIER_VIEW_DIR)
+CARRIER_GDS = $(CARRIER_VIEW_DIR)/carrier.gds
+SNOWBELL_PARTITION_VIEWS =
+else
+CARRIER_VIEWS_USED = $(SNOWBELL_ABSTRACT)
+CARRIER_GDS =
+SNOWBELL_PARTITION_VIEWS = snowbell-abstract
+endif
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 SNOWBELL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -23,7 +36,8 @@ SNOWBELL_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/snowbell/config.mk \
   WORK_HOME=$(SNOWBELL_WORK) \
   NUM_CORES=$(NUM_CORES) \
-  CARRIER_ABSTRACT=$(SNOWBELL_ABSTRACT) \
+  PARTITION_VIEWS=$(CARRIER_VIEWS_USED) \
+  CARRIER_GDS=$(CARRIER_GDS) \
   DONT_USE_CELLS="$(SNOWBELL_DONT_USE)"
 
 # Netlist that CI judges early, and the floorplan check of the placed top
@@ -33,7 +47,7 @@ SNOWBELL_FLOORPLAN_CHECK = ODB_FILE=$(SNOWBELL_RESULTS)/3_place.odb openroad -no
 .PHONY: snowbell-abstract snowbell-synth snowbell-floorplan snowbell-place snowbell-ir snowbell-check snowbell-picture snowbell-clean
 
 CARRIER_VIEW_SOURCES = flow/outline.mk rtl/carrier.v flow/snowbell/provisional_abstract.tcl \
-  $(wildcard $(CARRIER_PLACED) $(CARRIER_CTS)) flow/snowbell/carrier_abstract.tcl
+  $(wildcard $(CARRIER_PLACED)) flow/snowbell/carrier_abstract.tcl
 
 $(SNOWBELL_ABSTRACT)/carrier.lib: $(CARRIER_VIEW_SOURCES)
 	mkdir -p $(SNOWBELL_ABSTRACT)
@@ -42,20 +56,12 @@ $(SNOWBELL_ABSTRACT)/carrier.lib: $(CARRIER_VIEW_SOURCES)
 	  CARRIER_DB=$(CARRIER_PLACED) LEF_FILE=$(SNOWBELL_ABSTRACT)/carrier.lef \
 	    openroad -no_init -exit $(CURDIR)/flow/snowbell/carrier_abstract.tcl || exit 1; \
 	fi
-	if [ -f $(CARRIER_CTS) ]; then \
-	  for corner in slow fast; do \
-	    CARRIER_DB=$(CARRIER_CTS) CORNER_NAME=$$corner LIB_FILE=$(SNOWBELL_ABSTRACT)/carrier_$$corner.lib \
-	      openroad -no_init -exit $(CURDIR)/flow/snowbell/carrier_abstract.tcl || exit 1; \
-	  done; \
-	  cp $(SNOWBELL_ABSTRACT)/carrier_slow.lib $@; \
-	else \
-	  cp $@ $(SNOWBELL_ABSTRACT)/carrier_slow.lib; \
-	  cp $@ $(SNOWBELL_ABSTRACT)/carrier_fast.lib; \
-	fi
+	cp $@ $(SNOWBELL_ABSTRACT)/carrier_slow.lib
+	cp $@ $(SNOWBELL_ABSTRACT)/carrier_fast.lib
 
 snowbell-abstract: $(SNOWBELL_ABSTRACT)/carrier.lib
 
-snowbell-synth: snowbell-abstract
+snowbell-synth: $(SNOWBELL_PARTITION_VIEWS)
 	$(SNOWBELL_FLOW) synth
 	python3 flow/common/cell_count.py $(SNOWBELL_RESULTS)/1_2_yosys.v snowbell
 
@@ -65,9 +71,11 @@ snowbell-floorplan: snowbell-synth
 snowbell-place: snowbell-floorplan
 	$(SNOWBELL_FLOW) place
 
-# Static drop of the floorplan grid, fed at the bumps
+# Static drop of the floorplan grid, fed at the bumps. The feed points go to
+# sign-off's configuration as the top's power sources.
 snowbell-ir: snowbell-floorplan
 	ODB_FILE=$(SNOWBELL_RESULTS)/2_floorplan.odb REPORT_DIR=$(SNOWBELL_REPORTS) \
+	  POWER_SOURCES_FILE=$(CURDIR)/signoff/snowbell_power.toml \
 	  openroad -no_init -exit $(CURDIR)/flow/snowbell/ir.tcl
 
 snowbell-check:
@@ -82,3 +90,29 @@ snowbell-picture:
 
 snowbell-clean:
 	rm -rf $(SNOWBELL_WORK)
+
+# Clock tree, routing and the final database with its GDS
+.PHONY: snowbell-cts snowbell-route snowbell-final snowbell-views
+
+snowbell-cts:
+	$(SNOWBELL_FLOW) cts
+
+snowbell-route:
+	$(SNOWBELL_FLOW) route
+
+snowbell-final:
+	$(SNOWBELL_FLOW) finish
+
+# Hand-off views of the top: its abstract LEF, GDS and netlist
+SNOWBELL_VIEWS = $(SNOWBELL_WORK)/views
+
+snowbell-views:
+	mkdir -p $(SNOWBELL_VIEWS)
+	ODB_FILE=$(SNOWBELL_RESULTS)/6_final.odb LEF_FILE=$(SNOWBELL_VIEWS)/snowbell.lef \
+	  openroad -no_init -exit flow/snowbell/abstract.tcl
+	cp $(SNOWBELL_RESULTS)/6_final.gds $(SNOWBELL_VIEWS)/snowbell.gds
+	cp $(SNOWBELL_RESULTS)/6_final.v $(SNOWBELL_VIEWS)/snowbell.v
+
+# One stage again without remaking the stages before it
+snowbell-do-%:
+	$(SNOWBELL_FLOW) do-$*

@@ -4,9 +4,10 @@ Runs
 
 One row for each run that decided something. Slack is setup slack at the
 slow corner (SS, 5% derates, 3% uncertainty) with ideal clocks and placement
-parasitics, worst over the clock groups. Hold is at the fast corner with
-ideal clocks. Overflow and DRC counts come with routing, which no run has
-reached yet. The records behind the rows are in ``carrier/`` and
+parasitics, worst over the clock groups. Hold is at the fast corner, with ideal
+clocks up to carrier-r2c and top run 7. From carrier run 3 on, clocks are
+propagated through the built tree, and run 4's figures are sign-off's, from
+extracted parasitics. The records behind the rows are in ``carrier/`` and
 ``snowbell/``.
 
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
@@ -28,11 +29,16 @@ snowbell run 2         snowbell  global placement      -2328      -311000   n/a 
 snowbell run 3         snowbell  detailed (failed)     -179       -27000    -18.9      n/a       n/a  0.708      DPL-0011 on the regfiles
 snowbell run 5         snowbell  detailed placement    -179       -27000    -19.9      n/a       n/a  0.708      cfg relay and in_ready short
 snowbell run 7         snowbell  detailed placement    +12.6      0         -19.35     n/a       n/a  0.748      met with widened budgets
+carrier run 3          carrier   clock tree            -35.4      n/a       n/a        0         n/a  67%        trees balanced at the roots
+carrier run 4          carrier   GDS, sign-off         +37.4      0         -16.8      0         0    73.6%      routed; hold and slew open
+snowbell run 8         snowbell  global route, failed  -9.6       -87       -77.8      n/a       n/a  0.556      GRT-0028 on carrier 0
+snowbell run 9         snowbell  global route          n/a        n/a       n/a        n/a       n/a  n/a        carrier 0 moved in
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
 are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``carrier/placement-r2.rst``, and the top's in ``snowbell/synthesis.rst``,
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
-``snowbell/placement-r7.rst``. For the top the area column gives the top
+``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
+``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``. For the top the area column gives the top
 region's use (cells and SRAMs over the region), against 52%.

@@ -7,7 +7,9 @@ set at_d2 [at_mean_arrival d2]
 set at_pclk [at_mean_arrival pclk]
 
 # Ingress, south edge
-# d4 is virtual at the top, so these ports count from its ideal edge.
+# d4 is virtual at the top, so these ports count from its edge, which
+# follows the partitions' clock pins once the tree is built.
+source sdc/snowbell_ingress_clock.sdc
 set ingress [get_ports in* -filter "direction == input"]
 set_input_delay -clock d4 -max 1800 $ingress
 set_input_delay -clock d4 -min 0 $ingress

@@ -39,6 +39,7 @@ set core_out [get_ports scan_out*]
 set pclk_in [get_ports apb_* -filter "direction == input"]
 set pclk_out [get_ports apb_* -filter "direction == output"]
 
+source sdc/snowbell_ingress_clock.sdc
 set_input_delay -clock d4 -max 3000 $d4_in
 set_input_delay -clock d4 -min 0 $d4_in
 set_output_delay -clock d4 -max 3000 $d4_out

@@ -167,3 +167,16 @@ output_ns = [0.0, 3.2]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "The configuration port carries 32-bit APB words, and the only writable words of a partition are the LCID entries' configuration words, whose fields fill bits 8 to 0 (doc/interface.rst, LCH_CFG). Bits 31 to 9 are read by nothing."
+
+# Resets in scan shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n takes no part in shift and stays released. It still reaches only the reset synchronizers, the same structure as in the functional mode."

@@ -23,21 +23,32 @@ export LAYER_PARASITICS_FILE = $(SNOWBELL_ROOT)/flow/common/stage_timing.tcl
 export TIMING_ENVIRONMENT_SDC = $(SNOWBELL_ROOT)/sdc/snowbell_environment.sdc
 
 # Hardened partition and SRAMs
-# CARRIER_ABSTRACT is the folder with carrier.lef and carrier.lib: the
-# partition's own abstract once it exists, a provisional one until then.
-CARRIER_ABSTRACT ?= $(SNOWBELL_ROOT)/build/snowbell/abstract
+# PARTITION_VIEWS is the folder with carrier.lef, carrier_slow.lib and
+# carrier_fast.lib: the partition's hand-off views once they exist, a
+# provisional abstract until then. The partition's GDS comes with its views.
+# Without it the GDS merge also lets the partition's cell stay empty, so a
+# GDS written on the provisional abstract is no hand-off.
+PARTITION_VIEWS ?= $(SNOWBELL_ROOT)/build/snowbell/abstract
+CARRIER_GDS ?=
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(CARRIER_ABSTRACT)/carrier.lef
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(CARRIER_ABSTRACT)/carrier.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_VIEWS)/carrier.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_VIEWS)/carrier_slow.lib
+export ADDITIONAL_GDS = $(CARRIER_GDS)
+ifneq ($(CARRIER_GDS),)
 export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = fake.*|carrier
+endif
 
 # Corners
-# Synthesis maps at the slow corner, and every repair sees both corners.
+# Synthesis maps at the slow corner, and the flow's repairs see the slow
+# corner alone, as at the partition (flow/carrier/config.mk): with both
+# corners loaded, d2 at the fast corner takes the slow latency up to its
+# divider and the flow repairs hold misses that do not exist.
 export CORNER = WC
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CARRIER_ABSTRACT)/carrier_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CARRIER_ABSTRACT)/carrier_fast.lib
+export CORNERS = slow
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/carrier_slow.lib
 
 # Synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -75,11 +86,36 @@ export SCAN_EXCLUDE = u_clocks/* u_regs/u_reset_pclk/*
 export KEEP_INSTANCES = u_clocks/*u_core_root
 export SCAN_TIE_FANOUT = 16
 
+# Scan chains
+# The top's own four chains on scan_in[19:16], stitched by location after
+# global placement (flow/common/scan_stitch.tcl): two for d2, one each for
+# core and pclk.
+export SCAN_CHAIN_BITS = 16 17 18 19
+export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
+
 # Placement
 export PLACE_DENSITY = 0.78
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SNOWBELL_ROOT)/flow/common/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at the slow corner only, with margin for the fast one
+export HOLD_SLACK_MARGIN = 35
 export TNS_END_PERCENT = 10
+
+# Clock tree
+# flow/snowbell/cts_trunk.tcl builds the core trunk in the north strip from
+# clk_core to a tap above each partition pin and a branch to the top's own
+# roots, takes the SRAM clock pins off their nets, and declares the clocks
+# at the top's roots so that the tree builder leaves the trunk alone.
+# flow/snowbell/cts_post.tcl hangs the SRAM pins on the register tree and
+# hands over to the common repair with the level's SDC read again.
+export PRE_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell.sdc
+export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
+
+# Final report
+# M8 and M9 get their resistance before the report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/final_pre.tcl

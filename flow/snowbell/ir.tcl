@@ -2,7 +2,8 @@
 # Each rail's bumps stand on a rectangular lattice at most 45 um apart, VSS
 # half a column from VDD. A bump is modelled as feed points every 2 um along
 # each M9 strap of its rail under its 16 um pad. The points also go to
-# power_sources.toml for sign-off.
+# sign-off's power sources, in POWER_SOURCES_FILE or else beside the
+# reports.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(ODB_FILE)
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*] {
@@ -84,7 +85,12 @@ foreach inst [$block getInsts] {
 # Analysis, one rail at a time, at the typical corner's 0.7 V
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set sources [open $report_dir/power_sources.toml w]
+set sources_file $report_dir/power_sources.toml
+if { [info exists ::env(POWER_SOURCES_FILE)] } {
+  set sources_file $::env(POWER_SOURCES_FILE)
+}
+set sources [open $sources_file w]
+puts $sources "# Supply feed points under the bumps, written by flow/snowbell/ir.tcl"
 puts $sources "\[power\]"
 foreach rail {VDD VSS} volts {0.7 0.0} {
   set points [feed_points $rail]

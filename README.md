@@ -13,69 +13,80 @@ The block has two levels: `carrier`, a hardened partition placed four times
 partitions, four payload banks of two `fakeram_256x64` each, four
 `fakeregfile_128x64` for the reorder window, and the shared logic.
 
-![Placed top level: partitions grey, SRAMs blue, top cells green](runs/snowbell/place-r7.png)
+![Routed carrier partition (run 4)](runs/carrier/route-r4.png)
 
-The design is **not signed off**. The RTL is not frozen, the outline is not
-fixed, and no level has a clock tree, routing or GDS yet. No `signoff/pending`
-file exists because no whole sign-off run has been made; the checks that CI
-runs all pass.
+The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
+`LOGICAL_CHANNELS` = 18, and the outline is fixed at 596.16 x 99.36 um
+(59,234.5 um2), with partitions of 69.12 x 90.72 um and a top region of
+294.68 um (doc/plan.rst, RTL freeze). The partition has been taken to GDS
+and its hand-off views, and `signoff run` has run whole on it: SIGNOFF FAIL,
+with every failure in `signoff/pending`. The top has been placed and given
+its clock tree on the frozen outline, but has no routed database, GDS or
+sign-off run yet.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. "Bench" is
-`signoff run signoff/snowbell.toml --only design,bench`, "mutants" the same
-with `--only mutants`. Placement figures are at the slow corner with 5%
-derates and 3% uncertainty, ideal clocks and placement parasitics.
+Each figure names its run; the records are in `runs/`. "Bench" is
+`signoff run signoff/snowbell.toml --only design,bench`, "sign-off" a whole
+`signoff run signoff/carrier.toml`. Timing is at SS with 5% derates unless
+another corner is named.
 
 | Target (specification) | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Ingress stall beats, workload | 0 | 0 | bench `+test=workload` | 6a30a81 |
-| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload` | 6a30a81 |
-| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 6a30a81 |
-| Bench runs | 12 of 12 pass | 12 of 12, about 27 to 30 s of simulation | bench | 6a30a81 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | mutants | 6a30a81 |
-| Partition cells (`LOGICAL_CHANNELS` = 18) | about 23,000 | 23,097 logic cells, 25,433 in all | `runs/carrier/synthesis.rst` | 55cbc9a |
-| Top cells | about 15,000 | 41,027 logic cells, 45,175 in all (miss) | snowbell run 7 synthesis | 757d38e |
-| Carrier placed setup slack | no worse than about -50 ps | core +35.2 ps, d2 +59.0 ps, d4 +68.3 ps, TNS 0 | carrier-r2c, `runs/carrier/placement-r2.rst` | 99a93d9 |
-| Carrier hold, fast corner, ideal clocks | met after the clock tree | -5.05 ps (`div_sync` input) | carrier-r2c | 99a93d9 |
-| Carrier utilization | 58% at the floorplan | 58.3% floorplan, 65.1% placed | carrier-r2c | 99a93d9 |
-| SLVT share | at most 28% | 15.9% (carrier, placed) | carrier place-18 | 55cbc9a |
-| Top placed setup slack | no worse than about -50 ps | core +12.6 ps, d2 +19.5 ps, d4 +158.9 ps, pclk +5,042 ps, TNS 0 | snowbell run 7, `runs/snowbell/placement-r7.rst` | 757d38e |
-| Top hold, fast corner, ideal clocks | met after the clock tree | -19.35 ps (SRAM write data) | snowbell run 7 | 757d38e |
-| Top region utilization | 52% | 74.8% (miss) | snowbell run 7 | 757d38e |
-| Top static IR drop, floorplan grid, SRAMs only | 2.5% (top's share of 3%) | VDD 1.46%, VSS 1.53% | `runs/snowbell/floorplan.rst` | 649d231 |
-| Setup and hold in both modes, routed | closed | not run | | |
-| Insertion delay and skew | 595 / 714 ps, 100 ps | not run | | |
+| Ingress stall beats, workload | 0 | 0 | bench `+test=workload` | 865910c |
+| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload` | 865910c |
+| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 865910c |
+| Coverage, lines and branches | 90% each | 100% and 100% at both levels | `--only coverage` | 254752a |
+| Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `--only mutants` | 865910c |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 20 of 30 (miss) | carrier sign-off, run 4 | 7627689 |
+| Partition cells (`LOGICAL_CHANNELS` = 18) | about 23,000 | 22,729 logic cells, 24,983 in all | carrier run 4 synthesis | 7627689 |
+| Top cells | about 15,000 | 40,971 logic cells, 45,094 in all (miss) | top run 8 synthesis | 7627689 |
+| Partition setup, routed | 0 or better | +37.4 ps (SS, both modes) | carrier sign-off, run 4 | 7627689 |
+| Partition hold, routed | 0 or better | -16.8 ps FF, -4.0 ps TT (miss) | carrier sign-off, run 4 | 7627689 |
+| Partition slew | Liberty's limits | 10 pins 5 ps over at FF (miss) | carrier sign-off, run 4 | 7627689 |
+| Partition utilization | 58% at the floorplan | 58.1% synthesized, 73.6% routed | carrier run 4 | 7627689 |
+| Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top run 8 | 7627689 |
+| SLVT share | at most 28% | 12.9% (partition, routed) | `scripts/vt_utilization.tcl`, run 4 | 7627689 |
+| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 403, d2 414, d4 420 ps mean; skew 30 ps; crossings 84 ps at most | `scripts/clock_report.tcl`, run 4 | 7627689 |
+| Insertion at partition flops, core | at most 595 ps | about 653 ps, estimate from both levels (miss) | top run 8 and carrier run 4 | 7627689 |
+| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 4 | 7627689 |
+| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 4 | 7627689 |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 4 | 7627689 |
+| Top setup and hold, static IR, DRC | closed | not run | | |
+| Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table with the plan's findings, the second review's cases and the review of
-the area changes (`doc/design_review.rst`), the two Murphi models of the
-reorder window (`make model`), the full RTL of both levels, the
-self-checking bench with its reference model (all goals met), the mutation
-bars, the four-state run (`tb/fourstate.sh`), the constraints of both levels
-by mode, and the flow of both levels through detailed placement.
+Closed: the specification and its review table, the Murphi models, the RTL
+at freeze, the self-checking bench with its reference model, coverage in CI,
+the four-state run, constraints by mode, the partition through GDS and its
+views (LEF, GDS, netlist, SPEF, Liberty at slow, fast and typical, each
+written in a session with one corner), and the project's own checks:
+`scripts/scan_shift.sh`, `scripts/clock_report.tcl`,
+`scripts/flat_timing.tcl` with `scripts/flat_clock_report.tcl`,
+`scripts/vt_utilization.tcl` and `scripts/ir_total.py`, each seen to fail on
+a bad input.
 
-Open:
+Open, with the figures in `signoff/pending`:
 
+- Partition hold at FF and TT and slew at FF. The flow repairs at the slow
+  corner only, because with both corners loaded OpenSTA gives `d2` and `d4`
+  the slow latency up to their dividers at the fast corner, which made the
+  flow insert 5,274 hold buffers for misses that do not exist. A fast-corner
+  ECO on the routed database is the next step.
+- The partition's own mutation draw catches 20 of 30.
+- `core` insertion at the partition flops is about 653 ps against 595 ps.
+  The partition's tree alone takes 403 ps against the plan's 220 ps.
+- The top: detailed routing, GDS, its sign-off run, the flat timing run,
+  the total IR drop and the top's scan shift have not run. The partition's
+  Liberty view from `write_timing_model` has no arcs on pins whose registers
+  sit on `d2` or `d4`, so the top's own sign-off will time those pins only
+  through the flat run.
 - The top synthesizes to 2.7 times its 15,000-cell estimate, because the
   write FIFOs, the link table, the descriptor slots and the per-bearer state
-  are flip-flops. The logic count (41,027) stays under the sign-off size
-  bar of 45,000. The top region is far above 52% use, and the outline has
-  to be recomputed from the final counts at RTL freeze.
-- The partition's timing view has no arcs on its `d2` and `d4` pins, so the
-  top times those pins from a view built from the port budgets, with
-  multicycles that correct it (`sdc/snowbell_partitions.sdc`). Timing through
-  partition pins is an estimate until flat timing runs.
-- The top has no `d4` register, so `d4` is a virtual clock at the top.
+  are flip-flops. The outline was sized from the real count.
 - Review finding A2 (a bearer of small PDUs 32 COUNTs ahead of a busy egress
-  parks and stops its carrier) is open. A3 is fixed and covered by a unit
-  test only, not yet by the bench.
-- Mutant survivors: two in the cfg read path and the gearbox mask that no
-  port shows, one recheck term that the bench does not reach, and two in
-  control logic.
-- No clock tree, routing, GDS or full sign-off run at either level yet.
+  parks and stops its carrier) is open.
 
 ## Limits of the block
 
@@ -94,10 +105,15 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (10 min 40 s on commit 66f6717)
-    make test               # lock, design and bench at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
+    .ci/run                 # CI: installs what it needs, then runs `make test`
+    make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
-    make carrier-place      # the partition through detailed placement
-    make snowbell-place     # the top through detailed placement
+    make carrier-final      # the partition to its final database and GDS
+    make carrier-views      # its hand-off views in build/carrier/views
+    make snowbell-final     # the top to its final database and GDS
+    make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
 
-Results go to `build/`, which starts empty. `make signoff`, the whole sign-off run of both levels, comes with routing and is not written yet.
+Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
+`make snowbell-do-STAGE` run one ORFS stage again without the stages before
+it. `make signoff` has not yet run end to end: this session ran its parts by
+hand.
