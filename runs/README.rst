@@ -32,7 +32,7 @@ snowbell run 7         snowbell  detailed placement    +12.6      0         -19.
 carrier run 3          carrier   clock tree            -35.4      n/a       n/a        0         n/a  67%        trees balanced at the roots
 carrier run 4          carrier   GDS, sign-off         +37.4      0         -16.8      0         0    73.6%      routed; hold and slew open
 snowbell run 8         snowbell  global route, failed  -9.6       -87       -77.8      n/a       n/a  0.556      GRT-0028 on carrier 0
-snowbell run 9         snowbell  global route          n/a        n/a       n/a        n/a       n/a  n/a        carrier 0 moved in
+snowbell run 9         snowbell  clock tree, failed    n/a        n/a       n/a        n/a       n/a  n/a        RSZ-0060 in hold repair
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs

@@ -69,8 +69,14 @@ exceptions and coverage::
 The structure and crossings failures were configuration: bits 31 to 9 of
 ``cfg_wdata`` are read by nothing, since the only writable partition words
 have nine bits, and the reset's crossing had no entry for the shift mode.
-Both are now listed in ``signoff/carrier.toml`` with their reasons. Hold,
-slew and the partition's mutation draw stand in ``signoff/pending``.
+Both are now listed in ``signoff/carrier.toml`` with their reasons. A
+second whole run with ``--record`` (which wrote ``runs/signoff.csv``) then
+gave::
+
+  SIGNOFF FAIL carrier (not signed off): 23 passed; failed: mutants, slack, electrical
+
+Hold, slew and the partition's mutation draw stand in ``signoff/pending``,
+written while the second run was under way.
 
 =====================  ===============  ===============
 Figure                 run 3 (tree)     run 4 (routed)

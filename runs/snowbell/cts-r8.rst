@@ -86,6 +86,21 @@ now stands 0.432 um in (``flow/outline.mk``), which leaves its channel at
 9.568 um and the outline as it was. Run 9 repeats the floorplan, placement
 and tree with that change and the partition's routed views.
 
+Run 9
+=====
+
+Run 9 repeated floorplan, placement and tree with carrier 0 moved and the
+partition's routed views. The tree stopped in hold repair::
+
+  [ERROR RSZ-0060] Max buffer count reached.
+
+after more than 8,000 hold buffers, worst on ``u_clocks/div_sync_first/D``
+(-45.5 ps), the first flop behind the ``div_sync`` port, whose minimum
+input delay is 0 from the mean arrival while that flop's clock comes from
+the root side. The 35 ps hold margin at the slow corner, taken over from the
+partition, is too much for the top's port paths; the next run repairs the
+top's fast-corner hold in a session of its own instead.
+
 Not done
 ========
 

@@ -19,10 +19,14 @@ The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 `LOGICAL_CHANNELS` = 18, and the outline is fixed at 596.16 x 99.36 um
 (59,234.5 um2), with partitions of 69.12 x 90.72 um and a top region of
 294.68 um (doc/plan.rst, RTL freeze). The partition has been taken to GDS
-and its hand-off views, and `signoff run` has run whole on it: SIGNOFF FAIL,
-with every failure in `signoff/pending`. The top has been placed and given
-its clock tree on the frozen outline, but has no routed database, GDS or
-sign-off run yet.
+and its hand-off views, and `signoff run` has run whole on it twice. The
+second run (with `--record`, which wrote `runs/signoff.csv`) passed 23
+checks and failed slack (hold), electrical (slew) and mutants. Those three
+stand in `signoff/pending`, which was written while that run was under way,
+so its verdict line still reads SIGNOFF FAIL. The top has been placed and given
+its clock tree on the frozen outline (run 8; run 9 on the partition's
+routed views stopped in hold repair with RSZ-0060), but has no routed
+database, GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -77,6 +81,8 @@ Open, with the figures in `signoff/pending`:
 - The partition's own mutation draw catches 20 of 30.
 - `core` insertion at the partition flops is about 653 ps against 595 ps.
   The partition's tree alone takes 403 ps against the plan's 220 ps.
+- The top's hold repair after the tree ran out of buffers (RSZ-0060, more
+  than 8,000) on port paths with a 35 ps margin at the slow corner.
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
@@ -105,7 +111,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test`
+    .ci/run                 # CI: installs what it needs, then runs `make test` (about 19 min on e0b8b7f, loaded machine)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS
