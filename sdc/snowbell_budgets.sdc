@@ -40,10 +40,21 @@ set_output_delay {*}$at_pclk -min 0 [get_ports apb_* -filter "direction == outpu
 # Scan chain ports, south edge
 # The chains run through the functional clocks whenever scan_en is free, so
 # their ports get the partitions' core budget, the tightest of the domains.
-set_input_delay {*}$at_core -max 450 [get_ports scan_in*]
-set_input_delay {*}$at_core -min 0 [get_ports scan_in*]
-set_output_delay {*}$at_core -max 450 [get_ports scan_out*]
-set_output_delay {*}$at_core -min 0 [get_ports scan_out*]
+# Chain 19 is the top's pclk chain, so its ports count from pclk.
+set chain_in {}
+set chain_out {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend chain_in [get_ports "scan_in\[$bit\]"]
+  lappend chain_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$at_core -max 450 $chain_in
+set_input_delay {*}$at_core -min 0 $chain_in
+set_output_delay {*}$at_core -max 450 $chain_out
+set_output_delay {*}$at_core -min 0 $chain_out
+set_input_delay {*}$at_pclk -max 450 [get_ports {scan_in[19]}]
+set_input_delay {*}$at_pclk -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$at_pclk -max 450 [get_ports {scan_out[19]}]
+set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[19]}]
 
 # Raw resets
 set_input_delay -clock core 0 [get_ports rst_n]

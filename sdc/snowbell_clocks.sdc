@@ -31,10 +31,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pclk is asynchronous to core. Every path between them enters a sync_bit
 # two-stage synchronizer or is held stable by the four-phase handshake, so
 # only the wire and logic delay is bounded, to one core period, and the hold
-# check, which has no meaning between unrelated clocks, is dropped.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
+# check, which has no meaning between unrelated clocks, is dropped. The bound
+# starts at registers only: a test port that reaches both domains keeps the
+# budget of its own clock.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
 # Same bound for the way back: the handshake acknowledge and the read data
 # that the pclk side samples only after the acknowledge is synchronized.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]

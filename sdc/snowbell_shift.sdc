@@ -16,10 +16,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # APB crossings
 # pclk stays asynchronous to clk_core in shift. Paths between them enter a
 # synchronizer or the handshake, so only their delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
+# The bound starts at registers only, so scan_en and test_mode, which reach
+# both domains, keep their port budget.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
 # Same for the acknowledge and read data on the way back.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]
 
 source sdc/snowbell_environment.sdc
@@ -34,10 +36,15 @@ set d4_in [get_ports in* -filter "direction == input"]
 set d4_out [get_ports in*_ready]
 set d2_in [get_ports eg_credit]
 set d2_out [get_ports {ce* seg* eg_*} -filter "direction == output"]
-set core_in [get_ports {div_sync scan_en test_mode scan_in*}]
-set core_out [get_ports scan_out*]
-set pclk_in [get_ports apb_* -filter "direction == input"]
-set pclk_out [get_ports apb_* -filter "direction == output"]
+# Chain 19 runs on pclk, so its two ports count from that clock.
+set core_in [get_ports {div_sync scan_en test_mode}]
+set core_out {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend core_in [get_ports "scan_in\[$bit\]"]
+  lappend core_out [get_ports "scan_out\[$bit\]"]
+}
+set pclk_in [concat [get_ports apb_* -filter "direction == input"] [get_ports {scan_in[19]}]]
+set pclk_out [concat [get_ports apb_* -filter "direction == output"] [get_ports {scan_out[19]}]]
 
 source sdc/snowbell_ingress_clock.sdc
 set_input_delay -clock d4 -max 3000 $d4_in
@@ -56,6 +63,10 @@ set_input_delay {*}$at_pclk -max 3000 $pclk_in
 set_input_delay {*}$at_pclk -min 0 $pclk_in
 set_output_delay {*}$at_pclk -max 3000 $pclk_out
 set_output_delay {*}$at_pclk -min 0 $pclk_out
+# scan_en and test_mode reach the pclk registers too, whose hold the
+# core-to-pclk exception would drop.
+set_input_delay {*}$at_pclk -max 3000 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$at_pclk -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # Raw resets
 set_input_delay -clock core 0 [get_ports rst_n]

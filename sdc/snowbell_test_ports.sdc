@@ -6,3 +6,8 @@
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$at_core -max 100 $test_inputs
 set_input_delay {*}$at_core -min 0 $test_inputs
+
+# They reach the pclk registers too, where the core-to-pclk exceptions drop
+# hold, so they get a pclk budget as well.
+set_input_delay {*}$at_pclk -max 100 -add_delay $test_inputs
+set_input_delay {*}$at_pclk -min 0 -add_delay $test_inputs

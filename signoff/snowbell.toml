@@ -1,5 +1,5 @@
 # Snowbell top level: implementation settings for sign-off
-include = "signoff/snowbell.limits.toml"
+include = ["signoff/snowbell.limits.toml", "signoff/snowbell_power.toml"]
 design = "design.json"
 patience = 4
 
