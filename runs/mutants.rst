@@ -61,3 +61,114 @@ cannot model the design's memories. Our reading of each:
   cycles. This is reasoning, not a proof.
 * In the control draw, ``line_packer`` ``go`` and the ``rx_write_bearer``
   enable in ``apb_regs`` were not chased.
+
+Partition draw
+==============
+
+``signoff run signoff/carrier.toml --only mutants`` draws its own 30 mutants
+over the partition's modules and 20 more in their control logic. They run in
+the top-level bench with the mutant in all four carrier instances. The
+partition's first sign-off run (carrier run 4) caught 20 of the 30 and 18 of
+the 20. We made every survivor by hand in a copy of the RTL, worked out what
+it changes at the ports, and added cases until the bench failed on the copy
+and still passed on the real RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Mutant
+     - What it changes
+     - Why no run saw it
+     - Caught now by
+   * - 1
+     - ``line_first`` is inverted on every line (``line_packer``).
+     - The top reads neither ``line_first`` nor ``line_bytes``, so no port
+       or register of ``snowbell`` changes.
+     - Still survives (see below).
+   * - 2
+     - A 16-bit L field of 1 whose two bytes share a word is taken as
+       longer, so the parser runs past the one-byte body.
+     - No run sent a 16-bit L field holding 1. The random eLCID and skipped
+       subPDUs of ``+test=mixed`` never drew one.
+     - ``+test=mixed`` now sends every skipped code, both eLCIDs and a
+       one-byte SDU with L from 0 to 3 in both L forms, each starting on
+       both bytes of a word and followed by a CE and a PDU.
+   * - 5
+     - Bit 2 of ``relay_out_line_bytes`` is stuck at 1 (``line_relay``).
+     - As for mutant 1.
+     - Still survives.
+   * - 15
+     - LCID 53 to 55 on byte 1 of a word are taken as fixed-size codes
+       with no body, so the rest of the TB is lost.
+     - ``+test=mixed`` sent these codes four times, all on byte 0.
+     - ``+test=mixed``, as for mutant 2.
+   * - 16
+     - Bit 16 of ``LCH_SDUS`` of LCID 13 reads inverted.
+     - The bench never configured or read LCIDs 8 and 10 to 15.
+     - ``+test=mixed`` gives every unused entry of every carrier its own
+       traffic and reads all 18 entries back.
+   * - 19
+     - A 16-bit L field of 1 split across two words leaves the body open
+       after its byte.
+     - As for mutant 2.
+     - ``+test=mixed``, as for mutant 2.
+   * - 24
+     - The counters of LCID 15 take every other LCID's update and miss
+       their own (clock gate enable inverted).
+     - As for mutant 16.
+     - ``+test=mixed``, as for mutant 16.
+   * - 25
+     - Bit 12 of ``CE_COUNT`` is stuck at 0.
+     - No run sent more than a few hundred CEs to one carrier.
+     - ``+test=ce_latency`` packs CEs until every carrier's ``CE_COUNT`` is
+       past 4,096.
+   * - 28
+     - Bit 0 of ``line_bytes`` is stuck at 1 on the last line of a PDU
+       that did not end in the cycle it started.
+     - As for mutant 1.
+     - Still survives.
+   * - 29
+     - A PDCP data PDU of exactly two bytes takes the wrong port (the
+       segment port with a 12-bit SN, the line port with an 18-bit SN).
+     - The shortest data PDU that any run sent was four bytes.
+     - ``+test=mixed`` sends PDUs of exactly the PDCP header and one byte
+       shorter, with 12- and 18-bit SNs.
+
+The two control survivors are caught too. The count clock gate of LCID 8
+stuck on (103) shows in the read-back of every entry, and ``line_packer``'s
+``start`` inverted at ``length_held`` (110) shows with the two-byte PDUs,
+which start and end in one core cycle.
+
+Mutants 1, 5 and 28 change only ``line_first`` and ``line_bytes`` of the
+line port and the relay, which the top leaves open (doc/interface.rst, Line
+port). They are equivalent for the top but not for the partition, and the
+top-level bench must not reach inside the design. ``tb/carrier_tb.sv`` is a
+bench of the partition alone, written for them. It plays the top on the line
+and configuration ports and the farther partition on the relay, checks every
+line against the reference model and the line port rules, and checks that
+the relay registers each bus once. It fails on hand-made copies of all three
+mutants and passes on the real RTL in about 0.4 s. It is listed as an extra
+bench of ``signoff/carrier.toml`` (``+test=lines`` with seeds 1 and 2). A
+trial configuration with it caught all 30 and 20 of 20, and the tool notes
+that a release counts the top-level bench alone (27 of 30).
+
+===============================  =======================  ==============
+Run                              all (bar 26 of 30)       control
+                                                          (bar 14)
+===============================  =======================  ==============
+Carrier run 4                    20 of 30 (66.7%)         18 of 20
+New cases                        27 of 30 (90%)           20 of 20
+Partition bench added (trial)    30 of 30 (100%)          20 of 20
+===============================  =======================  ==============
+
+The second row is the run in ``build/signoff/h9-carrier-mutants``::
+
+  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+  control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+The top's own draw with the same bench still catches 26 of 30 (86.7%) and
+18 of 20, with the survivors listed above. Line and branch coverage stay at
+100% at both levels. ``+test=mixed`` now simulates 89 us in about 6 s and
+``+test=ce_latency`` 26 us in about 2 s. The netlist runs of the longer tests
+were not repeated.

@@ -23,6 +23,14 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Bench of the partition alone, for the line and relay ports that the top
+# leaves open (runs/mutants.rst, Partition draw)
+[[extra_bench]]
+top = "carrier_tb"
+files = ["model/reference/snowbell_reference_pkg.sv", "tb/snowbell_stimulus_pkg.sv", "tb/carrier_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=lines +seed=1", "+test=lines +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

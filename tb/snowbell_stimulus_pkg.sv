@@ -163,11 +163,12 @@ package snowbell_stimulus_pkg;
     endfunction
 
     // An SDU taken as it stands (unknown LCIDs, RLC control PDUs)
-    function void queue_raw(int lcid, octets_t body);
+    function void queue_raw(int lcid, octets_t body, bit long_length = 0);
       sdu_item item = new();
       item.lcid = lcid;
       item.body = body;
       item.raw = 1;
+      item.long_length = long_length;
       items.push_back(item);
     endfunction
 
@@ -185,15 +186,13 @@ package snowbell_stimulus_pkg;
     endfunction
 
     // A subPDU that is skipped without a count: LCID 47 to 56, by its fixed
-    // size or its L field
-    function void queue_random_skipped();
-      int sizes [10] = '{2, 2, 3, -1, 2, 2, -1, -1, -1, 1};
-      int lcid = rng.range(47, 56);
-      int size = sizes[lcid - 47];
+    // size or by its L field
+    function void queue_skipped(int lcid, int length, bit long_length);
+      int size = snowbell_reference::fixed_size(lcid);
       octets_t bytes;
       if (size < 0) begin
-        size = rng.range(0, 40);
-        mac_subheader(bytes, lcid, size, rng.chance(30));
+        size = length;
+        mac_subheader(bytes, lcid, size, long_length);
       end else begin
         bytes.push_back(8'(lcid));
       end
@@ -201,11 +200,19 @@ package snowbell_stimulus_pkg;
       queue_bytes(bytes);
     endfunction
 
+    function void queue_random_skipped();
+      int lcid = rng.range(47, 56);
+      int length = 0;
+      bit long_length = 0;
+      if (snowbell_reference::fixed_size(lcid) < 0) begin
+        length = rng.range(0, 40);
+        long_length = rng.chance(30);
+      end
+      queue_skipped(lcid, length, long_length);
+    endfunction
+
     // eLCID 33 (two eLCID bytes) or 34 (one), counted as unknown
-    function void queue_random_extended();
-      int lcid = rng.range(33, 34);
-      int size = rng.range(0, 40);
-      bit long_length = rng.chance(30);
+    function void queue_extended(int lcid, int size, bit long_length);
       octets_t bytes;
       bytes.push_back({1'b0, long_length, 6'(lcid)});
       rng.append(bytes, lcid == 33 ? 2 : 1);
@@ -214,6 +221,13 @@ package snowbell_stimulus_pkg;
       bytes.push_back(8'(size));
       rng.append(bytes, size);
       queue_bytes(bytes);
+    endfunction
+
+    function void queue_random_extended();
+      int lcid = rng.range(33, 34);
+      int size = rng.range(0, 40);
+      bit long_length = rng.chance(30);
+      queue_extended(lcid, size, long_length);
     endfunction
 
     function void queue_random_ce(int lcid);

@@ -119,7 +119,7 @@
   // ---------------------------------------------------------------------
   // CE latency without contention: every CE type with its last byte in
   // each of the eight lanes of a beat, one TB at a time per carrier. Then
-  // TBs packed with CEs, which fill the CE FIFO.
+  // TBs packed with CEs, which fill the CE FIFO and take CE_COUNT past 4,096.
 
   // Fixed-size CEs back to back, mostly one-byte DRX and long DRX commands,
   // so two CEs end in most core cycles
@@ -224,6 +224,18 @@
       if (stall_beats_of[k] == 0)
         fail($sformatf("packed CEs on carrier %0d never stalled ingress, so its CE FIFO never filled", k));
     $display("packed CEs: %0d ingress stall beats", stall_beats);
+    check_registers();
+
+    // CE_COUNT of every carrier past 4,096, so that its bit 12 is read as 1
+    for (int k = 0; k < 4; k++) begin
+      int target = 4096 + rng.range(0, 400);
+      while (model.ce_count[k] < target) begin
+        queue_packed_ces(k, 400);
+        send_tb(k, source[k].build_all());
+      end
+    end
+    wait_ingress_idle(40000);
+    wait_drained(20000);
     check_registers();
   endtask
 
@@ -537,7 +549,9 @@
   // and gaps. Then TBs cut short, forwarded copies, a bearer disabled while
   // it holds PDUs, SN wraps, an LCH_CFG write under traffic, register
   // writes that change nothing, 16-byte PDUs, one-byte SDUs back to back,
-  // and cut-off PDUs whose L field is past the largest line_length.
+  // every skipped code on both bytes of a word, PDUs no longer than their
+  // PDCP header, cut-off PDUs whose L field is past the largest line_length,
+  // and traffic on every entry of every carrier's table.
 
   task automatic queue_mixed(int b, int k, int lcid, int count, bit am);
     for (int i = 0; i < count; i++) begin
@@ -670,6 +684,90 @@
     foreach (rlc[i])
       tail.push_back(rlc[i]);
     send_bytes(k, tail);
+  endtask
+
+  // Every code that is skipped (eLCID 33 and 34, LCID 47 to 56) and a
+  // one-byte SDU, each starting on either byte of a word. Variable codes get
+  // L from 0 to 3 in 8- and 16-bit L fields. A CE and a PDU follow, so a
+  // body skipped by the wrong length loses them.
+  task automatic send_skipped_forms(int k, int lcid, int b);
+    int codes [$] = '{lcid, 33, 34, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56};
+    int carrier [$] = '{k};
+    wait_carriers_idle(carrier);
+    foreach (codes[i])
+      for (int form = 0; form < 8; form++)
+        for (int shift = 0; shift < 2; shift++) begin
+          int code = codes[i];
+          int length = form % 4;
+          bit long_length = form >= 4;
+          bit [31:0] number;
+          if (code >= 47 && snowbell_reference::fixed_size(code) >= 0 && form != 0)
+            continue;
+          if (code == lcid && length != 1)
+            continue;
+          // a DRX command is one byte, so it moves the code to byte 1
+          if (shift == 1)
+            source[k].queue_random_ce(60);
+          if (code == lcid)
+            source[k].queue_raw(lcid, random_octets(1), long_length);
+          else if (code <= 34)
+            source[k].queue_extended(code, length, long_length);
+          else
+            source[k].queue_skipped(code, length, long_length);
+          source[k].queue_random_ce(58);
+          source[k].queue_pdu(lcid, bearer_source_of[b].take(rng.range(5, 40), number), number);
+          send_tb(k, source[k].build_all());
+        end
+  endtask
+
+  // PDCP data PDUs no longer than their header, and one byte shorter: two
+  // bytes are a whole header with a 12-bit SN but too short for an 18-bit
+  // SN, so they leave on the line port or the segment port by the SN length
+  task automatic send_short_pdus(int k, int lcid, int b);
+    int carrier [$] = '{k};
+    int header = bearer_source_of[b].sn18 ? 3 : 2;
+    wait_carriers_idle(carrier);
+    for (int i = 0; i < 12; i++) begin
+      bit [31:0] number = 0;
+      octets_t pdu;
+      case (i % 3)
+        0: pdu = bearer_source_of[b].take(header, number);
+        1: begin
+          pdu = bearer_source_of[b].data_pdu(bearer_source_of[b].next_count, header);
+          void'(pdu.pop_back());
+        end
+        default: pdu = bearer_source_of[b].take(rng.range(header + 1, 40), number);
+      endcase
+      source[k].queue_pdu(lcid, pdu, number);
+    end
+    send_tb(k, source[k].build_all());
+  endtask
+
+  // Each unused entry of the table gets a channel with its own number of
+  // PDUs and segments, so a counter that takes another entry's update shows.
+  // A counter bit that reads inverted shows only after an even number of
+  // updates, and entries get both odd and even numbers here.
+  task automatic fill_every_entry(int k, int b);
+    int carrier [$] = '{k};
+    wait_carriers_idle(carrier);
+    wait_drained(20000);
+    for (int n = 1; n <= LOGICAL_CHANNELS; n++) begin
+      if (channel_used[k][n])
+        continue;
+      set_channel(k, n, b, MODE_UM, 1, 0);
+      repeat (1 + (n + k) % 3) begin
+        bit [31:0] number;
+        source[k].queue_pdu(n, bearer_source_of[b].take(rng.range(5, 60), number), number);
+      end
+      // last segment of an SDU the bench never completes
+      if ((n + k) % 2 == 1) begin
+        octets_t rlc = source[k].segment_header(n, 2, rng.range(0, 4095), rng.range(1, 9000));
+        rng.append(rlc, rng.range(1, 30));
+        source[k].queue_raw(n, rlc);
+      end
+    end
+    send_tb(k, source[k].build_all());
+    wait_drained(20000);
   endtask
 
   // A first segment (SI = 01) holding the PDCP header of a data PDU
@@ -1046,6 +1144,18 @@
     for (int round = 0; round < 4; round++)
       send_tiny_segments(1, 2, 40);
 
+    // skipped codes and one-byte bodies on both bytes of a word, and PDUs
+    // no longer than their PDCP header, on the LCID 1 channel of each carrier
+    begin
+      int first_bearer [4] = '{0, 1, 3, 4};
+      for (int k = 0; k < 4; k++)
+        send_skipped_forms(k, 1, first_bearer[k]);
+      for (int k = 0; k < 4; k++)
+        send_short_pdus(k, 1, first_bearer[k]);
+      send_short_pdus(0, 2, 1);
+      wait_drained(50000);
+    end
+
     // cut-off PDUs past the saturated line_length, one of them 4,096 lines;
     // the top counts both as oversize and t-Reordering steps over them
     begin
@@ -1063,6 +1173,11 @@
       set_t_reordering(saved_timer);
     end
     check_free_chunks("after the long cut-off PDUs");
+
+    // every entry of the table on every carrier, read back below
+    set_bearer(13, rng.next() & 32'h0FFF_FFFF, 0);
+    for (int k = 0; k < 4; k++)
+      fill_every_entry(k, 13);
     check_registers();
   endtask
 

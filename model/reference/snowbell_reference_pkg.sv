@@ -112,6 +112,15 @@ package snowbell_reference_pkg;
     octets_t bytes;
   endclass
 
+  // A PDU or forwarded descriptor as a partition's line port sends it
+  class line_pdu;
+    bit forwarded;
+    int bearer;
+    bit [17:0] sn;
+    bit sn18;
+    octets_t bytes;
+  endclass
+
   class control_element;
     int kind;
     bit [31:0] data;
@@ -182,6 +191,10 @@ package snowbell_reference_pkg;
     control_element ce_expected[CARRIERS][$];
     segment_pdu segment_expected[CARRIERS][$];
 
+    // The partition bench also follows each line port, in arrival order
+    bit track_lines;
+    line_pdu line_expected[CARRIERS][$];
+
     int unsigned tb_duplicates[CARRIERS];
     int unsigned unknown_count[CARRIERS];
     int unsigned ce_count[CARRIERS];
@@ -222,6 +235,7 @@ package snowbell_reference_pkg;
       for (int k = 0; k < CARRIERS; k++) begin
         ce_expected[k].delete();
         segment_expected[k].delete();
+        line_expected[k].delete();
         tb_duplicates[k] = 0;
         unknown_count[k] = 0;
         ce_count[k] = 0;
@@ -524,6 +538,8 @@ package snowbell_reference_pkg;
       end
       while (pdcp.size() < length)
         pdcp.push_back(8'h00);
+      if (track_lines)
+        push_line(carrier, lcid, pdcp, 0);
 
       channel_sdus[carrier][lcid - 1]++;
       channel_bytes[carrier][lcid - 1] += pdcp.size();
@@ -592,10 +608,23 @@ package snowbell_reference_pkg;
       state.advance();
     endfunction
 
+    function void push_line(int carrier, int lcid, const ref octets_t pdcp, input bit forwarded);
+      line_pdu pdu = new();
+      pdu.forwarded = forwarded;
+      pdu.bearer = channel_cfg[carrier][lcid - 1][4:1];
+      pdu.sn18 = channel_cfg[carrier][lcid - 1][8];
+      pdu.sn = 18'(read_sn(carrier, lcid, pdcp));
+      if (!forwarded)
+        pdu.bytes = pdcp;
+      line_expected[carrier].push_back(pdu);
+    endfunction
+
     function void take_forwarded(int carrier, int lcid, const ref octets_t pdcp);
       int b;
       bit [31:0] count;
       bearer_state state;
+      if (track_lines)
+        push_line(carrier, lcid, pdcp, 1);
       b = channel_cfg[carrier][lcid - 1][4:1];
       state = bearer[b];
       count = derive_count(state.rx_deliv, read_sn(carrier, lcid, pdcp), channel_cfg[carrier][lcid - 1][8]);
@@ -695,7 +724,7 @@ package snowbell_reference_pkg;
     // Nothing is left to come out on any port
     function bit drained();
       for (int k = 0; k < CARRIERS; k++)
-        if (ce_expected[k].size() != 0 || segment_expected[k].size() != 0)
+        if (ce_expected[k].size() != 0 || segment_expected[k].size() != 0 || line_expected[k].size() != 0)
           return 0;
       for (int b = 0; b < BEARERS; b++)
         if (!bearer[b].loose)
@@ -721,6 +750,8 @@ package snowbell_reference_pkg;
           lines.push_back($sformatf("%0d CEs on carrier %0d never came out", ce_expected[k].size(), k));
         if (segment_expected[k].size() != 0)
           lines.push_back($sformatf("%0d segment PDUs on carrier %0d never came out", segment_expected[k].size(), k));
+        if (line_expected[k].size() != 0)
+          lines.push_back($sformatf("%0d line port PDUs on carrier %0d never came out", line_expected[k].size(), k));
       end
       for (int b = 0; b < BEARERS; b++) begin
         bearer_state state = bearer[b];
