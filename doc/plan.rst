@@ -608,8 +608,8 @@ Floorplan
 
 The outline is 6:1, pinned between the decoder (south) and the cipher engine
 (north). The partitions run the full height in one row. From west to east:
-``u_carrier0``, channel, ``u_carrier1``, top region, ``u_carrier2`` (MY),
-channel, ``u_carrier3`` (MY), east column. Mirroring puts the line and relay
+west column, ``u_carrier0``, channel, ``u_carrier1``, top region,
+``u_carrier2`` (MY), channel, ``u_carrier3`` (MY), east column. Mirroring puts the line and relay
 pins of carriers 2 and 3 on the side facing the centre.
 
 Sizes
@@ -655,9 +655,14 @@ east column                 5 x 77.1              5 x 90.72
 strips (north and south)    511 x 4               596.16 x 4.32
 ==========================  ====================  ======================
 
-Partition origins from the west edge are 0, 79.12, 442.92 and 522.04 um,
+Partition origins from the west edge are 4.32, 79.12, 442.92 and 522.04 um,
 with the top region from 148.24 um and the east column from 591.16 um, all
-at 4.32 um above the south edge. ``flow/outline.mk`` holds these figures for
+at 4.32 um above the south edge. Carrier 0 was planned at 0, but its
+``relay_in_*`` pins face the west edge and are tied low at the top, and the
+249 tie nets overflowed global routing with no rows beside them (top run
+10). It therefore stands 4.32 um in, which leaves a west column as wide as
+the strips for the tie cells and narrows its channel to 5.68 um. The die is
+unchanged. ``flow/outline.mk`` holds these figures for
 both flows. Utilization here is synthesized cell area over the core or
 region, before scan swap, the clock tree and repair, which add about 7 to 10
 points by placement.

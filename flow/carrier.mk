@@ -43,15 +43,23 @@ carrier-clean:
 	rm -rf $(CARRIER_WORK)
 
 # Clock tree, routing and the final database with its GDS
-.PHONY: carrier-cts carrier-route carrier-final carrier-views
+# Hold and slew at the fast corner are repaired after global routing
+# (flow/common/fast_eco.tcl), so that detailed routing runs once.
+.PHONY: carrier-cts carrier-grt carrier-eco carrier-route carrier-final carrier-views
 
 carrier-cts:
 	$(CARRIER_FLOW) cts
 
-carrier-route:
-	$(CARRIER_FLOW) route
+carrier-grt:
+	$(CARRIER_FLOW) grt
 
-carrier-final:
+carrier-eco: carrier-grt
+	$(CARRIER_FLOW) CORNERS=fast ECO_STAGE=grt RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=5_1_fast_eco run
+
+carrier-route: carrier-eco
+	$(CARRIER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+carrier-final: carrier-route
 	$(CARRIER_FLOW) finish
 
 # Hand-off views

@@ -44,11 +44,12 @@ OUTLINE_TOP_REGION = 294.68
 
 # Partition origins (lower left, before mirroring)
 # Carrier 1 at 69.12 + 10, the top region at 2 x 69.12 + 10, carrier 2 after
-# it, carrier 3 one channel further. Carrier 0 stands 0.432 um (8 sites, 9
-# M4 tracks) in from the west edge, because its west pins reach 0.12 um past
-# its outline and global routing refuses pins outside the die (GRT-0028).
-# Its channel is 9.568 um.
-OUTLINE_CARRIER0_X = 0.432
+# it, carrier 3 one channel further. Carrier 0 stands 4.32 um (80 sites) in
+# from the west edge. Its relay_in pins face that edge and are tied low, and
+# the tie cells need rows beside them: with carrier 0 at 0.432 um, global
+# routing overflowed on those 249 nets over the partition (top run 10). The
+# west column is as wide as the strips, and carrier 0's channel is 5.68 um.
+OUTLINE_CARRIER0_X = 4.32
 OUTLINE_CARRIER1_X = 79.12
 OUTLINE_TOP_REGION_X = 148.24
 OUTLINE_CARRIER2_X = 442.92

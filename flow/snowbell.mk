@@ -92,16 +92,25 @@ snowbell-clean:
 	rm -rf $(SNOWBELL_WORK)
 
 # Clock tree, routing and the final database with its GDS
-.PHONY: snowbell-cts snowbell-route snowbell-final snowbell-views
+.PHONY: snowbell-cts snowbell-grt snowbell-eco snowbell-route snowbell-final snowbell-views
 
 snowbell-cts:
 	$(SNOWBELL_FLOW) cts
 
-snowbell-route:
-	$(SNOWBELL_FLOW) route
+snowbell-route: snowbell-eco
+	$(SNOWBELL_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-snowbell-final:
+snowbell-final: snowbell-route
 	$(SNOWBELL_FLOW) finish
+
+# Fast-corner hold and slew repair after global routing, so that the top's
+# detailed routing runs once: the stages up to global routing, the repair,
+# then detailed routing with fill
+snowbell-grt:
+	$(SNOWBELL_FLOW) grt
+
+snowbell-eco: snowbell-grt
+	$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=grt RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=5_1_fast_eco run
 
 # Hand-off views of the top: its abstract LEF, GDS and netlist
 SNOWBELL_VIEWS = $(SNOWBELL_WORK)/views

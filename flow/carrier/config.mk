@@ -28,6 +28,7 @@ export VERILOG_TOP_PARAMS = LOGICAL_CHANNELS $(CARRIER_LOGICAL_CHANNELS)
 export CORNER = WC
 export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT. SLVT is offered to ABC
@@ -92,3 +93,12 @@ export CLOCK_ROOTS = core:u_clocks/u_core_root d2:u_clocks/u_gate_d2/u_icg d4:u_
 export CLOCK_BALANCE_CELL = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(CARRIER_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(CARRIER_ROOT)/flow/common/cts_post.tcl
+
+# Fast-corner ECO
+# flow/common/fast_eco.tcl repairs hold and slew at the fast corner on the
+# routed database. The 10 ps of hold margin covers the 4 to 6 ps by which
+# flat timing of the whole block reads hold inside a partition worse than
+# the partition alone.
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R

@@ -49,6 +49,7 @@ endif
 export CORNER = WC
 export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/carrier_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/carrier_fast.lib
 
 # Synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -94,28 +95,50 @@ export SCAN_CHAIN_BITS = 16 17 18 19
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement
-export PLACE_DENSITY = 0.78
+# At 0.78 the placer packed the logic into the middle of the region and
+# left its west and south-east parts empty (top run 8), and global routing
+# overflowed around the link table (top run 10). 0.62, a little above the
+# region's placed utilization, spreads the cells over the whole region.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SNOWBELL_ROOT)/flow/common/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
-# Hold is repaired at the slow corner only, with margin for the fast one
-export HOLD_SLACK_MARGIN = 35
+# Hold is repaired at the slow corner only, with margin for the fast one.
+# At 35 ps the margin put a hold buffer on nearly every scan input of the
+# top's 13,900 flops, and the repair stopped at the resizer's buffer limit
+# (RSZ-0060, 11,058 buffers) before the tree stage was written.
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 10
 
 # Clock tree
 # flow/snowbell/cts_trunk.tcl builds the core trunk in the north strip from
-# clk_core to a tap above each partition pin and a branch to the top's own
-# roots, takes the SRAM clock pins off their nets, and declares the clocks
-# at the top's roots so that the tree builder leaves the trunk alone.
-# flow/snowbell/cts_post.tcl hangs the SRAM pins on the register tree and
-# hands over to the common repair with the level's SDC read again.
+# clk_core to the four partition pins, with padded taps for the near ones,
+# and a branch to the top's own roots. It takes the SRAM clock pins off
+# their nets and declares the clocks at the top's roots, so that the tree
+# builder leaves the trunk alone. flow/snowbell/cts_post.tcl gives each SRAM
+# clock pin a leaf buffer on the register tree, brings the core and d2 means
+# together at the roots, and hands over to the common repair with the
+# level's SDC read again.
 export PRE_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell.sdc
 export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
+# Mean insertion of the partition's own trees at SS with derates, which
+# scripts/clock_report.tcl gives on the routed partition (core 403, d2 414,
+# d4 420 ps on carrier run 4). The top's roots are padded to the partition
+# flops' arrival, so that each domain stays within its skew limit across
+# both levels.
+export CARRIER_CLOCK_INSERTION = 410
 
 # Final report
 # M8 and M9 get their resistance before the report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/final_pre.tcl
+
+# Fast-corner ECO
+# flow/common/fast_eco.tcl repairs hold and slew at the fast corner on the
+# routed database, with the partition's fast view, as at the partition.
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R

@@ -141,12 +141,30 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# Mean arrival of core at the partitions' clock pins, slow corner, late
+# A hold check at a partition's cfg_valid pin gives it, since its capture
+# clock path is the late one.
+proc partition_arrival {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "carrier" } {
+      continue
+    }
+    set end [lindex [find_timing_paths -to [get_pins [$inst getName]/cfg_valid] -path_delay min] 0]
+    set total [expr {$total + [sta::time_sta_ui [sta::PathEnd_target_clk_delay $end]]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
 # Root balance
-# The d2 tree has more than twice the core tree's registers and comes out
-# deeper. Every core and d2 register talks to the other clock, so the
-# shallower root gets buffers in front, beside the root, until the two means
-# are within half a buffer. One buffer measures the step, and the rest go in
-# at once, since each round retimes the whole design.
+# Every core and d2 register talks to the other clock, and the top's
+# registers talk to the partitions' flops, which see the trunk's arrival at
+# their clock pins plus their own tree (CARRIER_CLOCK_INSERTION). Both roots
+# get buffers in front, beside the root, until their means come within half
+# a buffer of the latest of the three. One buffer measures the step, and the
+# rest go in at once, since each round retimes the whole design.
 proc pad_root {clock count} {
   global root_inputs
   set root_pin [dict get $root_inputs $clock]
@@ -154,12 +172,37 @@ proc pad_root {clock count} {
   set kept [$root_inst isDoNotTouch]
   $root_inst setDoNotTouch 0
   lassign [centre [$root_inst getBBox]] x y
+  # A generated clock keeps the latency up to its divider that it had when
+  # the session timed it first, so the divider ICG is padded on its output.
+  set gate [string match ICG* [[$root_inst getMaster] getName]]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -load_pins [list $root_pin] -buffer_cell BUFx12_ASAP7_75t_L \
+    set target [list -load_pins [list $root_pin]]
+    if { $gate } {
+      foreach iterm [$root_inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set target [list -net [get_nets [[$iterm getNet] getName]]]
+        }
+      }
+    }
+    insert_buffer {*}$target -buffer_cell BUFx12_ASAP7_75t_L \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_root_pad_$clock -net_name clock_root_pad_$clock
   }
   $root_inst setDoNotTouch $kept
+}
+
+proc pad_to {clock target} {
+  set before [mean_arrival $clock]
+  if { $target - $before <= 10.0 } {
+    return
+  }
+  pad_root $clock 1
+  set after [mean_arrival $clock]
+  set step [expr {max(5.0, $after - $before)}]
+  set count [expr {int(round(($target - $after) / $step))}]
+  if { $count > 0 } {
+    pad_root $clock $count
+  }
 }
 
 proc report_means {round} {
@@ -170,19 +213,11 @@ proc report_means {round} {
 }
 
 set means [report_means 0]
-set early [expr {[dict get $means core] < [dict get $means d2] ? "core" : "d2"}]
-set late [expr {$early eq "core" ? "d2" : "core"}]
-set gap [expr {[dict get $means $late] - [dict get $means $early]}]
-if { $gap > 10.0 } {
-  pad_root $early 1
-  set before [dict get $means $early]
-  set means [report_means 1]
-  set step [expr {max(5.0, [dict get $means $early] - $before)}]
-  set count [expr {int(round(([dict get $means $late] - [dict get $means $early]) / $step))}]
-  if { $count > 0 } {
-    pad_root $early $count
-    report_means 2
-  }
-}
+set partitions [expr {[partition_arrival] + $::env(CARRIER_CLOCK_INSERTION)}]
+set target [expr {max([dict get $means core], [dict get $means d2], $partitions)}]
+utl::info FLW 957 [format "cts: partition flops at about %.1f ps, target %.1f ps" $partitions $target]
+pad_to core $target
+pad_to d2 $target
+report_means 1
 
 source [file join [file dirname [info script]] .. common cts_post.tcl]
