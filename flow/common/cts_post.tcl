@@ -19,7 +19,7 @@ if { [info exists ::env(CLOCK_ROOTS)] } {
 }
 
 repair_timing_helper
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 
 source [file join [file dirname [info script]] supply_connect.tcl]

@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 941 "eco: [llength $changed] new or resized cells"
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED

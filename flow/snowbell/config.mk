@@ -95,11 +95,16 @@ export SCAN_CHAIN_BITS = 16 17 18 19
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement
-# At 0.78 the placer packed the logic into the middle of the region and
-# left its west and south-east parts empty (top run 8), and global routing
-# overflowed around the link table (top run 10). 0.62, a little above the
-# region's placed utilization, spreads the cells over the whole region.
-export PLACE_DENSITY = 0.62
+# At 0.62 the placer spread logic and repair buffers into the strips and
+# channels, away from the region (top run 13), while at 0.78 global routing
+# overflowed only on carrier 0's tie nets, since fixed by the west column
+# (top run 10). The region's logic therefore stays packed at 0.78.
+export PLACE_DENSITY = 0.78
+# Repair buffers on long nets can land over a partition, more than the
+# legalizer's default 100 rows from the nearest free row (DPL-0036 in top
+# run 14 while its channels were hard blockages), so the legalizer may move
+# a cell across half the partition height.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(SNOWBELL_ROOT)/flow/common/place_repair.tcl

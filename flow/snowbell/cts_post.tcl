@@ -192,16 +192,26 @@ proc pad_root {clock count} {
 }
 
 proc pad_to {clock target} {
-  set before [mean_arrival $clock]
-  if { $target - $before <= 10.0 } {
+  set first [mean_arrival $clock]
+  if { $target - $first <= 10.0 } {
     return
   }
   pad_root $clock 1
-  set after [mean_arrival $clock]
-  set step [expr {max(5.0, $after - $before)}]
-  set count [expr {int(round(($target - $after) / $step))}]
-  if { $count > 0 } {
+  set added 1
+  set now [mean_arrival $clock]
+  # The step is measured again after each batch, since the first buffer
+  # read short on d2 (top run 13 came out 49 ps over its target). Half the
+  # remaining gap goes in at a time, the rest in the last round.
+  for {set round 0} {$round < 3} {incr round} {
+    set step [expr {max(5.0, ($now - $first) / $added)}]
+    set count [expr {($target - $now) / $step}]
+    set count [expr {int(round($round < 2 ? $count / 2.0 : $count))}]
+    if { $count <= 0 } {
+      break
+    }
     pad_root $clock $count
+    incr added $count
+    set now [mean_arrival $clock]
   }
 }
 

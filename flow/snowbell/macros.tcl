@@ -143,7 +143,7 @@ foreach channel $channels {
 
 # The partition channels carry only the relay buses, straight across on M4.
 set width $::env(CARRIER_WIDTH)
-foreach west {CARRIER0 CARRIER2} {
+foreach west {CARRIER0 CARRIER2} east {CARRIER1 CARRIER3} {
   set x0 [expr {$::env(OUTLINE_${west}_X) + $width}]
-  soft_blockage [list $x0 $strip [expr {$x0 + $::env(OUTLINE_CHANNEL)}] $row_top]
+  soft_blockage [list $x0 $strip $::env(OUTLINE_${east}_X) $row_top]
 }

@@ -1,0 +1,89 @@
+====================================================
+Top runs 10 to 14: from the clock tree to routing
+====================================================
+
+These runs took the top from placement towards detailed routing on the
+partition's routed views (carrier run 4). Each changed one thing that the
+previous run's reports pointed at. All ran with ``NUM_CORES`` of 4 to 8 in
+``build/snowbell`` (runs 10, 13, 14) or beside it (``build/snowbell_r11``,
+``build/snowbell_r12``).
+
+Run 10: hold margin and shift constraints
+=========================================
+
+Run 9 stopped in hold repair with RSZ-0060 after 11,058 buffers: at a
+margin of 35 ps at the slow corner, nearly every scan input of the top's
+13,900 flops needed a buffer. Run 10 used 15 ps, with the fast corner left
+to a later ECO stage. The core-to-pclk bounds of the SDC now start at
+registers, so the pclk chain's ports and the test inputs keep their own
+budgets. After the tree (``4_1_cts.log``)::
+
+  [INFO RSZ-0046] Found 4890 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 4803 hold buffers.
+  final |  2 |  4803 |  0 | +0.9% |  15.003 |  0.000 | ...
+
+Setup after the tree at SS with placement parasitics was core +3.5 ps and
+d2 -2.6 ps (TNS -9 ps), hold +12.3 ps. Global routing then ran three rounds
+of 30 extra iterations without clearing its overflow and was stopped. Its
+congestion report put 12,555 of 14,644 overflowing edges over carrier 0
+(x below 50 um), all on one kind of net::
+
+  net56: u_carrier0/relay_in_line_data[10](carrier) u_carrier0_57/L(TIELOx1_ASAP7_75t_L)
+
+Carrier 0's ``relay_in_*`` pins face the die's west edge, 0.432 um away,
+and are tied low at the top. Their 249 tie cells had no row beside them,
+and the top has no horizontal layer over a partition. Carrier 0 now stands
+4.32 um in from the west edge (``flow/outline.mk``), which gives a west
+column for the ties. The die is unchanged.
+
+Runs 11 and 12: density and the roots
+=====================================
+
+Run 8's picture shows the logic packed into the middle of the region at a
+placement density of 0.78. Run 11 placed at 0.62. Its global routing also
+needed extra iterations and was stopped, since carrier 0 had not moved yet.
+
+Run 10's tree put the top's registers at a mean of 474 ps (core) and 478 ps
+(d2), while the partition flops see the trunk's 193 to 203 ps at their pins
+plus their own tree of about 410 ps. ``flow/snowbell/cts_post.tcl`` now
+pads both roots up to the partition flops' arrival, measured from the hold
+check at each partition's ``cfg_valid`` pin plus ``CARRIER_CLOCK_INSERTION``.
+Run 12 was stopped in its setup repair at -105 to -140 ps: core had moved to
+614 ps and d2 stayed at 478 ps. Within one session, a generated clock keeps
+the latency up to its divider that it had when first timed, so buffers in
+front of the d2 ICG did not show, and the script had added 27 of them. The
+d2 root is now padded on the ICG's output net, which the session does see
+(+38 ps for two buffers in a test session).
+
+Run 13: west column
+===================
+
+With carrier 0 moved and the density at 0.62::
+
+  [INFO FLW-0957] cts: partition flops at about 606.7 ps, target 606.7 ps
+  [INFO FLW-0955] cts: round 1, mean register arrival core 611.4 ps, d2 655.9 ps
+  [INFO RSZ-0032] Inserted 3413 hold buffers.
+
+d2 came out 49 ps over the target, because the first buffer's step read
+short, so the padding now measures the step again after each batch. Setup
+after the tree was repaired to +0.2 ps. Global routing still overflowed,
+now over carriers 2 and 3 (x from 450 um), on nets such as::
+
+  u_regs/net10683: u_regs/_2969_/A1(AO21x1_ASAP7_75t_R 438.534,43.74) u_regs/place10684/Y(BUFx2_ASAP7_75t_L 513.702,42.93)
+
+At 0.62 the placer spread the region's logic, and the repair put buffers of
+the APB nets in the 10 um channel between carriers 2 and 3, from where
+their wires must cross a partition sideways.
+
+Run 14: back to 0.78
+====================
+
+Run 14 places at 0.78 again, at which run 10 overflowed only on carrier 0's
+ties, with the west column of run 13 and the d2 padding on the ICG's output.
+The channels already carried soft blockages, which keep global placement
+out but not the buffers that repair places on long nets. A trial with hard
+blockages there failed detailed placement on five such buffers, more than
+100 rows from a free row (DPL-0036), and failed the row check on the
+channels' endcaps, so the blockages stayed soft. The legalizer may now move
+a cell up to 200 um (``DETAIL_PLACEMENT_ARGS``); its largest move was
+26.1 um. The results of the tree and routing are in the run table.

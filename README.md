@@ -114,9 +114,9 @@ the Debian package rumur.
     .ci/run                 # CI: installs what it needs, then runs `make test` (about 19 min on e0b8b7f, loaded machine)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
-    make carrier-final      # the partition to its final database and GDS
+    make carrier-final      # the partition to its final database and GDS, with the fast-corner ECO after global routing
     make carrier-views      # its hand-off views in build/carrier/views
-    make snowbell-final     # the top to its final database and GDS
+    make snowbell-final     # the top to its final database and GDS, likewise
     make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
