@@ -33,6 +33,17 @@ carrier run 3          carrier   clock tree            -35.4      n/a       n/a 
 carrier run 4          carrier   GDS, sign-off         +37.4      0         -16.8      0         0    73.6%      routed; hold and slew open
 snowbell run 8         snowbell  global route, failed  -9.6       -87       -77.8      n/a       n/a  0.556      GRT-0028 on carrier 0
 snowbell run 9         snowbell  clock tree, failed    n/a        n/a       n/a        n/a       n/a  n/a        RSZ-0060 in hold repair
+snowbell run 10        snowbell  global route, stopped +3.5       -9        +12.3      14,644    n/a  n/a        tie nets of carrier 0 over
+                                                                                                                 the partition
+snowbell run 11        snowbell  global route, stopped n/a        n/a       n/a        yes       n/a  n/a        density 0.62, carrier 0 not
+                                                                                                                 yet moved
+snowbell run 12        snowbell  clock tree, stopped   -140       n/a       n/a        n/a       n/a  n/a        d2 padding not seen in
+                                                                                                                 the session
+snowbell run 13        snowbell  global route, stopped +0.2       0         +15.0      7,569     n/a  n/a        APB buffers in carrier 2's
+                                                                                                                 channel
+snowbell run 14        snowbell  global route, stopped +0.6       0         +15.0      1,321     n/a  n/a        u_alloc packed along the
+                                                                                                                 south edge
+carrier run 5          carrier   GDS, sign-off         +40.4      0         +0.6       0         0    74.5%      fast-corner ECO; slew open
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -40,5 +51,10 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``carrier/placement-r2.rst``, and the top's in ``snowbell/synthesis.rst``,
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
-``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``. For the top the area column gives the top
-region's use (cells and SRAMs over the region), against 52%.
+``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
+``carrier/route-r5.rst`` and ``snowbell/route-r10-r14.rst``. For the top the
+area column gives the top region's use (cells and SRAMs over the region),
+against 52%. The top's setup and hold from run 10 on are the flow's after the
+tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
+is the count of overflowing global-route edges in the congestion report
+after 25 (run 10), 5 (run 13) or 15 (run 14) extra iterations.

@@ -86,4 +86,40 @@ blockages there failed detailed placement on five such buffers, more than
 100 rows from a free row (DPL-0036), and failed the row check on the
 channels' endcaps, so the blockages stayed soft. The legalizer may now move
 a cell up to 200 um (``DETAIL_PLACEMENT_ARGS``); its largest move was
-26.1 um. The results of the tree and routing are in the run table.
+26.1 um. After the tree::
+
+  [INFO FLW-0957] cts: partition flops at about 607.2 ps, target 607.2 ps
+  [INFO FLW-0955] cts: round 1, mean register arrival core 599.1 ps, d2 607.2 ps
+  [INFO RSZ-0032] Inserted 3437 hold buffers.
+
+with setup repaired to +0.55 ps. Global routing still needed extra
+iterations. Its overflow fell from 7,795 edges after 5 of them to 1,338
+after 10 and 1,321 after 15, all now in the top region, in the allocator's
+link table (``u_alloc``, OA33 read muxes and the ``g_link`` flops) packed
+along the south edge at x = 220 to 270 um, y = 0 to 20 um, strip rows
+included::
+
+  u_alloc/net7993: u_alloc/_10732_/A(OR2x2_ASAP7_75t_R 231.228,1.08) u_alloc/_10706_/A3(OA33x2_ASAP7_75t_R 253.044,0.27) ...
+
+Nothing has been routed in detail yet. The next step is to spread that
+cluster (padding or a lower density for ``u_alloc`` alone, with the other
+logic kept away from the channels) and judge it at global routing again.
+
+=====================  =========  =========  =========  =========
+Figure                 run 10     run 13     run 14
+=====================  =========  =========  =========
+density                0.78       0.62       0.78
+carrier 0 at           0.432 um   4.32 um    4.32 um
+core / d2 mean, ps     474 / 478  611 / 656  599 / 607
+hold buffers at tree   4,803      3,413      3,437
+setup after repair     +3.5 ps    +0.2 ps    +0.6 ps
+overflow edges         14,644     7,569      1,321
+where                  carrier 0  carriers   ``u_alloc``
+                                  2 and 3
+=====================  =========  =========  =========
+
+Run 13's placement (density 0.62), then run 14's (0.78):
+
+.. image:: place-r13.png
+
+.. image:: place-r14.png

@@ -13,20 +13,24 @@ The block has two levels: `carrier`, a hardened partition placed four times
 partitions, four payload banks of two `fakeram_256x64` each, four
 `fakeregfile_128x64` for the reorder window, and the shared logic.
 
-![Routed carrier partition (run 4)](runs/carrier/route-r4.png)
+![Routed carrier partition (run 5)](runs/carrier/route-r5.png)
 
 The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 `LOGICAL_CHANNELS` = 18, and the outline is fixed at 596.16 x 99.36 um
 (59,234.5 um2), with partitions of 69.12 x 90.72 um and a top region of
-294.68 um (doc/plan.rst, RTL freeze). The partition has been taken to GDS
-and its hand-off views, and `signoff run` has run whole on it twice. The
-second run (with `--record`, which wrote `runs/signoff.csv`) passed 23
-checks and failed slack (hold), electrical (slew) and mutants. Those three
-stand in `signoff/pending`, which was written while that run was under way,
-so its verdict line still reads SIGNOFF FAIL. The top has been placed and given
-its clock tree on the frozen outline (run 8; run 9 on the partition's
-routed views stopped in hold repair with RSZ-0060), but has no routed
-database, GDS or sign-off run yet.
+294.68 um (doc/plan.rst, RTL freeze). Carrier 0 has since moved 4.32 um in
+from the west edge to make room for its tie cells; the die is unchanged.
+
+The partition has been taken to GDS and its hand-off views, with a
+fast-corner hold ECO after global routing (carrier run 5), and `signoff run`
+has run whole on it three times. The last run passed every check but slew
+at the fast corner (11 pins up to 0.326 ns against 0.32 ns), which stands in
+`signoff/pending`; its verdict line reads SIGNOFF FAIL only because the
+hold row, which nothing failed under any more, was still in that file. The
+top has been placed and given its clock tree on the frozen outline, but its
+global routing still overflows (top run 14: 1,321 edges, all in the
+allocator's link table along the south edge), so it has no routed database,
+GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -42,21 +46,21 @@ another corner is named.
 | CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 865910c |
 | Coverage, lines and branches | 90% each | 100% and 100% at both levels | `--only coverage` | 254752a |
 | Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `--only mutants` | 865910c |
-| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 20 of 30 (miss) | carrier sign-off, run 4 | 7627689 |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 of 30 with the top-level bench alone) | carrier sign-off, run 5 | fb8a474 |
 | Partition cells (`LOGICAL_CHANNELS` = 18) | about 23,000 | 22,729 logic cells, 24,983 in all | carrier run 4 synthesis | 7627689 |
 | Top cells | about 15,000 | 40,971 logic cells, 45,094 in all (miss) | top run 8 synthesis | 7627689 |
-| Partition setup, routed | 0 or better | +37.4 ps (SS, both modes) | carrier sign-off, run 4 | 7627689 |
-| Partition hold, routed | 0 or better | -16.8 ps FF, -4.0 ps TT (miss) | carrier sign-off, run 4 | 7627689 |
-| Partition slew | Liberty's limits | 10 pins 5 ps over at FF (miss) | carrier sign-off, run 4 | 7627689 |
-| Partition utilization | 58% at the floorplan | 58.1% synthesized, 73.6% routed | carrier run 4 | 7627689 |
-| Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top run 8 | 7627689 |
-| SLVT share | at most 28% | 12.9% (partition, routed) | `scripts/vt_utilization.tcl`, run 4 | 7627689 |
-| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 403, d2 414, d4 420 ps mean; skew 30 ps; crossings 84 ps at most | `scripts/clock_report.tcl`, run 4 | 7627689 |
-| Insertion at partition flops, core | at most 595 ps | about 653 ps, estimate from both levels (miss) | top run 8 and carrier run 4 | 7627689 |
-| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 4 | 7627689 |
-| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 4 | 7627689 |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 4 | 7627689 |
-| Top setup and hold, static IR, DRC | closed | not run | | |
+| Partition setup, routed | 0 or better | +40.4 ps (SS, both modes) | carrier sign-off, run 5 | 90aeceb |
+| Partition hold, routed | 0 or better | +0.6 ps FF, +12.0 ps TT | carrier sign-off, run 5 | 90aeceb |
+| Partition slew | Liberty's limits | 11 pins up to 6 ps over at FF (miss) | carrier sign-off, run 5 | 90aeceb |
+| Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.5% routed | carrier run 5 | 90aeceb |
+| Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
+| SLVT share | at most 28% | 12.6% (partition, routed) | `scripts/vt_utilization.tcl`, run 5 | 90aeceb |
+| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 402.5, d2 414.4, d4 419.8 ps mean; skew 28.9 ps; crossings 85.1 ps at most | `scripts/clock_report.tcl`, run 5 | 90aeceb |
+| Insertion at partition flops, core | at most 595 ps | about 607 ps, estimate from both levels (miss) | top run 14 and carrier run 5 | ce791fd |
+| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 5 | 90aeceb |
+| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 5 | 90aeceb |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 5 | 90aeceb |
+| Top routing | no overflow | 1,321 overflowing edges (miss) | top run 14 global route | ce791fd |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -71,18 +75,24 @@ written in a session with one corner), and the project's own checks:
 `scripts/vt_utilization.tcl` and `scripts/ir_total.py`, each seen to fail on
 a bad input.
 
+Closed since carrier run 4: the partition's hold at every corner, through
+the fast-corner ECO stage `flow/common/fast_eco.tcl` (run 5, FF +0.6 ps),
+and its mutation draw (30 of 30 with `tb/carrier_tb.sv`).
+
 Open, with the figures in `signoff/pending`:
 
-- Partition hold at FF and TT and slew at FF. The flow repairs at the slow
-  corner only, because with both corners loaded OpenSTA gives `d2` and `d4`
-  the slow latency up to their dividers at the fast corner, which made the
-  flow insert 5,274 hold buffers for misses that do not exist. A fast-corner
-  ECO on the routed database is the next step.
-- The partition's own mutation draw catches 20 of 30.
-- `core` insertion at the partition flops is about 653 ps against 595 ps.
-  The partition's tree alone takes 403 ps against the plan's 220 ps.
-- The top's hold repair after the tree ran out of buffers (RSZ-0060, more
-  than 8,000) on port paths with a 35 ps margin at the slow corner.
+- Partition slew at FF: 11 pins, all in `u_table`, up to 0.326 ns against
+  0.32 ns. The ECO runs on global-route parasitics, which read these pins
+  under the limit.
+- Partition hold at FF passes by 0.6 ps only, less than the 4 to 6 ps by
+  which flat timing can read a partition's hold worse than the partition
+  alone.
+- `core` insertion at the partition flops is about 607 ps against 595 ps
+  (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
+- The top's global routing overflows in the allocator's link table, packed
+  along the south edge (run 14). Runs 10 to 13 found and fixed the tie nets
+  of carrier 0, the APB buffers in the channels, and the root padding
+  (`runs/snowbell/route-r10-r14.rst`).
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
