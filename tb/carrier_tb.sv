@@ -16,6 +16,7 @@ module carrier_tb;
   string test_name;
   int seed;
   real period_ns;
+  real watchdog_us;
   real drive_skew;
 
   logic clk_core;
@@ -66,18 +67,28 @@ module carrier_tb;
 
   // Relay line fields as one bus: first, last, data, bytes, length, bearer,
   // sn, sn18, forwarded
-  logic relay_in_valid;
+  logic relay_in_line_valid;
   logic [171:0] relay_in_fields;
-  wire relay_out_valid;
-  wire [171:0] relay_out_fields;
+  wire relay_in_line_first, relay_in_line_last, relay_in_line_sn18, relay_in_line_forwarded;
+  wire [127:0] relay_in_line_data;
+  wire [3:0] relay_in_line_bytes, relay_in_line_bearer;
+  wire [13:0] relay_in_line_length;
+  wire [17:0] relay_in_line_sn;
   wire relay_in_line_credit;
-  logic relay_out_line_credit;
   wire relay_in_cfg_valid;
   wire relay_in_cfg_write;
   wire [7:0] relay_in_cfg_addr;
   wire [31:0] relay_in_cfg_wdata;
   logic relay_in_cfg_ack;
   logic [31:0] relay_in_cfg_rdata;
+
+  wire relay_out_line_valid;
+  wire relay_out_line_first, relay_out_line_last, relay_out_line_sn18, relay_out_line_forwarded;
+  wire [127:0] relay_out_line_data;
+  wire [3:0] relay_out_line_bytes, relay_out_line_bearer;
+  wire [13:0] relay_out_line_length;
+  wire [17:0] relay_out_line_sn;
+  logic relay_out_line_credit;
   logic relay_out_cfg_valid;
   logic relay_out_cfg_write;
   logic [7:0] relay_out_cfg_addr;
@@ -85,84 +96,18 @@ module carrier_tb;
   wire relay_out_cfg_ack;
   wire [31:0] relay_out_cfg_rdata;
 
+  assign {relay_in_line_first, relay_in_line_last, relay_in_line_data, relay_in_line_bytes, relay_in_line_length,
+          relay_in_line_bearer, relay_in_line_sn, relay_in_line_sn18, relay_in_line_forwarded} = relay_in_fields;
+
+  wire [171:0] relay_out_fields = {relay_out_line_first, relay_out_line_last, relay_out_line_data,
+                                   relay_out_line_bytes, relay_out_line_length, relay_out_line_bearer,
+                                   relay_out_line_sn, relay_out_line_sn18, relay_out_line_forwarded};
+
+  // Every other port has a bench signal of its own name
   carrier dut (
-    .clk_core                 (clk_core),
-    .div_sync                 (div_sync),
-    .rst_n                    (rst_n),
-    .scan_en                  (1'b0),
-    .test_mode                (1'b0),
-    .scan_in                  (scan_in),
-    .scan_out                 (scan_out),
-    .in_data                  (in_data),
-    .in_valid                 (in_valid),
-    .in_first                 (in_first),
-    .in_last                  (in_last),
-    .in_bytes                 (in_bytes),
-    .in_harq                  (in_harq),
-    .in_ndi                   (in_ndi),
-    .in_slot                  (in_slot),
-    .in_ready                 (in_ready),
-    .ce_valid                 (ce_valid),
-    .ce_type                  (ce_type),
-    .ce_data                  (ce_data),
-    .ce_slot                  (ce_slot),
-    .seg_valid                (seg_valid),
-    .seg_data                 (seg_data),
-    .seg_first                (seg_first),
-    .seg_last                 (seg_last),
-    .seg_bytes                (seg_bytes),
-    .seg_lcid                 (seg_lcid),
-    .line_valid               (line_valid),
-    .line_first               (line_first),
-    .line_last                (line_last),
-    .line_data                (line_data),
-    .line_bytes               (line_bytes),
-    .line_length              (line_length),
-    .line_bearer              (line_bearer),
-    .line_sn                  (line_sn),
-    .line_sn18                (line_sn18),
-    .line_forwarded           (line_forwarded),
-    .line_credit              (line_credit),
-    .cfg_valid                (cfg_valid),
-    .cfg_write                (cfg_write),
-    .cfg_addr                 (cfg_addr),
-    .cfg_wdata                (cfg_wdata),
-    .cfg_ack                  (cfg_ack),
-    .cfg_rdata                (cfg_rdata),
-    .relay_in_line_valid      (relay_in_valid),
-    .relay_in_line_first      (relay_in_fields[171]),
-    .relay_in_line_last       (relay_in_fields[170]),
-    .relay_in_line_data       (relay_in_fields[169:42]),
-    .relay_in_line_bytes      (relay_in_fields[41:38]),
-    .relay_in_line_length     (relay_in_fields[37:24]),
-    .relay_in_line_bearer     (relay_in_fields[23:20]),
-    .relay_in_line_sn         (relay_in_fields[19:2]),
-    .relay_in_line_sn18       (relay_in_fields[1]),
-    .relay_in_line_forwarded  (relay_in_fields[0]),
-    .relay_in_line_credit     (relay_in_line_credit),
-    .relay_in_cfg_valid       (relay_in_cfg_valid),
-    .relay_in_cfg_write       (relay_in_cfg_write),
-    .relay_in_cfg_addr        (relay_in_cfg_addr),
-    .relay_in_cfg_wdata       (relay_in_cfg_wdata),
-    .relay_in_cfg_ack         (relay_in_cfg_ack),
-    .relay_in_cfg_rdata       (relay_in_cfg_rdata),
-    .relay_out_line_valid     (relay_out_valid),
-    .relay_out_line_first     (relay_out_fields[171]),
-    .relay_out_line_last      (relay_out_fields[170]),
-    .relay_out_line_data      (relay_out_fields[169:42]),
-    .relay_out_line_bytes     (relay_out_fields[41:38]),
-    .relay_out_line_length    (relay_out_fields[37:24]),
-    .relay_out_line_bearer    (relay_out_fields[23:20]),
-    .relay_out_line_sn        (relay_out_fields[19:2]),
-    .relay_out_line_sn18      (relay_out_fields[1]),
-    .relay_out_line_forwarded (relay_out_fields[0]),
-    .relay_out_line_credit    (relay_out_line_credit),
-    .relay_out_cfg_valid      (relay_out_cfg_valid),
-    .relay_out_cfg_write      (relay_out_cfg_write),
-    .relay_out_cfg_addr       (relay_out_cfg_addr),
-    .relay_out_cfg_wdata      (relay_out_cfg_wdata),
-    .relay_out_cfg_ack        (relay_out_cfg_ack),
-    .relay_out_cfg_rdata      (relay_out_cfg_rdata)
+    .*,
+    .scan_en   (1'b0),
+    .test_mode (1'b0)
   );
 
   // ---------------------------------------------------------------------
@@ -175,44 +120,17 @@ module carrier_tb;
 
   int errors = 0;
 
-  task automatic fail(string message);
-    errors++;
-    $display("ERROR %0.1f ns: %s", $realtime, message);
-    if (errors >= 20) begin
-      $display("BENCH FAIL after %0d errors", errors);
-      $finish;
-    end
-  endtask
-
   initial begin
     test_name = "lines";
     seed = 1;
     period_ns = 1.01725;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    drive_skew = period_ns / 4.0;
+    watchdog_us = 200.0;
+    read_run_options();
     model = new();
     model.track_lines = 1;
     rng = new(seed);
     source = new(0, rng);
-    clk_core = 0;
-    fork
-      forever begin
-        #(period_ns / 2.0) clk_core = 1;
-        #(period_ns / 2.0) clk_core = 0;
-      end
-    join_none
-  end
-
-  // Watchdog
-  initial begin
-    #1;
-    while ($realtime < 200_000.0)
-      #1000;
-    $display("ERROR %0.1f ns: watchdog, test %s did not finish", $realtime, test_name);
-    $display("BENCH FAIL");
-    $finish;
+    start_core_clock();
   end
 
   // ---------------------------------------------------------------------
@@ -281,7 +199,7 @@ module carrier_tb;
     s_line_forwarded = line_forwarded;
     s_cfg_ack = cfg_ack;
     s_cfg_rdata = cfg_rdata;
-    s_relay_out_valid = relay_out_valid;
+    s_relay_out_valid = relay_out_line_valid;
     s_relay_out_fields = relay_out_fields;
     s_relay_in_line_credit = relay_in_line_credit;
     s_relay_in_cfg_valid = relay_in_cfg_valid;
@@ -296,7 +214,7 @@ module carrier_tb;
     output_signature = {ce_valid, ce_type, ce_data, ce_slot,
                         seg_valid, seg_first, seg_last, seg_data, seg_bytes, seg_lcid,
                         line_valid, line_first, line_last, line_bytes, line_length, line_bearer, line_sn, line_sn18,
-                        line_forwarded, relay_out_valid, relay_in_line_credit, in_ready};
+                        line_forwarded, relay_out_line_valid, relay_in_line_credit, in_ready};
     if (rst_n && rst_high_cycles >= 16) begin
       if ($isunknown(output_signature) || $isunknown(cfg_ack) || $isunknown(relay_out_cfg_ack) ||
           $isunknown(relay_in_cfg_valid))
@@ -401,42 +319,6 @@ module carrier_tb;
   longint lines_seen = 0;
   longint pdus_seen = 0;
   longint forwarded_seen = 0;
-
-  task automatic credit_edge();
-    if (!rst_n) begin
-      credit_wait_count = 0;
-      credits_started = 0;
-      initial_credits = 0;
-      credits_to_return = 0;
-      dut_credits = 0;
-      drive_credit = 0;
-      return;
-    end
-    if (s_line_valid) begin
-      if (dut_credits <= 0)
-        fail("line_valid without a credit");
-      dut_credits--;
-      credits_to_return++;
-    end
-    if (drive_credit)
-      dut_credits++;
-    drive_credit = 0;
-    if (!credits_started) begin
-      credit_wait_count++;
-      if (credit_wait_count >= 16) begin
-        credits_started = 1;
-        initial_credits = LINE_FIFO_DEPTH;
-      end
-    end else if (!credit_hold) begin
-      if (initial_credits > 0) begin
-        drive_credit = 1;
-        initial_credits--;
-      end else if (credits_to_return > 0 && rng.chance(70)) begin
-        drive_credit = 1;
-        credits_to_return--;
-      end
-    end
-  endtask
 
   task automatic line_edge();
     int length;
@@ -641,6 +523,7 @@ module carrier_tb;
 
   logic [1:0] bench_phase;
   bit sync_enable = 0;
+  int sync_interval = 48;
   int sync_countdown = 0;
   bit next_div_sync = 0;
   bit neighbour_sync = 0;
@@ -657,7 +540,7 @@ module carrier_tb;
     last_edge_d2 = d2_edge_now;
 
     if (d2_edge_now) begin
-      credit_edge();
+      credit_return_edge(s_line_valid, "line_valid", LINE_FIFO_DEPTH, 16, 70);
       line_edge();
       ce_segment_edge();
       relay_line_edge();
@@ -671,15 +554,7 @@ module carrier_tb;
     else
       quiet_cycles++;
 
-    next_div_sync = 0;
-    if (sync_enable && bench_phase == 2'd0) begin
-      if (sync_countdown <= 0) begin
-        next_div_sync = 1;
-        sync_countdown = rng.range(1, 48);
-      end else begin
-        sync_countdown--;
-      end
-    end
+    div_sync_edge();
     div_sync_second = div_sync_first;
     div_sync_first = neighbour_sync;
 
@@ -696,7 +571,7 @@ module carrier_tb;
     in_ndi = drive_ndi;
     in_slot = drive_slot;
     if (d2_edge_now) begin
-      relay_in_valid = relay_valid_driven[1];
+      relay_in_line_valid = relay_valid_driven[1];
       relay_in_fields = relay_fields_driven[1];
       relay_out_line_credit = relay_credit_driven[1];
     end
@@ -706,9 +581,7 @@ module carrier_tb;
     relay_in_cfg_rdata = relay_cfg_rdata_driven[1];
   end
 
-  task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
-  endtask
+`include "bench_common.svh"
 
   // ---------------------------------------------------------------------
   // Configuration port: one request at a time, acknowledged exactly three
@@ -776,7 +649,7 @@ module carrier_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Reset and drain
+  // Reset
 
   task automatic power_on();
     rst_n = 1;
@@ -790,7 +663,7 @@ module carrier_tb;
     cfg_addr = 0;
     cfg_wdata = 0;
     in_valid = 0;
-    relay_in_valid = 0;
+    relay_in_line_valid = 0;
     relay_in_fields = 0;
     relay_out_line_credit = 0;
     relay_out_cfg_valid = 0;
@@ -804,22 +677,6 @@ module carrier_tb;
     rst_n = 1;
     while (!s_in_ready)
       @(posedge clk_core);
-  endtask
-
-  task automatic wait_drained(int limit);
-    int waited = 0;
-    string lines[$];
-    while (!(ingress_idle() && model.drained() && quiet_cycles > 64)) begin
-      @(posedge clk_core);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("outputs still owed after %0d core cycles", limit));
-        model.report_leftovers(lines);
-        foreach (lines[i])
-          $display("  %s", lines[i]);
-        return;
-      end
-    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -907,14 +764,7 @@ module carrier_tb;
       test_lines();
     else
       fail($sformatf("unknown test %s", test_name));
-    for (int i = 0; i < model.problems.size(); i++)
-      fail(model.problems[i]);
-    $display("test %s seed %0d: %0d errors, %0.1f ns", test_name, seed, errors, $realtime);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    end_run("");
   end
 
 endmodule

@@ -191,15 +191,6 @@ module snowbell_tb;
   longint edge_number = 0;
   real drive_skew;
 
-  task automatic fail(string message);
-    errors++;
-    $display("ERROR %0.1f ns: %s", $realtime, message);
-    if (errors >= 20) begin
-      $display("BENCH FAIL after %0d errors", errors);
-      $finish;
-    end
-  endtask
-
   // ---------------------------------------------------------------------
   // Clocks
 
@@ -208,18 +199,8 @@ module snowbell_tb;
     seed = 1;
     period_ns = 1.01725;
     watchdog_us = 150.0;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    drive_skew = period_ns / 4.0;
-    clk_core = 0;
-    fork
-      forever begin
-        #(period_ns / 2.0) clk_core = 1;
-        #(period_ns / 2.0) clk_core = 0;
-      end
-    join_none
+    read_run_options();
+    start_core_clock();
   end
 
   // pclk is asynchronous to core
@@ -227,16 +208,6 @@ module snowbell_tb;
     pclk = 0;
     #3.1;
     forever #5.0 pclk = ~pclk;
-  end
-
-  // Watchdog
-  initial begin
-    #1;
-    while ($realtime < watchdog_us * 1000.0)
-      #1000;
-    $display("ERROR %0.1f ns: watchdog, test %s did not finish", $realtime, test_name);
-    $display("BENCH FAIL");
-    $finish;
   end
 
   // ---------------------------------------------------------------------
@@ -508,8 +479,8 @@ module snowbell_tb;
   bit credit_hold = 0;
   bit hold_returns = 0;
   bit drive_credit = 0;
-  int engine_wait_count = 0;
-  bit engine_started = 0;
+  int credit_wait_count = 0;
+  bit credits_started = 0;
   int initial_credits = 0;
   int credits_to_return = 0;
   int dut_credits = 0;
@@ -518,44 +489,12 @@ module snowbell_tb;
 
   task automatic engine_edge();
     if (!rst_n) begin
-      engine_wait_count = 0;
-      engine_started = 0;
-      initial_credits = 0;
-      credits_to_return = 0;
-      dut_credits = 0;
-      drive_credit = 0;
       lines_since_reset = 0;
-      return;
-    end
-
-    // a line may only use credits counted by an earlier edge
-    if (s_eg_valid) begin
-      if (dut_credits <= 0)
-        fail("eg_valid without a credit");
-      dut_credits--;
+    end else if (s_eg_valid) begin
       lines_taken++;
       lines_since_reset++;
-      credits_to_return++;
     end
-    if (drive_credit)
-      dut_credits++;
-
-    drive_credit = 0;
-    if (!engine_started) begin
-      engine_wait_count++;
-      if (engine_wait_count >= credit_wait) begin
-        engine_started = 1;
-        initial_credits = ENGINE_DEPTH;
-      end
-    end else if (!credit_hold) begin
-      if (initial_credits > 0) begin
-        drive_credit = 1;
-        initial_credits--;
-      end else if (!hold_returns && credits_to_return > 0) begin
-        drive_credit = 1;
-        credits_to_return--;
-      end
-    end
+    credit_return_edge(s_eg_valid, "eg_valid", ENGINE_DEPTH, credit_wait, hold_returns ? 0 : 100);
   endtask
 
   // ---------------------------------------------------------------------
@@ -745,16 +684,7 @@ module snowbell_tb;
     else
       quiet_cycles++;
 
-    // div_sync for the next edge when that one is a d4 edge
-    next_div_sync = 0;
-    if (sync_enable && bench_phase == 2'd0) begin
-      if (sync_countdown <= 0) begin
-        next_div_sync = 1;
-        sync_countdown = sync_interval > 0 ? rng.range(1, sync_interval) : 1 << 30;
-      end else begin
-        sync_countdown--;
-      end
-    end
+    div_sync_edge();
 
     #(drive_skew);
     div_sync = next_div_sync;
@@ -771,9 +701,7 @@ module snowbell_tb;
     end
   end
 
-  task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
-  endtask
+`include "bench_common.svh"
 
   // ---------------------------------------------------------------------
   // APB master
@@ -1087,22 +1015,6 @@ module snowbell_tb;
   // ---------------------------------------------------------------------
   // Checks at the end of a phase
 
-  task automatic wait_drained(int limit);
-    int waited = 0;
-    string lines[$];
-    while (!(ingress_idle() && model.drained() && quiet_cycles > 64)) begin
-      @(posedge clk_core);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("outputs still owed after %0d core cycles", limit));
-        model.report_leftovers(lines);
-        foreach (lines[i])
-          $display("  %s", lines[i]);
-        return;
-      end
-    end
-  endtask
-
   // Every register against the model, served by one process for the same
   // reason as the APB master
   int checks_requested = 0;
@@ -1350,15 +1262,7 @@ module snowbell_tb;
 
     started = 1;
     wait (finished);
-    for (int i = 0; i < model.problems.size(); i++)
-      fail(model.problems[i]);
-    $display("test %s seed %0d: %0d PDUs, %0d CEs, %0d segment PDUs out, %0d errors, %0.1f ns",
-             test_name, seed, pdus_out, ces_out, segments_out, errors, $realtime);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    end_run($sformatf("%0d PDUs, %0d CEs, %0d segment PDUs out, ", pdus_out, ces_out, segments_out));
   end
 
 endmodule
