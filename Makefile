@@ -7,6 +7,9 @@ export TMPDIR ?= /tmp
 # Runs repeat exactly at a fixed thread count
 NUM_CORES ?= 8
 export NUM_CORES
+# The scripts outside ORFS find the kit through it too
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all model test ci-bench ci-coverage ci-mutants ci-fourstate ci-flow ci-early ci-floorplan clean
 
