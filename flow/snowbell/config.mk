@@ -95,11 +95,11 @@ export SCAN_CHAIN_BITS = 16 17 18 19
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement
-# At 0.62 the placer spread logic and repair buffers into the strips and
-# channels, away from the region (top run 13), while at 0.78 global routing
-# overflowed only on carrier 0's tie nets, since fixed by the west column
-# (top run 10). The region's logic therefore stays packed at 0.78.
-export PLACE_DENSITY = 0.78
+# At 0.78 the allocator's link table was packed along the south edge and
+# global routing overflowed there (top run 14). At 0.62 the logic spreads
+# over the region; its repair buffers then reached the channels (run 13)
+# until the channels' rows were cut (flow/snowbell/macros.tcl, run 15).
+export PLACE_DENSITY = 0.62
 # Repair buffers on long nets can land over a partition, more than the
 # legalizer's default 100 rows from the nearest free row (DPL-0036 in top
 # run 14 while its channels were hard blockages), so the legalizer may move

@@ -66,6 +66,39 @@ foreach name $partitions origin {CARRIER0 CARRIER1 CARRIER2 CARRIER3} orient {R0
   place_macro -macro_name $name -location [list $x $::env(OUTLINE_CARRIER_Y)] -orientation $orient
 }
 
+# Channel rows
+# Repair puts buffers of long nets on the straight line between their ends,
+# which can be a channel, and a cell there reaches the top region only across
+# a partition, where the top has no horizontal layer (top run 13: APB buffers
+# in carrier 2's channel overflowed global routing). The channels' rows are
+# therefore cut out, and the legalizer moves such buffers to the strips.
+set channel_y0 [ord::microns_to_dbu $::env(OUTLINE_CARRIER_Y)]
+set channel_y1 [ord::microns_to_dbu [expr {$::env(OUTLINE_CARRIER_Y) + $::env(CARRIER_HEIGHT)}]]
+foreach west {CARRIER0 CARRIER2} east {CARRIER1 CARRIER3} {
+  set x0 [ord::microns_to_dbu [expr {$::env(OUTLINE_${west}_X) + $::env(CARRIER_WIDTH)}]]
+  set x1 [ord::microns_to_dbu $::env(OUTLINE_${east}_X)]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $channel_y0 || [$box yMax] > $channel_y1 || [$box xMin] >= $x0 || [$box xMax] <= $x1 } {
+      continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set step [$row getSpacing]
+    set sites [$row getSiteCount]
+    set left [expr {($x0 - $origin_x) / $step}]
+    set right [expr {($x1 - $origin_x + $step - 1) / $step}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $step
+    odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $right * $step}] $origin_y $orient HORIZONTAL [expr {$sites - $right}] $step
+    incr cut
+  }
+  utl::info FLW 926 "macros: $cut rows cut at the channel east of [string tolower $west]"
+}
+
 # SRAM row
 # Each bank's two halves, and each pair of regfiles, face one shared pin
 # channel: the west one mirrored, the east one in R0, since the pins sit on
