@@ -41,8 +41,9 @@ snowbell run 12        snowbell  clock tree, stopped   -140       n/a       n/a 
                                                                                                                  the session
 snowbell run 13        snowbell  global route, stopped +0.2       0         +15.0      7,569     n/a  n/a        APB buffers in carrier 2's
                                                                                                                  channel
-snowbell run 14        snowbell  global route, stopped +0.6       0         +15.0      1,321     n/a  n/a        u_alloc packed along the
+snowbell run 14        snowbell  global route, stopped +0.6       0         +15.0      1,312     n/a  n/a        u_alloc packed along the
                                                                                                                  south edge
+snowbell run 15        snowbell  global route          +0.8       0         +15.0      0         n/a  n/a        channel rows cut, 0.62
 carrier run 5          carrier   GDS, sign-off         +40.4      0         +0.6       0         0    74.5%      fast-corner ECO; slew open
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
@@ -57,4 +58,4 @@ area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10), 5 (run 13) or 15 (run 14) extra iterations.
+after 25 (run 10), 5 (run 13) or 30 (run 14) extra iterations.

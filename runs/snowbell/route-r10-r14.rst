@@ -1,12 +1,12 @@
 ====================================================
-Top runs 10 to 14: from the clock tree to routing
+Top runs 10 to 15: from the clock tree to routing
 ====================================================
 
 These runs took the top from placement towards detailed routing on the
 partition's routed views (carrier run 4). Each changed one thing that the
 previous run's reports pointed at. All ran with ``NUM_CORES`` of 4 to 8 in
 ``build/snowbell`` (runs 10, 13, 14) or beside it (``build/snowbell_r11``,
-``build/snowbell_r12``).
+``build/snowbell_r12``, ``build/snowbell_r15``).
 
 Run 10: hold margin and shift constraints
 =========================================
@@ -94,16 +94,31 @@ a cell up to 200 um (``DETAIL_PLACEMENT_ARGS``); its largest move was
 
 with setup repaired to +0.55 ps. Global routing still needed extra
 iterations. Its overflow fell from 7,795 edges after 5 of them to 1,338
-after 10 and 1,321 after 15, all now in the top region, in the allocator's
+after 10, 1,312 after 30 and 928 after 5 more with the clock nets' rules
+dropped, when it was stopped, all now in the top region, in the allocator's
 link table (``u_alloc``, OA33 read muxes and the ``g_link`` flops) packed
 along the south edge at x = 220 to 270 um, y = 0 to 20 um, strip rows
 included::
 
   u_alloc/net7993: u_alloc/_10732_/A(OR2x2_ASAP7_75t_R 231.228,1.08) u_alloc/_10706_/A3(OA33x2_ASAP7_75t_R 253.044,0.27) ...
 
-Nothing has been routed in detail yet. The next step is to spread that
-cluster (padding or a lower density for ``u_alloc`` alone, with the other
-logic kept away from the channels) and judge it at global routing again.
+Run 15: channels cut
+====================
+
+Run 13 at 0.62 had no overflow in the region, and its only trouble was
+buffers in the channels. ``flow/snowbell/macros.tcl`` now cuts the rows out
+of both channels (336 rows each), so the legalizer moves such buffers to the
+strips, and the density is 0.62 again. No cell is left in a channel, and the
+largest legalizer move was 42.1 um. After the tree the roots stand at core
+612.7 and d2 585.6 ps against a target of 607.2 ps, setup is repaired to
++0.77 ps and hold to +15.0 ps with 3,432 buffers. Global routing needed six
+extra iterations (5 overflowing edges after five) and then ended clean::
+
+  Total          4159069       1090482           26.22%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 744563 um
+
+The run was still in the flow's repair after global routing when this
+record was written.
 
 =====================  =========  =========  =========  =========
 Figure                 run 10     run 13     run 14
@@ -118,8 +133,10 @@ where                  carrier 0  carriers   ``u_alloc``
                                   2 and 3
 =====================  =========  =========  =========
 
-Run 13's placement (density 0.62), then run 14's (0.78):
+Placements of runs 13 (0.62), 14 (0.78) and 15 (0.62, channel rows cut):
 
 .. image:: place-r13.png
 
 .. image:: place-r14.png
+
+.. image:: place-r15.png

@@ -27,10 +27,9 @@ has run whole on it three times. The last run passed every check but slew
 at the fast corner (11 pins up to 0.326 ns against 0.32 ns), which stands in
 `signoff/pending`; its verdict line reads SIGNOFF FAIL only because the
 hold row, which nothing failed under any more, was still in that file. The
-top has been placed and given its clock tree on the frozen outline, but its
-global routing still overflows (top run 14: 1,321 edges, all in the
-allocator's link table along the south edge), so it has no routed database,
-GDS or sign-off run yet.
+top has been placed, given its clock tree and globally routed with no
+overflow on the frozen outline (top run 15), but it has not been routed in
+detail, so it has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -60,7 +59,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 5 | 90aeceb |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 5 | 90aeceb |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 5 | 90aeceb |
-| Top routing | no overflow | 1,321 overflowing edges (miss) | top run 14 global route | ce791fd |
+| Top routing | no overflow, routed | no overflow at global routing (26.2% used); detailed routing not run | top run 15 | 811b8c6 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -89,9 +88,9 @@ Open, with the figures in `signoff/pending`:
   alone.
 - `core` insertion at the partition flops is about 607 ps against 595 ps
   (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
-- The top's global routing overflows in the allocator's link table, packed
-  along the south edge (run 14). Runs 10 to 13 found and fixed the tie nets
-  of carrier 0, the APB buffers in the channels, and the root padding
+- The top has not been routed in detail. Runs 10 to 14 found and fixed the
+  tie nets of carrier 0, the APB buffers in the channels, the root padding
+  and the packed link table, and run 15 routes globally with no overflow
   (`runs/snowbell/route-r10-r14.rst`).
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
