@@ -120,7 +120,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (about 19 min on e0b8b7f, loaded machine)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (12 min 54 s on 39dd3dd, fresh clone, bare environment)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with the fast-corner ECO after global routing
