@@ -13,7 +13,11 @@ set stage $::env(ECO_STAGE)
 if { $stage eq "route" } {
   load_design 6_final.odb 6_final.sdc
 } else {
-  load_design 5_1_grt.odb 5_1_grt.sdc
+  # 5_1_grt.sdc names reference pins that the fast corner's first timing
+  # update crashed on (signal 11 in enqueueRefPinInputDelays, top run 15),
+  # so the stage starts from the synthesis SDC and reads the level's SDC
+  # again below.
+  load_design 5_1_grt.odb 1_synth.sdc
 }
 set_thread_count $::env(NUM_CORES)
 source [file join [file dirname [info script]] keep.tcl]

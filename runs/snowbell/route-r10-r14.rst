@@ -117,8 +117,26 @@ extra iterations (5 overflowing edges after five) and then ended clean::
   Total          4159069       1090482           26.22%             0 /  0 /  0
   [INFO GRT-0018] Total wirelength: 744563 um
 
-The run was still in the flow's repair after global routing when this
-record was written.
+The flow's repair after global routing left setup at -16.7 ps (TNS
+-66.7 ps) at SS with global-route parasitics.
+
+The fast-corner ECO (``flow/common/fast_eco.tcl``, ``ECO_STAGE = grt``)
+then crashed at its first timing update (signal 11 in
+``enqueueRefPinInputDelays``) on the reference pins that ``5_1_grt.sdc``
+names, so the stage now starts from the synthesis SDC and reads the level's
+SDC again. The second try timed the fast corner::
+
+  [INFO FLW-0940] eco before: hold -44.0 ps, setup 365.2 ps, slew misses 14, capacitance misses 0
+  [INFO RSZ-0046] Found 7729 endpoints with hold violations.
+
+The worst are the SRAMs' write data and address pins (-43.4 ps on
+``g_bank[2].u_bank/u_low/u_ram/wd_in[2]``, -38.2 ps on the regfiles'
+``wdata_in``) and the pclk chain's scan inputs (-44.0 ps). After about 230
+buffers the repair stopped in incremental global routing::
+
+  [ERROR GRT-0183] Net g_bank\[2\].u_bank/net15600: heap underflow during 3D maze routing.
+
+So the top has no fast-corner repair and no detailed routing yet.
 
 =====================  =========  =========  =========  =========
 Figure                 run 10     run 13     run 14
