@@ -26,11 +26,14 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 if { $stage eq "route" } {
+  global_route -start_incremental
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
-  estimate_parasitics -global_routing
+  # Incremental global routing stopped the top's repair with GRT-0183 (top
+  # run 15), so this stage times on placement parasitics and routes the
+  # whole design globally again at its end.
+  estimate_parasitics -placement
 }
 
 proc eco_figures { label } {
@@ -100,8 +103,9 @@ check_placement -verbose
 
 # Global routing of the changed nets
 if { $stage eq "grt" } {
-  global_route -end_incremental
   source [file join [file dirname [info script]] supply_connect.tcl]
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   eco_figures after
   write_db $::env(RESULTS_DIR)/5_1_grt.odb

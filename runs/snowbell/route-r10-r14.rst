@@ -136,7 +136,20 @@ buffers the repair stopped in incremental global routing::
 
   [ERROR GRT-0183] Net g_bank\[2\].u_bank/net15600: heap underflow during 3D maze routing.
 
-So the top has no fast-corner repair and no detailed routing yet.
+The stage therefore no longer routes incrementally after global routing:
+it times on placement parasitics, repairs, and routes the whole design
+globally again at its end. On run 15::
+
+  [INFO FLW-0940] eco before: hold -36.6 ps, setup 378.0 ps, slew misses 0, capacitance misses 0
+  [INFO RSZ-0032] Inserted 9056 hold buffers.
+  Total          4159069       1137162           27.34%             0 /  0 /  0
+  [INFO FLW-0940] eco after: hold -23.3 ps, setup 328.0 ps, slew misses 30, capacitance misses 0
+
+Global routing stays clean, but with its parasitics the fast corner still
+misses hold by 23.3 ps and 30 pins miss slew, because placement parasitics
+read the wires shorter. The 9,056 buffers are mostly the SRAMs' input
+pins, which need about 50 ps of hold at every corner. Detailed routing has
+not run.
 
 =====================  =========  =========  =========  =========
 Figure                 run 10     run 13     run 14

@@ -92,9 +92,9 @@ Open, with the figures in `signoff/pending`:
   tie nets of carrier 0, the APB buffers in the channels, the root padding
   and the packed link table, and run 15 routes globally with no overflow
   (`runs/snowbell/route-r10-r14.rst`). Its setup at SS after global routing
-  is -16.7 ps, and its fast-corner ECO found hold at -44.0 ps on 7,729
-  endpoints (SRAM write pins, the pclk chain) and stopped with GRT-0183 in
-  incremental global routing.
+  is -16.7 ps. Its fast-corner ECO found hold at -44.0 ps on 7,729
+  endpoints (SRAM write pins, the pclk chain); after 9,056 buffers and a
+  clean global route again, hold at FF still reads -23.3 ps.
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
