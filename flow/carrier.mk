@@ -59,8 +59,14 @@ carrier-eco: carrier-grt
 carrier-route: carrier-eco
 	$(CARRIER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The routed database gets a last fast-corner round on its extracted
+# parasitics (ECO_STAGE=route): new and resized cells are placed, their nets
+# and their neighbours' are routed again, and the final report and GDS are
+# made again from the result.
 carrier-final: carrier-route
 	$(CARRIER_FLOW) finish
+	$(CARRIER_FLOW) CORNERS=fast ECO_STAGE=route RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_fast_eco run
+	$(CARRIER_FLOW) do-6_report do-gds
 
 # Hand-off views
 # LEF, GDS, netlist, SPEF, scan chains and one Liberty file a corner, each

@@ -102,3 +102,9 @@ export POST_CTS_TCL = $(CARRIER_ROOT)/flow/common/cts_post.tcl
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Rounds of repair on global-route parasitics after the first (grt stage)
+export ECO_GRT_ROUNDS = 2
+# Hold margin of the last round on the routed block, and the buffer that
+# splits a net whose loads miss slew there
+export ECO_ROUTE_HOLD_MARGIN = 5
+export ECO_SPLIT_CELL = BUFx4_ASAP7_75t_R

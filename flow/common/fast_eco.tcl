@@ -10,13 +10,16 @@
 #          router runs once
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ECO_STAGE)
+# The SDC that the flow writes after the tree names reference pins that the
+# fast corner's first timing update crashed on (signal 11 in
+# enqueueRefPinInputDelays, top run 15), so the stage starts from the
+# synthesis SDC and reads the level's SDC again below.
 if { $stage eq "route" } {
-  load_design 6_final.odb 6_final.sdc
+  load_design 6_final.odb 1_synth.sdc
+  # On the routed block the margin covers only what flat timing at the top
+  # reads worse than the block alone (4 to 6 ps).
+  set ::env(ECO_HOLD_MARGIN) $::env(ECO_ROUTE_HOLD_MARGIN)
 } else {
-  # 5_1_grt.sdc names reference pins that the fast corner's first timing
-  # update crashed on (signal 11 in enqueueRefPinInputDelays, top run 15),
-  # so the stage starts from the synthesis SDC and reads the level's SDC
-  # again below.
   load_design 5_1_grt.odb 1_synth.sdc
 }
 set_thread_count $::env(NUM_CORES)
@@ -28,7 +31,13 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 if { $stage eq "route" } {
   global_route -start_incremental
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  # Sign-off's own extraction of the routed block, where it is given
+  # (ECO_SPEF), else the flow's
+  if { [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne "" } {
+    read_spef $::env(ECO_SPEF)
+  } else {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  }
 } else {
   # Incremental global routing stopped the top's repair with GRT-0183 (top
   # run 15), so this stage times on placement parasitics and routes the
@@ -47,90 +56,228 @@ proc eco_figures { label } {
 eco_figures before
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Cells as they stand, so that only new and resized ones move
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# Nets whose loads miss the slew limit on the parasitics loaded
+# On extracted parasitics repair_design times the nets that it changes on
+# wire-load models (EST-0027) and left a BUFx10 net of 99 loads at 0.326 ns
+# against 0.32 (carrier run 5). Each such net gets two buffers, one for the
+# loads left of their middle and one for those right of it.
+proc eco_split_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net ne "" } {
+          dict set nets [get_full_name $net] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lappend loads [list [lindex [$inst getLocation] 0] $pin]
+    }
+    if { [llength $loads] < 4 } {
+      utl::warn FLW 949 "eco: $name misses slew with [llength $loads] loads, left as it is"
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr { [llength $loads] / 2 }]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    foreach group $groups {
+      incr ::eco_split
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins [lmap load $group {lindex $load 1}] \
+        -buffer_name eco_split_$::eco_split -net_name eco_split_net_$::eco_split
+    }
+    utl::info FLW 950 "eco: $name split into two halves of [llength $loads] loads"
+  }
 }
 
+# One round of repair: fast-corner slew and hold on the parasitics loaded,
+# buffers at the pins that the repair leaves, and placement of the new and
+# resized cells only. Returns the changed instances.
+proc eco_round { label } {
+  set block [ord::get_db_block]
+  # Cells as they stand, so that only new and resized ones move
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  eco_split_slow_nets
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Endpoints that the repair leaves
+  # repair_timing gives up on some endpoints (RSZ-0064), for example the
+  # first flop behind an input port. Each gets buffers right at its pin, one
+  # at a time, until it meets hold or has six.
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    for {set count 0} {$count < 6 && [get_property $pin slack_min] < 0} {incr count} {
+      incr ::eco_extra
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name eco_hold_$::eco_extra -net_name eco_hold_net_$::eco_extra
+    }
+    utl::info FLW 944 [format "eco: %s left at %.1f ps after %d buffers" \
+      [get_full_name $pin] [get_property $pin slack_min] $count]
+  }
+
+  # Placement of the changed cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  utl::info FLW 941 "eco $label: [llength $changed] new or resized cells"
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $changed
+}
+
+set block [ord::get_db_block]
+set ::eco_extra 0
+set ::eco_split 0
 if { $stage eq "route" } {
   remove_fillers
 }
 set_dont_use $::env(DONT_USE_CELLS)
 keep_instances 1
-
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Endpoints that the repair leaves
-# repair_timing gives up on some endpoints (RSZ-0064), for example the first
-# flop behind an input port. Each gets buffers right at its pin, one at a
-# time, until it meets hold or has six.
-set extra 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  for {set count 0} {$count < 6 && [get_property $pin slack_min] < 0} {incr count} {
-    incr extra
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
-      -buffer_name eco_hold_$extra -net_name eco_hold_net_$extra
-  }
-  utl::info FLW 944 [format "eco: %s left at %.1f ps after %d buffers" \
-    [get_full_name $pin] [get_property $pin slack_min] $count]
+if { [catch { eco_round first } changed] } {
+  puts $::errorInfo
+  utl::error FLW 948 "eco: first round stopped: $changed"
 }
-
-# Placement of the changed cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [[$inst getMaster] isFiller] } {
-    continue
-  }
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-utl::info FLW 941 "eco: [llength $changed] new or resized cells"
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
 # Global routing of the changed nets
 if { $stage eq "grt" } {
+  # Placement parasitics read the fast corner's hold up to 33 ps better than
+  # global-route ones did (top run 15: +10 against -23.3 ps after a round),
+  # so further rounds repair on the global route's parasitics. The design is
+  # routed again globally, as a whole, after each round.
   source [file join [file dirname [info script]] supply_connect.tcl]
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  eco_figures after
+  set rounds [expr { [info exists ::env(ECO_GRT_ROUNDS)] ? $::env(ECO_GRT_ROUNDS) : 0 }]
+  for {set round 0} {1} {incr round} {
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    eco_figures "after round $round"
+    if { $round >= $rounds || ([sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0) } {
+      break
+    }
+    report_checks -path_delay min -group_path_count 5 -format end
+    eco_round "global-route round [expr {$round + 1}]"
+  }
   write_db $::env(RESULTS_DIR)/5_1_grt.odb
   exit
 }
 
-# The changed cells' nets lose their wires and are routed again
-set nets [dict create]
-foreach inst $changed {
+if { [llength $changed] == 0 } {
+  # Nothing to route again: the flow's 6_1_fill.odb stands.
+  utl::info FLW 947 "eco: no cell changed"
+  exit
+}
+
+# The changed cells' nets lose their wires and are routed again, and so do
+# the nets of the cells beside them: the router's incremental run on carrier
+# run 4 stopped with DRT-1231 (a pin without access point) on scan pins of
+# untouched flops next to new buffers.
+proc eco_destroy_wires { nets } {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+proc eco_add_nets { nets inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set nets [$net getName] $net
     }
   }
+  return $nets
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+set nets [dict create]
+foreach inst $changed {
+  set nets [eco_add_nets $nets $inst]
+}
+set changed_nets [dict size $nets]
+# Neighbours: cells within a bin of 1 um beside, above or below a changed
+# one (bins of 2 um made carrier run 5's second ECO route 12,864 nets again
+# for 378 changed cells, 1 h 35 min at 6 threads)
+set bin [expr { 1 * [$block getDbUnitsPerMicron] }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set bx [expr {[$box xMin] / $bin}]
+  set by [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+      if { [dict exists $bins $key] } {
+        foreach other [dict get $bins $key] {
+          set nets [eco_add_nets $nets $other]
+        }
+      }
+    }
   }
 }
-utl::info FLW 942 "eco: [dict size $nets] nets routed again"
+eco_destroy_wires $nets
+utl::info FLW 942 "eco: [dict size $nets] nets routed again ($changed_nets on changed cells)"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# Should the router still find a pin without access, that pin's net loses
+# its wires too and the router runs again, twice at most.
+set log_file [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
+for {set attempt 0} {1} {incr attempt} {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  set pins {}
+  if { [file exists $log_file] } {
+    set handle [open $log_file]
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+  }
+  set retry [dict create]
+  foreach pin [lsort -unique $pins] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      dict set retry [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  if { $attempt >= 2 || [dict size $retry] == 0 } {
+    utl::error FLW 945 "eco: detailed routing stopped: $message"
+  }
+  utl::warn FLW 946 "eco: routing again without the wires of [dict size $retry] nets with pins lacking access"
+  eco_destroy_wires $retry
+}
 if { ![design_is_routed] } {
   utl::error FLW 943 "eco: nets left unrouted"
 }
