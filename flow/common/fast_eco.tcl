@@ -285,11 +285,14 @@ if { ![design_is_routed] } {
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] supply_connect.tcl]
 
+# The database is written before extraction: extract_parasitics drops the
+# router's patches (carrier run 6's first try lost its M2 to M5 minimum-area
+# patches that way, and sign-off's routing check failed).
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
 eco_figures after
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
