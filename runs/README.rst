@@ -45,6 +45,11 @@ snowbell run 14        snowbell  global route, stopped +0.6       0         +15.
                                                                                                                  south edge
 snowbell run 15        snowbell  global route          +0.8       0         +15.0      0         n/a  n/a        channel rows cut, 0.62
 carrier run 5          carrier   GDS, sign-off         +40.4      0         +0.6       0         0    74.5%      fast-corner ECO; slew open
+snowbell run 15 ECO    snowbell  detailed route,       n/a        n/a       -1.9       0         n/a  n/a        rounds on global-route
+                                 stopped                                                                         parasitics; 44,334 router
+                                                                                                                 violations after pass 1
+carrier run 6          carrier   GDS, sign-off         +49.7      0         +2.7       0         0    74.6%      routed ECO: slew split,
+                                                                                                                 5 ps hold margin
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -53,7 +58,7 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
 ``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
-``carrier/route-r5.rst`` and ``snowbell/route-r10-r14.rst``. For the top the
+``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``snowbell/route-r10-r14.rst`` and ``snowbell/route-r15.rst``. For the top the
 area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow

@@ -13,7 +13,7 @@ The block has two levels: `carrier`, a hardened partition placed four times
 partitions, four payload banks of two `fakeram_256x64` each, four
 `fakeregfile_128x64` for the reorder window, and the shared logic.
 
-![Routed carrier partition (run 5)](runs/carrier/route-r5.png)
+![Routed carrier partition (run 6)](runs/carrier/route-r6.png)
 
 The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 `LOGICAL_CHANNELS` = 18, and the outline is fixed at 596.16 x 99.36 um
@@ -22,14 +22,16 @@ The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 from the west edge to make room for its tie cells; the die is unchanged.
 
 The partition has been taken to GDS and its hand-off views, with a
-fast-corner hold ECO after global routing (carrier run 5), and `signoff run`
-has run whole on it three times. The last run passed every check but slew
-at the fast corner (11 pins up to 0.326 ns against 0.32 ns), which stands in
-`signoff/pending`; its verdict line reads SIGNOFF FAIL only because the
-hold row, which nothing failed under any more, was still in that file. The
-top has been placed, given its clock tree and globally routed with no
-overflow on the frozen outline (top run 15), but it has not been routed in
-detail, so it has no routed database, GDS or sign-off run yet.
+fast-corner hold ECO after global routing (carrier run 5) and a routed ECO
+for the fast corner's slew and hold (carrier run 6), and `signoff run` has
+run whole on it after each. The last run, on run 6, reads SIGNOFF PASS
+for the partition (`runs/carrier/route-r6.rst`). The top has been placed, given
+its clock tree and globally routed with no overflow on the frozen outline
+(top run 15), and its fast-corner rounds left hold at FF at -1.9 ps with
+global-route parasitics. Its detailed routing was stopped after a first
+pass of 2 h 06 min that left 44,334 violations
+(`runs/snowbell/route-r15.rst`), so the top has no routed database, GDS or
+sign-off run yet.
 
 ## Targets and results
 
@@ -45,21 +47,21 @@ another corner is named.
 | CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 865910c |
 | Coverage, lines and branches | 90% each | 100% and 100% at both levels | `--only coverage` | 254752a |
 | Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `--only mutants` | 865910c |
-| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 of 30 with the top-level bench alone) | carrier sign-off, run 5 | fb8a474 |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 of 30 with the top-level bench alone) | carrier sign-off, runs 5 and 6 | def73e8 |
 | Partition cells (`LOGICAL_CHANNELS` = 18) | about 23,000 | 22,729 logic cells, 24,983 in all | carrier run 4 synthesis | 7627689 |
 | Top cells | about 15,000 | 40,971 logic cells, 45,094 in all (miss) | top run 8 synthesis | 7627689 |
-| Partition setup, routed | 0 or better | +40.4 ps (SS, both modes) | carrier sign-off, run 5 | 90aeceb |
-| Partition hold, routed | 0 or better | +0.6 ps FF, +12.0 ps TT | carrier sign-off, run 5 | 90aeceb |
-| Partition slew | Liberty's limits | 11 pins up to 6 ps over at FF (miss) | carrier sign-off, run 5 | 90aeceb |
-| Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.5% routed | carrier run 5 | 90aeceb |
+| Partition setup, routed | 0 or better | +49.7 ps (SS, func) | carrier sign-off, run 6 | def73e8 |
+| Partition hold, routed | 0 or better | +2.7 ps FF, +12.9 ps TT, +30.0 ps SS | carrier sign-off, run 6 | def73e8 |
+| Partition slew | Liberty's limits | met at every corner (run 5: 11 pins up to 6 ps over at FF) | carrier sign-off, run 6 | def73e8 |
+| Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.6% routed | carrier run 6 | def73e8 |
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
-| SLVT share | at most 28% | 12.6% (partition, routed) | `scripts/vt_utilization.tcl`, run 5 | 90aeceb |
-| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 402.5, d2 414.4, d4 419.8 ps mean; skew 28.9 ps; crossings 85.1 ps at most | `scripts/clock_report.tcl`, run 5 | 90aeceb |
+| SLVT share | at most 28% | 12.6% of 30,611 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 6 | def73e8 |
+| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 402.6, d2 414.3, d4 420.4 ps mean; skew 28.8 ps; every crossing within 100 ps | `scripts/clock_report.tcl`, run 6 | def73e8 |
 | Insertion at partition flops, core | at most 595 ps | about 607 ps, estimate from both levels (miss) | top run 14 and carrier run 5 | ce791fd |
-| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 5 | 90aeceb |
-| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 5 | 90aeceb |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 5 | 90aeceb |
-| Top routing | no overflow, routed | no overflow at global routing (26.2% used); detailed routing not run | top run 15 | 811b8c6 |
+| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 6 | def73e8 |
+| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 6 | def73e8 |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 6 | def73e8 |
+| Top routing | no overflow, routed | no overflow at global routing (27.4% used after the fast-corner rounds); detailed routing stopped after its first pass with 44,334 violations (miss) | top run 15 | 934a448 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -76,25 +78,29 @@ a bad input.
 
 Closed since carrier run 4: the partition's hold at every corner, through
 the fast-corner ECO stage `flow/common/fast_eco.tcl` (run 5, FF +0.6 ps),
-and its mutation draw (30 of 30 with `tb/carrier_tb.sv`).
+its mutation draw (30 of 30 with `tb/carrier_tb.sv`), and its slew at the
+fast corner, through a routed ECO round that splits the slow net and keeps
+5 ps of hold margin (run 6, FF +2.7 ps).
 
 Open, with the figures in `signoff/pending`:
 
-- Partition slew at FF: 11 pins, all in `u_table`, up to 0.326 ns against
-  0.32 ns. The ECO runs on global-route parasitics, which read these pins
-  under the limit.
-- Partition hold at FF passes by 0.6 ps only, less than the 4 to 6 ps by
-  which flat timing can read a partition's hold worse than the partition
-  alone.
+- Partition hold at FF passes by 2.7 ps, within the 4 to 6 ps by which flat
+  timing can read a partition's hold worse than the partition alone; the
+  flat run has not been made.
 - `core` insertion at the partition flops is about 607 ps against 595 ps
   (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
 - The top has not been routed in detail. Runs 10 to 14 found and fixed the
   tie nets of carrier 0, the APB buffers in the channels, the root padding
   and the packed link table, and run 15 routes globally with no overflow
   (`runs/snowbell/route-r10-r14.rst`). Its setup at SS after global routing
-  is -16.7 ps. Its fast-corner ECO found hold at -44.0 ps on 7,729
-  endpoints (SRAM write pins, the pclk chain); after 9,056 buffers and a
-  clean global route again, hold at FF still reads -23.3 ps.
+  is -16.7 ps. The fast-corner stage took hold at FF from -44.0 ps to
+  -1.9 ps with global-route parasitics in a first round and two rounds on
+  global-route parasitics (11,524 buffers; each new global route moved other
+  paths by up to 25 ps). Detailed routing of that database left 44,334
+  violations after its first pass (2 h 06 min at 8 threads), mostly on M2
+  to M4 around a dense cluster in the south-west of the top region, and was
+  stopped (`runs/snowbell/route-r15.rst`): the cluster has to be spread
+  before the router runs again.
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
