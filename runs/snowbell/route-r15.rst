@@ -75,13 +75,17 @@ while M7 carries 9,398 um and M5 68,306 um. The placement after the ECO
 rounds (below; cells green, SRAMs blue, partitions grey) packs the south-west
 of the top region into one dense disc, which was already there after
 placement (``place-r15.png``) and now also holds most of the 11,524 fast-
-corner buffers; the north-west of the region is nearly empty. Global routing
+corner buffers; the north-west of the region is nearly empty. A count of the cells
+placed in that disc (x 195 to 252 um, y below 32 um, on ``5_1_grt.odb``)
+gives 3,920 cells of ``u_alloc`` (the link table), 2,086 fast-corner
+buffers, 719 buffers of the trees under ``u_alloc``'s clock gates
+(``clkbuf_*_u_alloc*``) and 128 cells of ``u_crossbar``. Global routing
 reported no overflow because its capacity model does not see pin access on
 M2 and M3 at this density.
 
 .. image:: grt-r15.png
 
-Next, from these figures: spread that cluster (placement padding or a
+Next, from these figures: spread ``u_alloc`` (placement padding or a
 lower local density for its cells, in place of the region-wide 0.62), route
 with more of the machine's cores, and steer global routing towards M5 to
 M7 with larger adjustments on M2 and M3, judged at global routing by the

@@ -90,17 +90,18 @@ Open, with the figures in `signoff/pending`:
 - `core` insertion at the partition flops is about 607 ps against 595 ps
   (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
 - The top has not been routed in detail. Runs 10 to 14 found and fixed the
-  tie nets of carrier 0, the APB buffers in the channels, the root padding
-  and the packed link table, and run 15 routes globally with no overflow
-  (`runs/snowbell/route-r10-r14.rst`). Its setup at SS after global routing
-  is -16.7 ps. The fast-corner stage took hold at FF from -44.0 ps to
-  -1.9 ps with global-route parasitics in a first round and two rounds on
-  global-route parasitics (11,524 buffers; each new global route moved other
-  paths by up to 25 ps). Detailed routing of that database left 44,334
-  violations after its first pass (2 h 06 min at 8 threads), mostly on M2
-  to M4 around a dense cluster in the south-west of the top region, and was
-  stopped (`runs/snowbell/route-r15.rst`): the cluster has to be spread
-  before the router runs again.
+  tie nets of carrier 0, the APB buffers in the channels and the root
+  padding, and run 15 (density 0.62, channel rows cut) routes globally with
+  no overflow (`runs/snowbell/route-r10-r14.rst`). Its setup at SS after
+  global routing is -16.7 ps. The fast-corner stage took hold at FF from
+  -44.0 ps to -1.9 ps with global-route parasitics in a first round and two
+  rounds on global-route parasitics (11,524 buffers; each new global route
+  moved other paths by up to 25 ps). Detailed routing of that database left
+  44,334 violations after its first pass (2 h 06 min at 8 threads), mostly
+  on M2 to M4 around `u_alloc`, the link table, which is packed with 2,086
+  of those buffers in the south-west of the top region (as in run 14), and
+  was stopped (`runs/snowbell/route-r15.rst`): the link table has to be
+  spread before the router runs again.
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
