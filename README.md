@@ -130,10 +130,10 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (12 min 54 s on 39dd3dd, fresh clone, bare environment)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (10 min 28 s on b49028e, fresh clone, bare environment)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
-    make carrier-final      # the partition to its final database and GDS, with the fast-corner ECO after global routing
+    make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
     make carrier-views      # its hand-off views in build/carrier/views
     make snowbell-final     # the top to its final database and GDS, likewise
     make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
