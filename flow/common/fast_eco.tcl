@@ -29,6 +29,10 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+# The level's own layer adjustments, where it has them
+if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
+  source $::env(GRT_LAYERS_TCL)
+}
 if { $stage eq "route" } {
   global_route -start_incremental
   # Sign-off's own extraction of the routed block, where it is given
@@ -159,6 +163,19 @@ if { $stage eq "route" } {
   remove_fillers
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# Delay cells for hold, where the level names them (ECO_DELAY_CELLS): the
+# platform's dont-use list bars every xp cell, the HB delay cells too. At
+# FF into 1.44 fF, HB4xp67 gives 45 ps for 0.102 um2 and BUFx2 17 ps for
+# 0.073 um2, so a pin that needs 50 ps of hold takes one or two cells in
+# place of three to five.
+if { [info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS) ne "" } {
+  set delay_cells [get_lib_cells $::env(ECO_DELAY_CELLS)]
+  if { [llength $delay_cells] == 0 } {
+    utl::error FLW 965 "eco: no cell matches ECO_DELAY_CELLS $::env(ECO_DELAY_CELLS)"
+  }
+  unset_dont_use $delay_cells
+  utl::info FLW 966 "eco: delay cells allowed: [lsort -unique [lmap cell $delay_cells {get_property $cell name}]]"
+}
 keep_instances 1
 if { [catch { eco_round first } changed] } {
   puts $::errorInfo
@@ -251,19 +268,21 @@ eco_destroy_wires $nets
 utl::info FLW 942 "eco: [dict size $nets] nets routed again ($changed_nets on changed cells)"
 global_route -end_incremental
 # Should the router still find a pin without access, that pin's net loses
-# its wires too and the router runs again, twice at most.
-set log_file [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
+# its wires too and the router runs again, twice at most. The pins are read
+# from the router's own messages, caught as it logs them: the stage's log
+# file is written through a pipe and did not yet hold the message when the
+# router stopped (carrier run 7's first routed ECO stopped on DRT-1231 with
+# no pin found).
 for {set attempt 0} {1} {incr attempt} {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message] } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
     break
   }
   set pins {}
-  if { [file exists $log_file] } {
-    set handle [open $log_file]
-    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} [read $handle]] {
-      lappend pins $pin
-    }
-    close $handle
+  foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $output] {
+    lappend pins $pin
   }
   set retry [dict create]
   foreach pin [lsort -unique $pins] {

@@ -137,6 +137,12 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # both levels.
 export CARRIER_CLOCK_INSERTION = 410
 
+# Global routing
+# Larger layer adjustments on M2 to M4 than the platform's 0.25, set at
+# global routing only (flow/snowbell/grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(SNOWBELL_ROOT)/flow/snowbell/grt_layers.tcl
+export GRT_LAYERS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/grt_layers.tcl
+
 # Final report
 # M8 and M9 get their resistance before the report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/final_pre.tcl
@@ -147,6 +153,13 @@ export PRE_FINAL_REPORT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/final_pre.tcl
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Delay cells for the fast corner's hold repair. Top run 15 took 11,524
+# BUFx2 there, mostly on the SRAMs' input pins, which need about 50 ps of
+# hold at every corner: 2,086 of them landed in the 57 x 32 um disc of the
+# allocator's cells, where detailed routing failed. HB4xp67 gives about
+# 2.6 times the delay of BUFx2 at FF for 1.4 times its area. RVT only, so
+# the SLVT share does not grow.
+export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Rounds of repair on global-route parasitics after the first (grt stage)
 export ECO_GRT_ROUNDS = 2
 # Hold margin of the last round on the routed block, and the buffer that
