@@ -286,7 +286,11 @@ for {set attempt 0} {1} {incr attempt} {
   }
   set retry [dict create]
   foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The router prints the name as the database keeps it, brackets escaped
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
       dict set retry [[$iterm getNet] getName] [$iterm getNet]
     }
