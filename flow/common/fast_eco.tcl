@@ -121,8 +121,13 @@ proc eco_round { label } {
   # repair_timing gives up on some endpoints (RSZ-0064), for example the
   # first flop behind an input port. Each gets buffers right at its pin, one
   # at a time, until it meets hold or has six.
+  # The endpoints are read before any buffer goes in: a path object does not
+  # survive a netlist change (signal 11 in get_property, top run 16).
+  set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend pins [get_property $path endpoint]
+  }
+  foreach pin $pins {
     for {set count 0} {$count < 6 && [get_property $pin slack_min] < 0} {incr count} {
       incr ::eco_extra
       insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
@@ -303,6 +308,15 @@ for {set attempt 0} {1} {incr attempt} {
 }
 if { ![design_is_routed] } {
   utl::error FLW 943 "eco: nets left unrouted"
+}
+# A patch that the router could not make clean is not kept: carrier run 7's
+# routed ECO, routed again after DRT-1231, stood at 534 violations (M1 and
+# M2 spacing) through all its passes. The flow's own 6_1_fill.odb then
+# stands, and the final report and GDS are made from it.
+set drvs [detailed_route_num_drvs]
+if { $drvs > 0 } {
+  utl::warn FLW 967 "eco: routing left $drvs violations, so the routed block stays as the flow left it"
+  exit
 }
 
 filler_placement $::env(FILL_CELLS)
