@@ -13,7 +13,7 @@ The block has two levels: `carrier`, a hardened partition placed four times
 partitions, four payload banks of two `fakeram_256x64` each, four
 `fakeregfile_128x64` for the reorder window, and the shared logic.
 
-![Routed carrier partition (run 6)](runs/carrier/route-r6.png)
+![Routed carrier partition (run 7)](runs/carrier/route-r7.png)
 
 The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 `LOGICAL_CHANNELS` = 18, and the outline is fixed at 596.16 x 99.36 um
@@ -21,11 +21,12 @@ The design is **not signed off**. The RTL is frozen (commit 93c5c1d) with
 294.68 um (doc/plan.rst, RTL freeze). Carrier 0 has since moved 4.32 um in
 from the west edge to make room for its tie cells; the die is unchanged.
 
-The partition has been taken to GDS and its hand-off views, with a
-fast-corner hold ECO after global routing (carrier run 5) and a routed ECO
-for the fast corner's slew and hold (carrier run 6), and `signoff run` has
-run whole on it after each. The last run, on run 6, reads SIGNOFF PASS
-for the partition (`runs/carrier/route-r6.rst`). The top has been placed, given
+The partition has been taken to GDS and its hand-off views, and `signoff
+run` has run whole on it after each run. Carrier run 7 built it again from
+the checkout with the committed flow (`make carrier-final`, commit 86af8da)
+and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
+routed ECO round did not route clean and was dropped, so hold at FF is
++1.9 ps. The top has been placed, given
 its clock tree and globally routed with no overflow on the frozen outline
 (top run 15), and its fast-corner rounds left hold at FF at -1.9 ps with
 global-route parasitics. Its detailed routing was stopped after a first
@@ -50,17 +51,17 @@ another corner is named.
 | Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (27 of 30 with the top-level bench alone) | carrier sign-off, runs 5 and 6 | def73e8 |
 | Partition cells (`LOGICAL_CHANNELS` = 18) | about 23,000 | 22,729 logic cells, 24,983 in all | carrier run 4 synthesis | 7627689 |
 | Top cells | about 15,000 | 40,971 logic cells, 45,094 in all (miss) | top run 8 synthesis | 7627689 |
-| Partition setup, routed | 0 or better | +49.7 ps (SS, func) | carrier sign-off, run 6 | def73e8 |
-| Partition hold, routed | 0 or better | +2.7 ps FF, +12.9 ps TT, +30.0 ps SS | carrier sign-off, run 6 | def73e8 |
-| Partition slew | Liberty's limits | met at every corner (run 5: 11 pins up to 6 ps over at FF) | carrier sign-off, run 6 | def73e8 |
-| Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.6% routed | carrier run 6 | def73e8 |
+| Partition setup, routed | 0 or better | +50.9 ps (SS, func) | carrier sign-off, run 7 | 86af8da |
+| Partition hold, routed | 0 or better | +1.9 ps FF, +15.0 ps TT, +31.7 ps SS | carrier sign-off, run 7 | 86af8da |
+| Partition slew | Liberty's limits | met at every corner | carrier sign-off, run 7 | 86af8da |
+| Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.3% routed | carrier run 7 | 86af8da |
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
-| SLVT share | at most 28% | 12.6% of 30,611 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 6 | def73e8 |
-| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 402.6, d2 414.3, d4 420.4 ps mean; skew 28.8 ps; every crossing within 100 ps | `scripts/clock_report.tcl`, run 6 | def73e8 |
+| SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
+| Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
 | Insertion at partition flops, core | at most 595 ps | about 607 ps, estimate from both levels (miss) | top run 14 and carrier run 5 | ce791fd |
-| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.39%, VSS 0.34% | carrier sign-off, run 6 | def73e8 |
-| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 6 | def73e8 |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 6 | def73e8 |
+| Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
+| Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
 | Top routing | no overflow, routed | no overflow at global routing (27.4% used after the fast-corner rounds); detailed routing stopped after its first pass with 44,334 violations (miss) | top run 15 | 934a448 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
@@ -84,9 +85,11 @@ fast corner, through a routed ECO round that splits the slow net and keeps
 
 Open, with the figures in `signoff/pending`:
 
-- Partition hold at FF passes by 2.7 ps, within the 4 to 6 ps by which flat
-  timing can read a partition's hold worse than the partition alone; the
-  flat run has not been made.
+- Partition hold at FF passes by 1.9 ps (carrier run 7), within the 4 to
+  6 ps by which flat timing can read a partition's hold worse than the
+  partition alone; the flat run has not been made. The routed ECO round
+  that leaves 5 ps stood at 534 router violations in run 7 after a
+  DRT-1231 retry and was dropped.
 - `core` insertion at the partition flops is about 607 ps against 595 ps
   (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
 - The top has not been routed in detail. Runs 10 to 14 found and fixed the
