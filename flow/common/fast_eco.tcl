@@ -197,7 +197,18 @@ if { $stage eq "grt" } {
   set rounds [expr { [info exists ::env(ECO_GRT_ROUNDS)] ? $::env(ECO_GRT_ROUNDS) : 0 }]
   for {set round 0} {1} {incr round} {
     pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    # Each round that routes globally is written at once, so that a later
+    # round that stops (top run 16 lost a whole stage to a crash in its last
+    # round) leaves the one before it.
+    if { [catch { global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fast_eco.rpt \
+                    {*}$::env(GLOBAL_ROUTE_ARGS) } message] } {
+      if { $round == 0 } {
+        utl::error FLW 969 "eco: global routing after the first round failed: $message"
+      }
+      utl::warn FLW 968 "eco: global routing after round $round failed ($message), so round [expr {$round - 1}]'s database stands"
+      exit
+    }
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
     estimate_parasitics -global_routing
     eco_figures "after round $round"
     if { $round >= $rounds || ([sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0) } {
@@ -206,7 +217,6 @@ if { $stage eq "grt" } {
     report_checks -path_delay min -group_path_count 5 -format end
     eco_round "global-route round [expr {$round + 1}]"
   }
-  write_db $::env(RESULTS_DIR)/5_1_grt.odb
   exit
 }
 
