@@ -26,13 +26,12 @@ run` has run whole on it after each run. Carrier run 7 built it again from
 the checkout with the committed flow (`make carrier-final`, commit 86af8da)
 and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
-+1.9 ps. The top has been placed, given
-its clock tree and globally routed with no overflow on the frozen outline
-(top run 15), and its fast-corner rounds left hold at FF at -1.9 ps with
-global-route parasitics. Its detailed routing was stopped after a first
-pass of 2 h 06 min that left 44,334 violations
-(`runs/snowbell/route-r15.rst`), so the top has no routed database, GDS or
-sign-off run yet.
++1.9 ps. The top (run 16, built again on run 7's views) has been placed,
+given its clock tree and globally routed with no overflow on the frozen
+outline, with setup +0.15 ps at SS after global routing; its fast-corner
+rounds left hold at FF at -16.0 ps with global-route parasitics. DRT_STATUS
+The top therefore has no routed database, GDS or sign-off run yet
+(`runs/snowbell/route-r16.rst`).
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ another corner is named.
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | about 607 ps, estimate from both levels (miss) | top run 14 and carrier run 5 | ce791fd |
+| Insertion at partition flops, core | at most 595 ps | about 592 ps, estimate from both levels (not measured: the flat clock report needs the routed top) | top run 16 and carrier run 7 | 3e44599 |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
@@ -90,21 +89,23 @@ Open, with the figures in `signoff/pending`:
   partition alone; the flat run has not been made. The routed ECO round
   that leaves 5 ps stood at 534 router violations in run 7 after a
   DRT-1231 retry and was dropped.
-- `core` insertion at the partition flops is about 607 ps against 595 ps
-  (trunk about 198 ps, partition tree 402.5 ps against the plan's 220 ps).
+- `core` insertion at the partition flops is estimated at about 592 ps
+  against 595 ps (trunk about 198 ps in top run 16, partition tree 394.1 ps
+  in carrier run 7 against the plan's 220 ps); the flat clock report that
+  would measure it needs the routed top.
 - The top has not been routed in detail. Runs 10 to 14 found and fixed the
   tie nets of carrier 0, the APB buffers in the channels and the root
-  padding, and run 15 (density 0.62, channel rows cut) routes globally with
-  no overflow (`runs/snowbell/route-r10-r14.rst`). Its setup at SS after
-  global routing is -16.7 ps. The fast-corner stage took hold at FF from
-  -44.0 ps to -1.9 ps with global-route parasitics in a first round and two
-  rounds on global-route parasitics (11,524 buffers; each new global route
-  moved other paths by up to 25 ps). Detailed routing of that database left
-  44,334 violations after its first pass (2 h 06 min at 8 threads), mostly
-  on M2 to M4 around `u_alloc`, the link table, which is packed with 2,086
-  of those buffers in the south-west of the top region (as in run 14), and
-  was stopped (`runs/snowbell/route-r15.rst`): the link table has to be
-  spread before the router runs again.
+  padding; run 15 routed globally with no overflow, but its router left
+  44,334 violations after a first pass of 2 h 06 min, mostly on M2 to M4
+  (`runs/snowbell/route-r15.rst`). Run 16 moved a quarter of M2's global
+  routing demand up to M5 to M7 (layer adjustments 0.5, 0.4, 0.3 on M2 to
+  M4) and let the fast corner's hold repair use HB4xp67 delay cells; the
+  count of hold buffers fell only from 9,056 to 7,225 in the first round,
+  since about 90% of them sit on scan inputs that need one cell each: the
+  chains, stitched by location, link flops under different clock gates
+  (40 ps of skew on the worst `u_crossbar` link). The next change is a chain
+  order that keeps each clock gate's flops together
+  (`runs/snowbell/route-r16.rst`).
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
