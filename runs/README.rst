@@ -52,6 +52,8 @@ carrier run 6          carrier   GDS, sign-off         +49.7      0         +2.7
                                                                                                                  5 ps hold margin
 carrier run 7          carrier   GDS, sign-off         +50.9      0         +1.9       0         0    74.3%      rebuilt from the checkout;
                                                                                                                  routed ECO not clean, dropped
+snowbell run 16        snowbell  detailed route,       +0.1       0         -16.0      0         n/a  n/a        delay cells, M2-M4 cut; 33,879
+                                 not ended                                                                       router violations after pass 1
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -60,7 +62,7 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
 ``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
-``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst`` and ``snowbell/route-r15.rst``. For the top the
+``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst`` and ``snowbell/route-r16.rst``. For the top the
 area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow

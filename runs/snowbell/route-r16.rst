@@ -138,3 +138,37 @@ at -16.7 and -16.0 ps after repairing to +2.8 ps on the previous route's
 parasitics), on ``u_alloc``'s scan inputs under its per-link clock gates.
 
 .. image:: grt-r16.png
+
+Detailed routing, not ended
+===========================
+
+``do-5_2_route`` at 14 threads from the stage's result. Its first pass took
+37 min 02 s (8 h 13 min of CPU, peak 30.5 GB) and left 33,879 violations
+(``5_2_route.tmp.log``)::
+
+  [INFO DRT-0199]   Number of violations = 33879.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    599      0    572      0    114      0     35      0
+  EOL                  0   1152      0    329      0    371      0    103      0     22      0      5
+  Metal Spacing      285    624      0   2639      0   1402      0    444      0    139      0      9
+  Recheck             24   4820      0   3590      0   1219      0    493      0    174      0     42
+  Short                0   1809    102    638     26    953     58    332     26    300      8     22
+  eolKeepOut           0   6693      0   1209      0   1888      0    489      0    105      0     15
+  [INFO DRT-0267] cpu time = 08:12:49, elapsed time = 00:37:02, memory = 27328.60 (MB), peak = 30500.18 (MB)
+
+=====================  ================  ================
+First pass             run 15            run 16
+=====================  ================  ================
+threads                8                 14
+elapsed                2 h 06 min        37 min
+CPU                    16 h 29 min       8 h 13 min
+violations             44,334            33,879
+M2 eolKeepOut          9,207             6,693
+M2 shorts              3,709             1,809
+M3 spacing             3,877             2,639
+=====================  ================  ================
+
+Half the CPU time and a quarter fewer violations, most of the fall on M2.
+The second pass reached 10% in 3 min and was still running when the session
+had to stop, so the top still has no routed database; the stage's input is
+kept (``build/lead/top16_5_1_grt_after_eco.odb``) for the next start.

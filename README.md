@@ -29,8 +29,9 @@ routed ECO round did not route clean and was dropped, so hold at FF is
 +1.9 ps. The top (run 16, built again on run 7's views) has been placed,
 given its clock tree and globally routed with no overflow on the frozen
 outline, with setup +0.15 ps at SS after global routing; its fast-corner
-rounds left hold at FF at -16.0 ps with global-route parasitics. DRT_STATUS
-The top therefore has no routed database, GDS or sign-off run yet
+rounds left hold at FF at -16.0 ps with global-route parasitics. Its detailed routing left 33,879 violations after a
+first pass of 37 min at 14 threads (run 15: 44,334 after 2 h 06 min at 8)
+and had not ended when the session stopped. The top therefore has no routed database, GDS or sign-off run yet
 (`runs/snowbell/route-r16.rst`).
 
 ## Targets and results
@@ -61,7 +62,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (27.4% used after the fast-corner rounds); detailed routing stopped after its first pass with 44,334 violations (miss) | top run 15 | 934a448 |
+| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing left 33,879 violations after its first pass and did not end (miss) | top run 16 | 3e44599 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -134,7 +135,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (10 min 28 s on b49028e, fresh clone, bare environment)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (36 min 26 s on b13fbe4, fresh clone, bare environment, beside a 14-thread router; 10 min 28 s on b49028e alone)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
