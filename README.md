@@ -115,6 +115,12 @@ Open, with the figures in `signoff/pending`:
 - The top synthesizes to 2.7 times its 15,000-cell estimate, because the
   write FIFOs, the link table, the descriptor slots and the per-bearer state
   are flip-flops. The outline was sized from the real count.
+- The provisional abstract that the top uses before the partition has views
+  (`flow/snowbell/provisional_abstract.tcl`) places its pins elsewhere than
+  the partition's pin placer and counts its budgets from the partition's
+  clock pin, without the partition's tree, so a top built on it is not the
+  real top; run 16 therefore waited for the partition's views
+  (`runs/snowbell/route-r16.rst`).
 - Review finding A2 (a bearer of small PDUs 32 COUNTs ahead of a busy egress
   parks and stops its carrier) is open.
 
