@@ -1,4 +1,5 @@
 # Scan chains stitched by placed location
+source [file join [file dirname [info script]] scan_common.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -190,28 +191,7 @@ proc scan_wire { points } {
   return $wire
 }
 
-# First stages of synchronizers
-# A chain must not end on the flop that samples the asynchronous input, so
-# that the long wire to scan_out never loads it.
-if { [llength [$block getModInsts]] == 0 } {
-  utl::error FLW 956 "scan stitch: the database keeps no module hierarchy to find the synchronizers in"
-}
-set first_stages {}
-foreach module_inst [$block getModInsts] {
-  if { [regexp {^sync_bit(_|$)} [[$module_inst getMaster] getName]] } {
-    lappend first_stages "[$module_inst getHierarchicalName]/stages\\\[0\\\]"
-  }
-}
-
-proc scan_first_stage { inst first_stages } {
-  set name [$inst getName]
-  foreach prefix $first_stages {
-    if { [string equal -length [string length $prefix] $prefix $name] } {
-      return 1
-    }
-  }
-  return 0
-}
+set first_stages [scan_first_stages $block]
 
 # Order of each chain
 # The chain climbs one half of its strip and comes back down the other, so
@@ -243,18 +223,7 @@ foreach group $groups pin $pins {
     }
   }
 
-  # Move the last flop that may end a chain to the end
-  set index [expr {[llength $order] - 1}]
-  while { $index >= 0 && [scan_first_stage [lindex $order $index 2] $first_stages] } {
-    incr index -1
-  }
-  if { $index < 0 } {
-    utl::error FLW 957 "scan stitch: chain $bit holds only first synchronizer stages"
-  }
-  if { $index < [llength $order] - 1 } {
-    utl::info FLW 958 "scan stitch: chain $bit ends on [[lindex $order $index 2] getName], not on a first synchronizer stage"
-    set order [list {*}[lreplace $order $index $index] [lindex $order $index]]
-  }
+  set order [scan_end_off_first_stage $order $bit $first_stages]
   lappend chains [list $bit $root $order]
 }
 set chains [lsort -integer -index 0 $chains]
@@ -377,24 +346,7 @@ utl::info FLW 963 "scan stitch: $removed tie cells removed"
 global_connect
 
 # Chain file for the shift simulation
-# Every flop inverts along the chain, because SDFH has QN only.
-set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-if { [info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne "" } {
-  set chain_file $::env(SCAN_CHAIN_FILE)
-}
-set stream [open $chain_file w]
-puts $stream "# scan chains of [$block getName], flops listed from scan_in to scan_out, each inverting"
-puts $stream "# chain bit domain flops"
-foreach chain $chains {
+scan_write_chains $block [lmap chain $chains {
   lassign $chain bit root order
-  puts $stream "# chain $bit [dict get $root_domains $root] [llength $order]"
-}
-foreach chain $chains {
-  lassign $chain bit root order
-  set domain [dict get $root_domains $root]
-  foreach point $order {
-    puts $stream "$bit $domain [[lindex $point 2] getName]"
-  }
-}
-close $stream
-utl::info FLW 964 "scan stitch: chains written to $chain_file"
+  list $bit [dict get $root_domains $root] $order
+}]

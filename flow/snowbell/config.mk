@@ -92,6 +92,12 @@ export SCAN_TIE_FANOUT = 16
 # global placement (flow/common/scan_stitch.tcl): two for d2, one each for
 # core and pclk.
 export SCAN_CHAIN_BITS = 16 17 18 19
+# Once the tree is built, each chain is ordered again along it
+# (flow/common/scan_tree_order.tcl, from flow/snowbell/cts_post.tcl), so
+# that neighbours in a chain share leaf nets and their shift links keep the
+# clock pessimism credit. After top run 16's tree, four in five links
+# crossed leaf nets, and 90% of its 11,153 hold buffers sat on scan inputs.
+export SCAN_ORDER_BY_TREE = 1
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement

@@ -230,4 +230,11 @@ pad_to core $target
 pad_to d2 $target
 report_means 1
 
+# Scan chains along the tree
+# The stitch ordered them by location, before the tree existed; here each
+# chain walks the tree so that neighbours share leaf nets (see the script).
+if { [env_var_equals SCAN_ORDER_BY_TREE 1] } {
+  source [file join [file dirname [info script]] .. common scan_tree_order.tcl]
+}
+
 source [file join [file dirname [info script]] .. common cts_post.tcl]
