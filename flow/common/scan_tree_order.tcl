@@ -9,12 +9,18 @@
 # repair put a hold buffer on most of them.
 #
 # Each chain keeps its flops, its ports and its clock root. Only the order
-# changes: the chain walks the tree depth first, so that all flops of a leaf
-# net follow each other, and leaves of one parent net and subtrees of one
-# gate follow each other. At each net the next item is the nearest one from
-# where the chain stands: a flop on the net, or a child subtree by the centre
-# of its flops in this chain.
+# changes, in one of two ways (SCAN_ORDER_BY_TREE):
+#   depth  the chain walks the tree depth first, so that all flops of a leaf
+#          net follow each other, and leaves of one parent net and subtrees
+#          of one gate follow each other. At each net the next item is the
+#          nearest one from where the chain stands: a flop on the net, or a
+#          child subtree by the centre of its flops in this chain.
+#   leaf   only the flops of one leaf net stay together; after each leaf net
+#          the chain goes on at the nearest flop left (scan_leaf_order).
 source [file join [file dirname [info script]] scan_common.tcl]
+if { $::env(SCAN_ORDER_BY_TREE) ni {depth leaf} } {
+  utl::error FLW 970 "scan order: SCAN_ORDER_BY_TREE is $::env(SCAN_ORDER_BY_TREE), not depth or leaf"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,7 +30,7 @@ if { [info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne "" } {
   set chain_file $::env(SCAN_CHAIN_FILE)
 }
 if { ![file exists $chain_file] } {
-  utl::error FLW 970 "scan order: no chain file $chain_file"
+  utl::error FLW 980 "scan order: no chain file $chain_file"
 }
 set chain_bits {}
 set chain_domain [dict create]
@@ -184,6 +190,60 @@ proc scan_visit { net children_var direct_var sum_var order_var position_var } {
   }
 }
 
+# Leaf groups of one chain, each next group by its nearest flop
+# The depth-first walk keeps subtrees whole, which costs wire where a gate's
+# subtree is spread out (top run 17: scan wire 22.5 -> 57.3 mm). Here only the
+# flops of one leaf net stay together: the chain takes the nearest flop left
+# on its leaf net, and when the net is done, the nearest flop of any other.
+proc scan_leaf_order { flops entry } {
+  set groups [dict create]
+  foreach inst $flops {
+    lassign [scan_centre [$inst getBBox]] x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $inst]
+  }
+  set order {}
+  lassign $entry px py
+  set leaf ""
+  while { [dict size $groups] } {
+    if { $leaf eq "" } {
+      # Nearest flop of any leaf net left
+      set best_distance -1
+      dict for {name points} $groups {
+        foreach point $points {
+          set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
+          if { $best_distance < 0 || $distance < $best_distance } {
+            set best_distance $distance
+            set leaf $name
+          }
+        }
+      }
+    }
+    set points [dict get $groups $leaf]
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set point [lindex $points $best]
+    lappend order $point
+    lassign $point px py
+    set points [lreplace $points $best $best]
+    if { [llength $points] } {
+      dict set groups $leaf $points
+    } else {
+      dict unset groups $leaf
+      set leaf ""
+    }
+  }
+  return $order
+}
+
 # Leaf nets crossed by a chain, for the log
 proc scan_leaf_changes { order } {
   set changes 0
@@ -249,8 +309,26 @@ foreach bit $chain_bits {
   set out_point [scan_centre [$scan_out getBBox]]
   set before [lmap inst $flops {list {*}[scan_centre [$inst getBBox]] $inst}]
 
-  # The chain's input net: the one on the first flop's SI now
-  set in_net [[[lindex $flops 0] findITerm SI] getNet]
+  # The chain's input net: scan_in's net, after the port buffers on it.
+  # Only the file's flops per chain are used, not its order, since this
+  # stage may run again on a database stitched in the file's old order.
+  set in_net [$scan_in getNet]
+  while { 1 } {
+    set loads [lmap iterm [$in_net getITerms] {
+      if { [$iterm isOutputSignal] } { continue } else { set iterm }
+    }]
+    if { [llength $loads] != 1 } {
+      utl::error FLW 979 "scan order: scan_in\[$bit\] reaches [llength $loads] loads on [$in_net getName], not one"
+    }
+    set load [lindex $loads 0]
+    if { [regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]] } {
+      set in_net [[[$load getInst] findITerm Y] getNet]
+    } elseif { [$load getMTerm] ne "" && [[$load getMTerm] getName] eq "SI" } {
+      break
+    } else {
+      utl::error FLW 979 "scan order: scan_in\[$bit\] reaches [[$load getInst] getName], not a buffer or a scan input"
+    }
+  }
   # The scan_out port buffer's input
   set out_input ""
   foreach iterm [[$scan_out getNet] getITerms] {
@@ -262,7 +340,11 @@ foreach bit $chain_bits {
     utl::error FLW 975 "scan order: scan_out\[$bit\] has no port buffer"
   }
 
-  set order [scan_tree_order $flops $in_point]
+  if { $::env(SCAN_ORDER_BY_TREE) eq "leaf" } {
+    set order [scan_leaf_order $flops $in_point]
+  } else {
+    set order [scan_tree_order $flops $in_point]
+  }
   if { [llength $order] != [llength $flops] } {
     utl::error FLW 976 "scan order: chain $bit has [llength $flops] flops, the tree order [llength $order]"
   }

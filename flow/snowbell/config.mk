@@ -92,12 +92,19 @@ export SCAN_TIE_FANOUT = 16
 # global placement (flow/common/scan_stitch.tcl): two for d2, one each for
 # core and pclk.
 export SCAN_CHAIN_BITS = 16 17 18 19
-# Once the tree is built, each chain is ordered again along it
+# Once the tree is built, each chain can be ordered again along it
 # (flow/common/scan_tree_order.tcl, from flow/snowbell/cts_post.tcl), so
 # that neighbours in a chain share leaf nets and their shift links keep the
 # clock pessimism credit. After top run 16's tree, four in five links
 # crossed leaf nets, and 90% of its 11,153 hold buffers sat on scan inputs.
-export SCAN_ORDER_BY_TREE = 1
+# On run 16's placement (trial runs 17 and 17b, runs/snowbell/trial-r17.rst)
+# the order cut the slow-corner hold buffers after the tree from 3,198 to
+# 569 (depth) or 1,026 (leaf), but global routing then did not converge:
+# its overflow stays in one column of GCells at x = 229.1 um, y < 15 um,
+# where the top's VSS feed stacks vias at every row through the allocator's
+# densest logic. Until that column is mended the order stays off, so that
+# the flow builds run 16. Values: depth, leaf, or empty for off.
+export SCAN_ORDER_BY_TREE =
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement

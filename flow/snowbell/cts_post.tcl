@@ -233,7 +233,7 @@ report_means 1
 # Scan chains along the tree
 # The stitch ordered them by location, before the tree existed; here each
 # chain walks the tree so that neighbours share leaf nets (see the script).
-if { [env_var_equals SCAN_ORDER_BY_TREE 1] } {
+if { [env_var_exists_and_non_empty SCAN_ORDER_BY_TREE] } {
   source [file join [file dirname [info script]] .. common scan_tree_order.tcl]
 }
 
