@@ -84,7 +84,8 @@ foreach pin $sram_clock_pins {
 
   set name clock_sram_$index
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # Nets and cells never share a name: Icarus rejects a netlist where they do
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
     if { [$buffer_pin isInputSignal] } {
@@ -186,7 +187,7 @@ proc pad_root {clock count} {
     }
     insert_buffer {*}$target -buffer_cell BUFx12_ASAP7_75t_L \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_root_pad_$clock -net_name clock_root_pad_$clock
+      -buffer_name clock_root_pad_$clock -net_name clock_root_pad_net_$clock
   }
   $root_inst setDoNotTouch $kept
 }

@@ -52,20 +52,20 @@ proc trunk_line {side loads} {
   set x [expr {$entry_x + $direction * 1.0}]
   set index 0
   insert_buffer -load_pins $line_pins -buffer_cell $trunk_cell \
-    -location [list $x $trunk_y] -buffer_name clock_trunk_${side}_$index -net_name clock_trunk_${side}_$index
+    -location [list $x $trunk_y] -buffer_name clock_trunk_${side}_$index -net_name clock_trunk_net_${side}_$index
   foreach load $loads {
     lassign $load target pin_name
     while { abs($target - $x) > $repeater_span } {
       set x [expr {$x + $direction * $repeater_span}]
       incr index
       insert_buffer -load_pins $line_pins -buffer_cell $trunk_cell \
-        -location [list $x $trunk_y] -buffer_name clock_trunk_${side}_$index -net_name clock_trunk_${side}_$index
+        -location [list $x $trunk_y] -buffer_name clock_trunk_${side}_$index -net_name clock_trunk_net_${side}_$index
     }
     set line_pins [lrange $line_pins 1 end]
     if { [llength $line_pins] } {
       set partition [lindex [split $pin_name /] 0]
       insert_buffer -load_pins [list $pin_name] -buffer_cell $trunk_cell \
-        -location [list $target $tap_y] -buffer_name clock_tap_$partition -net_name clock_tap_$partition
+        -location [list $target $tap_y] -buffer_name clock_tap_$partition -net_name clock_tap_net_$partition
     }
   }
 }
@@ -107,7 +107,7 @@ foreach inst $root_loads {
   }
 }
 insert_buffer -load_pins $root_pins -buffer_cell $trunk_cell \
-  -location [list $entry_x $trunk_y] -buffer_name clock_branch_top -net_name clock_branch_top
+  -location [list $entry_x $trunk_y] -buffer_name clock_branch_top -net_name clock_branch_net_top
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
@@ -156,7 +156,7 @@ for {set round 0} {$round < 8} {incr round} {
       set tap [[[[ord::get_db_block] findITerm $pin_name] getNet] getFirstOutput]
       set tap_input [get_full_name [get_pins -of_objects [get_cells [[$tap getInst] getName]] -filter "direction == input"]]
       insert_buffer -load_pins [list $tap_input] -buffer_cell $trunk_cell \
-        -location [list $x $tap_y] -buffer_name clock_pad_${partition}_$round -net_name clock_pad_${partition}_$round
+        -location [list $x $tap_y] -buffer_name clock_pad_${partition}_$round -net_name clock_pad_net_${partition}_$round
       incr short
     }
   }

@@ -82,7 +82,12 @@ so horizontal capacity in that column is low, and every net that crosses
 the disc from west to east passes it. With the order, more scan wire
 crosses it. A probe of trial 17's tree database with M2 at 0.45 and M4 at
 0.25 (instead of 0.5 and 0.3) still left 26 edges after 20 iterations, 25
-of them in that column, so the pin-layer adjustments are not the limit.
+of them in that column, so the pin-layer adjustments are not the limit. A second probe took the
+non-default rule off the 256 gated clock root nets of ``u_alloc`` (of 772
+nets with one), which the router itself began to do: 27 edges after 10
+iterations (18 in the column) and 6 after 20 (all in it), against 38 and 14
+with the rules, and still not clear after 30. The rules weigh, but the
+column stays the limit.
 
 Next
 ====
