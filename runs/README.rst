@@ -33,15 +33,15 @@ carrier run 3          carrier   clock tree            -35.4      n/a       n/a 
 carrier run 4          carrier   GDS, sign-off         +37.4      0         -16.8      0         0    73.6%      routed; hold and slew open
 snowbell run 8         snowbell  global route, failed  -9.6       -87       -77.8      n/a       n/a  0.556      GRT-0028 on carrier 0
 snowbell run 9         snowbell  clock tree, failed    n/a        n/a       n/a        n/a       n/a  n/a        RSZ-0060 in hold repair
-snowbell run 10        snowbell  global route, stopped +3.5       -9        +12.3      14,644    n/a  n/a        tie nets of carrier 0 over
+snowbell run 10        snowbell  global route stopped  +3.5       -9        +12.3      14,644    n/a  n/a        tie nets of carrier 0 over
                                                                                                                  the partition
-snowbell run 11        snowbell  global route, stopped n/a        n/a       n/a        yes       n/a  n/a        density 0.62, carrier 0 not
+snowbell run 11        snowbell  global route stopped  n/a        n/a       n/a        yes       n/a  n/a        density 0.62, carrier 0 not
                                                                                                                  yet moved
 snowbell run 12        snowbell  clock tree, stopped   -140       n/a       n/a        n/a       n/a  n/a        d2 padding not seen in
                                                                                                                  the session
-snowbell run 13        snowbell  global route, stopped +0.2       0         +15.0      7,569     n/a  n/a        APB buffers in carrier 2's
+snowbell run 13        snowbell  global route stopped  +0.2       0         +15.0      7,569     n/a  n/a        APB buffers in carrier 2's
                                                                                                                  channel
-snowbell run 14        snowbell  global route, stopped +0.6       0         +15.0      1,312     n/a  n/a        u_alloc packed along the
+snowbell run 14        snowbell  global route stopped  +0.6       0         +15.0      1,312     n/a  n/a        u_alloc packed along the
                                                                                                                  south edge
 snowbell run 15        snowbell  global route          +0.8       0         +15.0      0         n/a  n/a        channel rows cut, 0.62
 carrier run 5          carrier   GDS, sign-off         +40.4      0         +0.6       0         0    74.5%      fast-corner ECO; slew open
@@ -53,7 +53,11 @@ carrier run 6          carrier   GDS, sign-off         +49.7      0         +2.7
 carrier run 7          carrier   GDS, sign-off         +50.9      0         +1.9       0         0    74.3%      rebuilt from the checkout;
                                                                                                                  routed ECO not clean, dropped
 snowbell run 16        snowbell  detailed route,       +0.1       0         -16.0      0         n/a  n/a        delay cells, M2-M4 cut; 33,879
-                                 not ended                                                                       router violations after pass 1
+                                 not ended                                                                       router violations after pass 1,
+                                                                                                                 1,048 after pass 6
+snowbell trial 17      snowbell  global route,         +2.3       0         +15.1      9         n/a  n/a        scan order along the tree;
+                                 stopped                                                                         569 hold buffers, overflow
+                                                                                                                 in one via column
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -62,9 +66,9 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
 ``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
-``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst`` and ``snowbell/route-r16.rst``. For the top the
+``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst``, ``snowbell/route-r16.rst`` and ``snowbell/trial-r17.rst``. For the top the
 area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10), 5 (run 13) or 30 (run 14) extra iterations.
+after 25 (run 10, trial 17), 5 (run 13) or 30 (run 14) extra iterations.

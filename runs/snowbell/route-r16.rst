@@ -172,3 +172,36 @@ Half the CPU time and a quarter fewer violations, most of the fall on M2.
 The second pass reached 10% in 3 min and was still running when the session
 had to stop, so the top still has no routed database; the stage's input is
 kept (``build/lead/top16_5_1_grt_after_eco.odb``) for the next start.
+
+Detailed routing, second start
+==============================
+
+The next session started ``do-5_2_route`` again from the same database, at
+12 threads, beside trials 17 and 17b at 2 to 3 threads each
+(``runs/snowbell/trial-r17.rst``). The first pass ended on the same 33,879
+violations as at 14 threads. By pass (``5_2_route.tmp.log``):
+
+====  ==========  ========
+Pass  Violations  Elapsed
+====  ==========  ========
+1     33,879      43:21
+2     8,954       59:04
+3     7,203       43:38
+4     1,988       41:37
+5     1,226       38:37
+6     1,048       37:22
+7     872         35:39
+====  ==========  ========
+
+The router's report after pass 6 (``5_route_drc.rpt-5.rpt``) places 1,040
+of the 1,048 in x = 215 to 240 um and y = 5 to 25 um, the allocator's link
+table against the south edge (M3 347, M4 281, M2 242; end-of-line
+keep-outs 363, spacing 336, shorts 168); 429 of them touch a gated clock
+net of ``u_alloc``. The top's VSS feed runs down through that patch at x =
+229.5 um (M9, M7 and M5 straps, a via stack at every row), and global
+routing of trial 17 overflowed in exactly that column. The rest of the top
+routes clean. The patch falls by about a sixth a pass, and the session had
+to stop before the router ended, so the top still has no routed database.
+The patch is the top's routing limit: fewer nets through it (the logic of
+the link table spread wider, or its many small gated trees merged) or more
+room at the feed column, before the next run.

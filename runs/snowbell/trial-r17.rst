@@ -54,6 +54,14 @@ setup after repair             +0.222 ps   +2.334 ps   +2.365 ps
 At the fast corner after trial 17's tree (same dump), 180 shift links
 stand under 10 ps against run 16's 7,113, and 2 under 0 against 199.
 
+The re-ordered chains were flushed by the project's shift simulation on
+trial 17's netlist after the tree (``scripts/scan_shift.sh snowbell`` with
+that netlist and its chain file, with the partition's views): 20 chains,
+35,794 flops, PASS in 703 s. Icarus first rejected the netlist, since 28
+buffers from the top's own tree hooks shared their names with their nets;
+the hooks now name their nets apart (commit 5fc1f2d), and for this run the
+28 nets were renamed in a scratch copy of the netlist.
+
 Global routing
 ==============
 
@@ -96,3 +104,8 @@ The order is kept, switched off. It needs the via column mended first:
 the feed moved off the allocator's disc, or the cells kept away from the
 column at placement, then the tree order again (``depth``, the fewer hold
 buffers) and judged at global routing and after the fast-corner stage.
+
+The placement is run 16's; its picture after global routing shows the
+allocator's disc at the south edge, centred near x = 225 um:
+
+.. image:: grt-r16.png

@@ -29,10 +29,17 @@ routed ECO round did not route clean and was dropped, so hold at FF is
 +1.9 ps. The top (run 16, built again on run 7's views) has been placed,
 given its clock tree and globally routed with no overflow on the frozen
 outline, with setup +0.15 ps at SS after global routing; its fast-corner
-rounds left hold at FF at -16.0 ps with global-route parasitics. Its detailed routing left 33,879 violations after a
-first pass of 37 min at 14 threads (run 15: 44,334 after 2 h 06 min at 8)
-and had not ended when the session stopped. The top therefore has no routed database, GDS or sign-off run yet
-(`runs/snowbell/route-r16.rst`).
+rounds left hold at FF at -16.0 ps with global-route parasitics. Its
+detailed routing, started again at 12 threads, went from 33,879 violations
+after the first pass to 1,048 after the sixth (about 40 min a pass), and
+almost all that remain lie in one patch of about 25 x 20 um where the
+allocator's link table is packed against the south edge, around a column of
+the top's VSS feed vias (`runs/snowbell/route-r16.rst`). It had not ended
+when the session had to stop, so the top still has no routed database, GDS
+or sign-off run. Ordering the scan chains along the clock tree cut the hold
+buffers after the tree from 3,198 to 569 on the same placement, but then
+global routing overflowed in that same column, so the order is kept off
+until the column is mended (`runs/snowbell/trial-r17.rst`).
 
 ## Targets and results
 
@@ -62,7 +69,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing left 33,879 violations after its first pass and did not end (miss) | top run 16 | 3e44599 |
+| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing 33,879 violations after pass 1, 1,048 after pass 6, 1,040 of them in x 215-240 um, y 5-25 um, not ended (miss) | top run 16 | 3e44599 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -100,13 +107,21 @@ Open, with the figures in `signoff/pending`:
   44,334 violations after a first pass of 2 h 06 min, mostly on M2 to M4
   (`runs/snowbell/route-r15.rst`). Run 16 moved a quarter of M2's global
   routing demand up to M5 to M7 (layer adjustments 0.5, 0.4, 0.3 on M2 to
-  M4) and let the fast corner's hold repair use HB4xp67 delay cells; the
-  count of hold buffers fell only from 9,056 to 7,225 in the first round,
-  since about 90% of them sit on scan inputs that need one cell each: the
-  chains, stitched by location, link flops under different clock gates
-  (40 ps of skew on the worst `u_crossbar` link). The next change is a chain
-  order that keeps each clock gate's flops together
-  (`runs/snowbell/route-r16.rst`).
+  M4) and let the fast corner's hold repair use HB4xp67 delay cells; its
+  router came down to 1,048 violations after six passes, nearly all of them
+  in the allocator's link table at the south edge (x 215 to 240 um), where
+  a VSS feed column stacks vias at every row through the densest logic
+  (`runs/snowbell/route-r16.rst`). That patch is the top's routing limit.
+- About 90% of run 16's 11,153 hold buffers sit on scan inputs: the
+  chains, stitched by location, change leaf clock net at four links in
+  five, and such links lose the derate on both branches. The chain order
+  along the tree (`flow/common/scan_tree_order.tcl`) cut the slow-corner
+  hold buffers after the tree from 3,198 to 569 and the fast-corner shift
+  links under 10 ps from 7,113 to 180, and its chains pass the shift
+  simulation; but with its longer scan wire (22.5 to 57.3 mm) global
+  routing no longer converged at the same column, so it stays off
+  (`SCAN_ORDER_BY_TREE` empty) until the column is mended
+  (`runs/snowbell/trial-r17.rst`).
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
@@ -141,7 +156,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (36 min 26 s on b13fbe4, fresh clone, bare environment, beside a 14-thread router; 10 min 28 s on b49028e alone)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (5 min 15 s on 73346fd, fresh clone, bare environment, niced beside a 12-thread router)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
