@@ -111,6 +111,25 @@ proc scan_clock_path { inst } {
   return $path
 }
 
+# Index of the item nearest to a position
+# Each item holds its x and y at x_index and the index after it.
+proc scan_nearest { items x_index position } {
+  lassign $position px py
+  set y_index [expr {$x_index + 1}]
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item $x_index] - $px) + abs([lindex $item $y_index] - $py)}]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Tree of one chain
 # Node keys are net names. children: child nets; flops: points {x y inst}
 # directly on the net; centre: mean location of the flops below.
@@ -166,18 +185,7 @@ proc scan_visit { net children_var direct_var sum_var order_var position_var } {
     }
   }
   while { [llength $items] } {
-    lassign $position px py
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach item $items {
-      set distance [expr {abs([lindex $item 2] - $px) + abs([lindex $item 3] - $py)}]
-      if { $best_distance < 0 || $distance < $best_distance } {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [scan_nearest $items 2 $position]
     set item [lindex $items $best]
     set items [lreplace $items $best $best]
     if { [lindex $item 0] eq "flop" } {
@@ -219,17 +227,7 @@ proc scan_leaf_order { flops entry } {
       }
     }
     set points [dict get $groups $leaf]
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
-      if { $best_distance < 0 || $distance < $best_distance } {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [scan_nearest $points 0 [list $px $py]]
     set point [lindex $points $best]
     lappend order $point
     lassign $point px py
