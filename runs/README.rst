@@ -53,8 +53,8 @@ carrier run 6          carrier   GDS, sign-off         +49.7      0         +2.7
 carrier run 7          carrier   GDS, sign-off         +50.9      0         +1.9       0         0    74.3%      rebuilt from the checkout;
                                                                                                                  routed ECO not clean, dropped
 snowbell run 16        snowbell  detailed route,       +0.1       0         -16.0      0         n/a  n/a        delay cells, M2-M4 cut; 33,879
-                                 not ended                                                                       router violations after pass 1,
-                                                                                                                 1,048 after pass 6
+                                 not ended                                                                       router violations after pass 1
+                                                                                                                 and 654 after pass 8
 snowbell trial 17      snowbell  global route,         +2.3       0         +15.1      9         n/a  n/a        scan order along the tree;
                                  stopped                                                                         569 hold buffers, overflow
                                                                                                                  in one via column

@@ -179,7 +179,7 @@ Detailed routing, second start
 The next session started ``do-5_2_route`` again from the same database, at
 12 threads, beside trials 17 and 17b at 2 to 3 threads each
 (``runs/snowbell/trial-r17.rst``). The first pass ended on the same 33,879
-violations as at 14 threads. By pass (``5_2_route.tmp.log``):
+violations as at 14 threads. By pass (``5_2_route.log, kept as build/lead/r16_5_2_route_second_start.log``):
 
 ====  ==========  ========
 Pass  Violations  Elapsed
@@ -191,6 +191,7 @@ Pass  Violations  Elapsed
 5     1,226       38:37
 6     1,048       37:22
 7     872         35:39
+8     654         34:44
 ====  ==========  ========
 
 The router's report after pass 6 (``5_route_drc.rpt-5.rpt``) places 1,040
@@ -200,8 +201,8 @@ keep-outs 363, spacing 336, shorts 168); 429 of them touch a gated clock
 net of ``u_alloc``. The top's VSS feed runs down through that patch at x =
 229.5 um (M9, M7 and M5 straps, a via stack at every row), and global
 routing of trial 17 overflowed in exactly that column. The rest of the top
-routes clean. The patch falls by about a sixth a pass, and the session had
-to stop before the router ended, so the top still has no routed database.
+routes clean. The patch fell by about a sixth a pass (654 after pass 8), and the
+router was stopped in pass 9 when the session had to land, so the top still has no routed database.
 The patch is the top's routing limit: fewer nets through it (the logic of
 the link table spread wider, or its many small gated trees merged) or more
 room at the feed column, before the next run.

@@ -31,11 +31,11 @@ given its clock tree and globally routed with no overflow on the frozen
 outline, with setup +0.15 ps at SS after global routing; its fast-corner
 rounds left hold at FF at -16.0 ps with global-route parasitics. Its
 detailed routing, started again at 12 threads, went from 33,879 violations
-after the first pass to 1,048 after the sixth (about 40 min a pass), and
-almost all that remain lie in one patch of about 25 x 20 um where the
+after the first pass to 654 after the eighth (about 35 to 40 min a pass);
+after the sixth, 1,040 of its 1,048 lay in one patch of about 25 x 20 um where the
 allocator's link table is packed against the south edge, around a column of
-the top's VSS feed vias (`runs/snowbell/route-r16.rst`). It had not ended
-when the session had to stop, so the top still has no routed database, GDS
+the top's VSS feed vias (`runs/snowbell/route-r16.rst`). The router was stopped
+when the session had to land, so the top still has no routed database, GDS
 or sign-off run. Ordering the scan chains along the clock tree cut the hold
 buffers after the tree from 3,198 to 569 on the same placement, but then
 global routing overflowed in that same column, so the order is kept off
@@ -69,7 +69,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing 33,879 violations after pass 1, 1,048 after pass 6, 1,040 of them in x 215-240 um, y 5-25 um, not ended (miss) | top run 16 | 3e44599 |
+| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing 33,879 violations after pass 1, 1,048 after pass 6 (1,040 of them in x 215-240 um, y 5-25 um), 654 after pass 8; stopped, y 5-25 um, not ended (miss) | top run 16 | 3e44599 |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -108,8 +108,8 @@ Open, with the figures in `signoff/pending`:
   (`runs/snowbell/route-r15.rst`). Run 16 moved a quarter of M2's global
   routing demand up to M5 to M7 (layer adjustments 0.5, 0.4, 0.3 on M2 to
   M4) and let the fast corner's hold repair use HB4xp67 delay cells; its
-  router came down to 1,048 violations after six passes, nearly all of them
-  in the allocator's link table at the south edge (x 215 to 240 um), where
+  router came down to 654 violations after eight passes; after six, 1,040
+  of its 1,048 lay in the allocator's link table at the south edge (x 215 to 240 um), where
   a VSS feed column stacks vias at every row through the densest logic
   (`runs/snowbell/route-r16.rst`). That patch is the top's routing limit.
 - About 90% of run 16's 11,153 hold buffers sit on scan inputs: the
