@@ -92,27 +92,34 @@ export SCAN_TIE_FANOUT = 16
 # global placement (flow/common/scan_stitch.tcl): two for d2, one each for
 # core and pclk.
 export SCAN_CHAIN_BITS = 16 17 18 19
-# Once the tree is built, each chain can be ordered again along it
+# Once the tree is built, each chain is ordered again along it
 # (flow/common/scan_tree_order.tcl, from flow/snowbell/cts_post.tcl), so
 # that neighbours in a chain share leaf nets and their shift links keep the
 # clock pessimism credit. After top run 16's tree, four in five links
 # crossed leaf nets, and 90% of its 11,153 hold buffers sat on scan inputs.
 # On run 16's placement (trial runs 17 and 17b, runs/snowbell/trial-r17.rst)
 # the order cut the slow-corner hold buffers after the tree from 3,198 to
-# 569 (depth) or 1,026 (leaf), but global routing then did not converge:
-# its overflow stays in one column of GCells at x = 229.1 um, y < 15 um,
-# where the top's VSS feed stacks vias at every row through the allocator's
-# densest logic. Until that column is mended the order stays off, so that
-# the flow builds run 16. Values: depth, leaf, or empty for off.
-export SCAN_ORDER_BY_TREE =
+# 569 (depth) or 1,026 (leaf), but global routing then did not converge in
+# the allocator's disc at a placement density of 0.62. At 0.55 (top run 18,
+# runs/snowbell/grt-r18.rst) it converged with the order on, and the tree
+# stage took 851 hold buffers. Values: depth, leaf, or empty for off.
+export SCAN_ORDER_BY_TREE = depth
 export POST_GLOBAL_PLACE_TCL = $(SNOWBELL_ROOT)/flow/common/global_place_post.tcl
 
 # Placement
 # At 0.78 the allocator's link table was packed along the south edge and
 # global routing overflowed there (top run 14). At 0.62 the logic spreads
 # over the region; its repair buffers then reached the channels (run 13)
-# until the channels' rows were cut (flow/snowbell/macros.tcl, run 15).
-export PLACE_DENSITY = 0.62
+# until the channels' rows were cut (flow/snowbell/macros.tcl, run 15). At
+# 0.62 the allocator still packed to a mean cell density of 0.55 and a peak
+# of 0.76 (4 um bins where its cells are half the area or more) against the
+# south edge, where top run 16's detailed routing left 1,040 of its 1,048
+# violations after six passes. At 0.55 that fell to 0.50 and 0.68, and
+# global routing converged with the tree order on (top run 18); at 0.50
+# (0.45 and 0.64) the top's cells spread into the strips beside carrier 2
+# and global routing overflowed there (trials 18a and 18b,
+# runs/snowbell/grt-r18.rst).
+export PLACE_DENSITY = 0.55
 # Repair buffers on long nets can land over a partition, more than the
 # legalizer's default 100 rows from the nearest free row (DPL-0036 in top
 # run 14 while its channels were hard blockages), so the legalizer may move
@@ -149,6 +156,9 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # flops' arrival, so that each domain stays within its skew limit across
 # both levels.
 export CARRIER_CLOCK_INSERTION = 410
+# Clock nets whose pins span less than this (um) lose the tree builder's
+# non-default rule after the tree (flow/snowbell/cts_post.tcl).
+export CLOCK_NDR_MIN_SPAN = 10
 
 # Global routing
 # Larger layer adjustments on M2 to M4 than the platform's 0.25, set at

@@ -238,4 +238,31 @@ if { [env_var_exists_and_non_empty SCAN_ORDER_BY_TREE] } {
   source [file join [file dirname [info script]] .. common scan_tree_order.tcl]
 }
 
+# Non-default rules on short clock nets
+# The tree builder gives a double-spacing rule to every root net, and each
+# clock gate's output is the root of a tree of its own. After top run 16's
+# tree, 772 nets had the rule; 463 of them span less than 10 um (373 clock
+# gate outputs, 90 buffer outputs), among them the 256 gated nets of the
+# allocator's link table, whose patch held 1,040 of the 1,048 violations
+# left after the sixth pass of detailed routing, 429 of them on those
+# gated nets (runs/snowbell/route-r16.rst). A net that short gains little
+# from double spacing and costs tracks among the pins, so the rule stays
+# only on nets whose pins span CLOCK_NDR_MIN_SPAN or more.
+set ndr_span [ord::microns_to_dbu $::env(CLOCK_NDR_MIN_SPAN)]
+set ndr_kept 0
+set ndr_taken 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] eq "NULL" } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] < $ndr_span } {
+    $net setNonDefaultRule NULL
+    incr ndr_taken
+  } else {
+    incr ndr_kept
+  }
+}
+utl::info FLW 958 "cts: non-default rule taken off $ndr_taken clock nets under $::env(CLOCK_NDR_MIN_SPAN) um, kept on $ndr_kept"
+
 source [file join [file dirname [info script]] .. common cts_post.tcl]
