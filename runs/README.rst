@@ -58,6 +58,17 @@ snowbell run 16        snowbell  detailed route,       +0.1       0         -16.
 snowbell trial 17      snowbell  global route,         +2.3       0         +15.1      9         n/a  n/a        scan order along the tree;
                                  stopped                                                                         569 hold buffers, overflow
                                                                                                                  in one via column
+snowbell trial 18a     snowbell  global route,         +0.6       0         +15.0      154       n/a  n/a        density 0.50, tree order;
+                                 stopped                                                                         overflow in the strips beside
+                                                                                                                 carrier 2 (after 15)
+snowbell trial 18b     snowbell  global route,         +0.2       0         +15.0      45        n/a  n/a        density 0.50, no order;
+                                 stopped                                                                         3,376 hold buffers, overflow
+                                                                                                                 beside carrier 2
+snowbell run 18        snowbell  fast-corner stage,    +0.3       0         +15.0      0         n/a  n/a        density 0.55, tree order, no
+                                 not ended                                                                       NDR under 10 um; 851 hold
+                                                                                                                 buffers; -19.3 ps at global
+                                                                                                                 route; router trial 28,545
+                                                                                                                 after pass 1
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -66,9 +77,9 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
 ``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
-``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst``, ``snowbell/route-r16.rst`` and ``snowbell/trial-r17.rst``. For the top the
+``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst``, ``snowbell/route-r16.rst``, ``snowbell/trial-r17.rst`` and ``snowbell/grt-r18.rst``. For the top the
 area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10, trial 17), 5 (run 13) or 30 (run 14) extra iterations.
+after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations.

@@ -60,13 +60,15 @@ Tree stage
 From each trial's ``4_1_cts.log`` and ``4_1_cts.json`` (slow corner,
 placement parasitics; hold repaired with the flow's 15 ps margin):
 
-=====================  ==========  ==========  ==========  ==========
-                       run 16      18a         18b         18
-=====================  ==========  ==========  ==========  ==========
-core / d2 mean (ps)    606.9/588   598.9/606.7 598.9/606.7 619.7/592.7
-hold buffers           3,198       383         3,376       851
-scan wire (mm)         22.5        62.8        24.0        58.9
-=====================  ==========  ==========  ==========  ==========
+=====================  ============  ============  ============  ============
+Tree stage             run 16        18a           18b           18
+=====================  ============  ============  ============  ============
+core mean (ps)         606.9         598.9         598.9         619.7
+d2 mean (ps)           588.0         606.7         606.7         592.7
+hold buffers           3,198         383           3,376         851
+setup after repair     +0.222 ps     +0.551 ps     +0.175 ps     +0.305 ps
+scan wire (mm)         22.5          62.8          24.0          58.9
+=====================  ============  ============  ============  ============
 
 Global routing
 ==============
@@ -110,3 +112,74 @@ Placement picture of run 18 (``3_place.odb``; partitions grey, SRAMs
 blue, cells green):
 
 .. image:: place-r18.png
+
+Fast-corner stage
+=================
+
+``flow/common/fast_eco.tcl`` at ``ECO_STAGE=grt`` on run 18's
+``5_1_grt.odb`` (8 threads), from its log ``5_1_fast_eco.log``:
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco before: hold -50.9 ps, setup 376.9 ps, slew misses 0, capacitance misses 0
+   [INFO RSZ-0046] Found 2039 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1221 hold buffers.
+   [INFO GRT-0303] Global routing runtime = 00:09:23
+   [INFO FLW-0940] eco after round 0: hold -60.0 ps, setup 248.6 ps, slew misses 42, capacitance misses 0
+   [INFO RSZ-0046] Found 369 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 235 hold buffers.
+   [INFO FLW-0940] eco after round 1: hold -57.3 ps, setup 228.9 ps, slew misses 25, capacitance misses 0
+
+Run 16's first round found 7,661 endpoints and inserted 7,225 buffers,
+and stood at -16.1 ps after it. The worst endpoints before run 18's round
+were scan-enable pins of ``u_egress`` flops on ``d2`` (-50.9 ps) and
+write-data pins of the regfiles (-34.8 ps). The stage's rounds are slow
+here: its second round spent about 50 minutes in the slew and hold repair
+on one thread. Its repair leaves no endpoint under 0 ps on the parasitics
+it repairs on (no FLW-0944 line), yet each new global route reads -57 to
+-60 ps; the endpoints behind that figure have not been read. Each round
+also split slow ``pclk`` leaf nets (``eco: clknet_3_2_0_pclk split into
+two halves``), which delays those registers' capture clock. The stage was
+stopped in its last round at landing, so run 18 has no database after it.
+
+Detailed routing trial (18d)
+============================
+
+To judge the router on run 18's placement without waiting for the
+fast-corner stage, ``do-5_2_route`` ran at 12 threads, alone beside that
+stage, on a copy of run 18's ``5_1_grt.odb`` from before it (in
+``build/snowbell_t18D``). The database lacks the stage's 1,221 and more
+hold buffers, so the counts are a bound on what run 18 itself will meet.
+From the router's log, against run 16's second start (same threads, with
+its 11,153 hold buffers):
+
+=====  ==========================  ==========================
+Pass   run 16                      trial 18d
+=====  ==========================  ==========================
+0      33,879 in 43 min            28,545 in 19 min
+1      8,954 in 59 min             5,042 in 31 min
+=====  ==========================  ==========================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28545.
+   [INFO DRT-0267] cpu time = 03:44:30, elapsed time = 00:19:22, memory = 23664.58 (MB), peak = 25919.46 (MB)
+   Total wire length = 714042 um.
+   [INFO DRT-0199]   Number of violations = 5042.
+   [INFO DRT-0267] cpu time = 05:47:48, elapsed time = 00:30:41, memory = 26329.46 (MB), peak = 30193.90 (MB)
+
+After pass 1 the violations by type and layer (the router's table) are
+spread over M2 to M4 as in an ordinary second pass: 1,215 end-of-line
+keep-outs on M2, 768 metal spacings on M3, 402 keep-outs on M4, 175 shorts
+on M2. The router gives no locations before its fifth pass, so where they
+lie has not been read. The trial was stopped at landing.
+
+Open
+====
+
+- Detailed routing of run 18 itself, after its fast-corner stage, then the
+  final stages, GDS, views and sign-off.
+- Setup at global routing -19.3 ps at the link table's gate enables.
+- The fast-corner stage's -57 to -60 ps after each global route, whose
+  endpoints are still to be read, and its slew splits on ``pclk`` leaf
+  nets.

@@ -26,20 +26,22 @@ run` has run whole on it after each run. Carrier run 7 built it again from
 the checkout with the committed flow (`make carrier-final`, commit 86af8da)
 and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
-+1.9 ps. The top (run 16, built again on run 7's views) has been placed,
-given its clock tree and globally routed with no overflow on the frozen
-outline, with setup +0.15 ps at SS after global routing; its fast-corner
-rounds left hold at FF at -16.0 ps with global-route parasitics. Its
-detailed routing, started again at 12 threads, went from 33,879 violations
-after the first pass to 654 after the eighth (about 35 to 40 min a pass);
-after the sixth, 1,040 of its 1,048 lay in one patch of about 25 x 20 um where the
-allocator's link table is packed against the south edge, around a column of
-the top's VSS feed vias (`runs/snowbell/route-r16.rst`). The router was stopped
-when the session had to land, so the top still has no routed database, GDS
-or sign-off run. Ordering the scan chains along the clock tree cut the hold
-buffers after the tree from 3,198 to 569 on the same placement, but then
-global routing overflowed in that same column, so the order is kept off
-until the column is mended (`runs/snowbell/trial-r17.rst`).
++1.9 ps. The top has been placed, given its clock tree and globally
+routed with no overflow on the frozen outline, but it has not yet been
+routed in detail, so it has no routed database, GDS or sign-off run. Run 16
+(`runs/snowbell/route-r16.rst`) stood at 654 router violations after eight
+passes, nearly all in one patch where the allocator's link table was packed
+against the south edge. Run 18 (`runs/snowbell/grt-r18.rst`, commit 3fb0e0a)
+spreads it (placement density 0.55 in place of 0.62), takes the tree
+builder's spacing rule off clock nets shorter than 10 um, and orders the
+scan chains along the clock tree: global routing converged with no
+overflow, the tree stage took 851 hold buffers against 3,198 and the
+fast-corner stage's first round 1,221 against 7,225. Setup after the repair
+at global routing is -19.3 ps at SS, at the link table's clock-gate
+enables. A detailed-routing trial on run 18's database before the
+fast-corner stage stood at 28,545 violations after its first pass, in
+19 min at 12 threads, where run 16 took 43 min for 33,879; run 18's
+fast-corner stage and that trial were stopped when the session had to land.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (32.8% used after the fast-corner rounds, with M2 to M4 cut to 0.5 / 0.4 / 0.3); detailed routing 33,879 violations after pass 1, 1,048 after pass 6 (1,040 of them in x 215-240 um, y 5-25 um), 654 after pass 8; stopped, y 5-25 um, not ended (miss) | top run 16 | 3e44599 |
+| Top routing | no overflow, routed | no overflow at global routing (run 18, 29 extra iterations, 855,270 um); detailed routing not ended: run 16 stood at 654 violations after pass 8, a trial on run 18 before its fast-corner stage at 28,545 after pass 1 (miss) | top runs 16 and 18 | 3fb0e0a |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -103,25 +105,31 @@ Open, with the figures in `signoff/pending`:
   would measure it needs the routed top.
 - The top has not been routed in detail. Runs 10 to 14 found and fixed the
   tie nets of carrier 0, the APB buffers in the channels and the root
-  padding; run 15 routed globally with no overflow, but its router left
-  44,334 violations after a first pass of 2 h 06 min, mostly on M2 to M4
-  (`runs/snowbell/route-r15.rst`). Run 16 moved a quarter of M2's global
-  routing demand up to M5 to M7 (layer adjustments 0.5, 0.4, 0.3 on M2 to
-  M4) and let the fast corner's hold repair use HB4xp67 delay cells; its
-  router came down to 654 violations after eight passes; after six, 1,040
-  of its 1,048 lay in the allocator's link table at the south edge (x 215 to 240 um), where
-  a VSS feed column stacks vias at every row through the densest logic
-  (`runs/snowbell/route-r16.rst`). That patch is the top's routing limit.
-- About 90% of run 16's 11,153 hold buffers sit on scan inputs: the
-  chains, stitched by location, change leaf clock net at four links in
-  five, and such links lose the derate on both branches. The chain order
-  along the tree (`flow/common/scan_tree_order.tcl`) cut the slow-corner
-  hold buffers after the tree from 3,198 to 569 and the fast-corner shift
-  links under 10 ps from 7,113 to 180, and its chains pass the shift
-  simulation; but with its longer scan wire (22.5 to 57.3 mm) global
-  routing no longer converged at the same column, so it stays off
-  (`SCAN_ORDER_BY_TREE` empty) until the column is mended
-  (`runs/snowbell/trial-r17.rst`).
+  padding; run 15's router left 44,334 violations after a first pass, mostly
+  on M2 to M4 (`runs/snowbell/route-r15.rst`); run 16, with M2 to M4 cut at
+  global routing and delay cells for the fast corner's hold, came down to
+  654 after eight passes, 1,040 of the 1,048 after pass 6 in the
+  allocator's link table at the south edge (`runs/snowbell/route-r16.rst`).
+  Run 18 spreads the table (density 0.55: its bins' mean 0.55 to 0.50, peak
+  0.76 to 0.68) and frees its 256 gated nets of the double-spacing rule;
+  global routing converges (`runs/snowbell/grt-r18.rst`). Its detailed
+  routing, GDS and sign-off run are still to come: the fast-corner stage
+  had not ended at landing, and a router trial on the database before that
+  stage was stopped after its second pass began.
+- Run 18's setup after the repair at global routing is -19.3 ps at SS
+  (92 endpoints, total -552.6 ps), all at the enable pins of the link
+  table's clock gates, from the allocator's write-address decode; run 16
+  met it by 0.145 ps on the denser placement. Whether extraction after
+  detailed routing closes it is not known yet.
+- Run 18's fast-corner stage read hold at FF at -60.0 ps after its first
+  round on global-route parasitics (-50.9 ps before it on placement
+  parasitics), with 2,039 endpoints at first; the worst before the round
+  were scan-enable pins of `u_egress` flops on `d2` and write-data pins of
+  the regfiles. Its later rounds had not ended at landing.
+- The scan chains are now ordered along the clock tree
+  (`flow/common/scan_tree_order.tcl`, `SCAN_ORDER_BY_TREE = depth`), which
+  costs scan wire (22.9 to 58.9 mm in run 18); trial 17's ordered chains
+  passed the shift simulation, run 18's have not been simulated yet.
 - The top: detailed routing, GDS, its sign-off run, the flat timing run,
   the total IR drop and the top's scan shift have not run. The partition's
   Liberty view from `write_timing_model` has no arcs on pins whose registers
@@ -156,7 +164,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (5 min 15 s on 73346fd, fresh clone, bare environment, niced beside a 12-thread router)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (about 5 min on 3fb0e0a, fresh clone, bare environment, niced beside the top's 8-thread fast-corner stage)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
