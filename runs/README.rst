@@ -68,7 +68,7 @@ snowbell run 18        snowbell  fast-corner stage,    +0.3       0         +15.
                                  not ended                                                                       NDR under 10 um; 851 hold
                                                                                                                  buffers; -19.3 ps at global
                                                                                                                  route; router trial 28,545
-                                                                                                                 after pass 1
+                                                                                                                 after pass 1, 3,988 after 3
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs

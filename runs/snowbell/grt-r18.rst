@@ -137,7 +137,14 @@ write-data pins of the regfiles (-34.8 ps). The stage's rounds are slow
 here: its second round spent about 50 minutes in the slew and hold repair
 on one thread. Its repair leaves no endpoint under 0 ps on the parasitics
 it repairs on (no FLW-0944 line), yet each new global route reads -57 to
--60 ps; the endpoints behind that figure have not been read. Each round
+-60 ps; the endpoints behind that figure have not been read. The
+database written after round 1, timed alone at the fast corner on
+placement parasitics (OpenSTA in OpenROAD, the level's SDC, a script
+outside the flow), meets hold everywhere: worst +8.5 ps
+(``u_regs/request_write$_DFFE_PP_/SI`` on ``pclk``), +9.9 ps on ``d2``
+(an SRAM's ``wd_in[10]``), +10.0 ps on ``core``. So the miss comes from the
+global route's parasitics, most likely on clock nets, whose extra delay on
+the capture side costs hold. Each round
 also split slow ``pclk`` leaf nets (``eco: clknet_3_2_0_pclk split into
 two halves``), which delays those registers' capture clock. The stage was
 stopped in its last round at landing, so run 18 has no database after it.
@@ -151,13 +158,15 @@ stage, on a copy of run 18's ``5_1_grt.odb`` from before it (in
 ``build/snowbell_t18D``). The database lacks the stage's 1,221 and more
 hold buffers, so the counts are a bound on what run 18 itself will meet.
 From the router's log, against run 16's second start (same threads, with
-its 11,153 hold buffers):
+its 11,153 hold buffers); passes are counted from 0, as the router's log
+does (pass 0 is its first):
 
 =====  ==========================  ==========================
 Pass   run 16                      trial 18d
 =====  ==========================  ==========================
 0      33,879 in 43 min            28,545 in 19 min
 1      8,954 in 59 min             5,042 in 31 min
+2      7,203                       3,988 in 27 min
 =====  ==========================  ==========================
 
 .. code-block:: text
@@ -167,12 +176,15 @@ Pass   run 16                      trial 18d
    Total wire length = 714042 um.
    [INFO DRT-0199]   Number of violations = 5042.
    [INFO DRT-0267] cpu time = 05:47:48, elapsed time = 00:30:41, memory = 26329.46 (MB), peak = 30193.90 (MB)
+   [INFO DRT-0199]   Number of violations = 3988.
+   [INFO DRT-0267] cpu time = 05:01:56, elapsed time = 00:27:26, memory = 25515.10 (MB), peak = 30193.90 (MB)
 
 After pass 1 the violations by type and layer (the router's table) are
 spread over M2 to M4 as in an ordinary second pass: 1,215 end-of-line
 keep-outs on M2, 768 metal spacings on M3, 402 keep-outs on M4, 175 shorts
 on M2. The router gives no locations before its fifth pass, so where they
-lie has not been read. The trial was stopped at landing.
+lie has not been read. After pass 2: 900 keep-outs on M2, 580 spacings on M3, 339 keep-outs on
+M4. The trial was stopped at landing, at the start of pass 3.
 
 Open
 ====

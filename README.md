@@ -40,7 +40,8 @@ fast-corner stage's first round 1,221 against 7,225. Setup after the repair
 at global routing is -19.3 ps at SS, at the link table's clock-gate
 enables. A detailed-routing trial on run 18's database before the
 fast-corner stage stood at 28,545 violations after its first pass, in
-19 min at 12 threads, where run 16 took 43 min for 33,879; run 18's
+19 min at 12 threads, and 3,988 after its third (27 min), where run 16
+took 43 min for 33,879 and stood at 7,203 after its third; run 18's
 fast-corner stage and that trial were stopped when the session had to land.
 
 ## Targets and results
@@ -71,7 +72,7 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (run 18, 29 extra iterations, 855,270 um); detailed routing not ended: run 16 stood at 654 violations after pass 8, a trial on run 18 before its fast-corner stage at 28,545 after pass 1 (miss) | top runs 16 and 18 | 3fb0e0a |
+| Top routing | no overflow, routed | no overflow at global routing (run 18, 29 extra iterations, 855,270 um); detailed routing not ended: run 16 stood at 654 violations after pass 8, a trial on run 18 before its fast-corner stage at 28,545 after pass 1 and 3,988 after pass 3, stopped (miss) | top runs 16 and 18 | 3fb0e0a |
 | Flat timing, total IR per rail | closed, 3% | not run | | |
 
 ## Closed and open
@@ -115,7 +116,7 @@ Open, with the figures in `signoff/pending`:
   global routing converges (`runs/snowbell/grt-r18.rst`). Its detailed
   routing, GDS and sign-off run are still to come: the fast-corner stage
   had not ended at landing, and a router trial on the database before that
-  stage was stopped after its second pass began.
+  stage was stopped after three passes (3,988 violations).
 - Run 18's setup after the repair at global routing is -19.3 ps at SS
   (92 endpoints, total -552.6 ps), all at the enable pins of the link
   table's clock gates, from the allocator's write-address decode; run 16
