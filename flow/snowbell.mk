@@ -100,13 +100,20 @@ snowbell-cts:
 snowbell-route: snowbell-eco
 	$(SNOWBELL_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed database gets a last fast-corner round on its extracted
-# parasitics (ECO_STAGE=route): new and resized cells are placed, their nets
-# and their neighbours' are routed again, and the final report and GDS are
-# made again from the result.
+# The routed database gets a slow-corner setup round and then a last
+# fast-corner round on its extracted parasitics (ECO_STAGE=route): new and
+# resized cells are placed, their nets and their neighbours' are routed
+# again, and the final report is made again from the result after each. The
+# slow round writes the setup guard that the fast one reads
+# (flow/common/eco_common.tcl).
+SNOWBELL_SETUP_GUARD = $(SNOWBELL_RESULTS)/6_setup_guard.txt
 snowbell-final: snowbell-route
 	$(SNOWBELL_FLOW) finish
-	$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_fast_eco run
+	$(SNOWBELL_FLOW) CORNERS=slow ECO_STAGE=route ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=6_0_slow_eco run
+	$(SNOWBELL_FLOW) do-6_report
+	$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_fast_eco run
 	$(SNOWBELL_FLOW) do-6_report do-gds
 
 # Fast-corner hold and slew repair after global routing, so that the top's

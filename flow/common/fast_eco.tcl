@@ -9,6 +9,7 @@
 #          global-route parasitics; 5_1_grt.odb is written back, so that the
 #          router runs once
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 set stage $::env(ECO_STAGE)
 # The SDC that the flow writes after the tree names reference pins that the
 # fast corner's first timing update crashed on (signal 11 in
@@ -49,15 +50,14 @@ if { $stage eq "route" } {
   estimate_parasitics -placement
 }
 
-proc eco_figures { label } {
-  set hold [sta::worst_slack -min]
-  set setup [sta::worst_slack -max]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  utl::info FLW 940 [format "eco %s: hold %.1f ps, setup %.1f ps, slew misses %d, capacitance misses %d" \
-    $label $hold $setup $slews $caps]
-}
 eco_figures before
+# The slow corner's setup slack, where the slow-corner stage wrote it
+# (flow/common/eco_common.tcl, eco_apply_setup_guard). Setup figures from
+# here on are the guarded ones.
+if { [info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD) ne "" } {
+  eco_apply_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RATIO)
+  eco_figures "with the setup guard"
+}
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Nets whose loads miss the slew limit on the parasitics loaded
@@ -107,12 +107,7 @@ proc eco_split_slow_nets {} {
 # buffers at the pins that the repair leaves, and placement of the new and
 # resized cells only. Returns the changed instances.
 proc eco_round { label } {
-  set block [ord::get_db_block]
-  # Cells as they stand, so that only new and resized ones move
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [eco_masters]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   eco_split_slow_nets
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -120,15 +115,23 @@ proc eco_round { label } {
   # Endpoints that the repair leaves
   # repair_timing gives up on some endpoints (RSZ-0064), for example the
   # first flop behind an input port. Each gets buffers right at its pin, one
-  # at a time, until it meets hold or has six.
+  # at a time, until it meets hold or has six, and while its setup slack (at
+  # the fast corner, tightened by the setup guard where there is one) keeps
+  # more than ECO_HOLD_CELL_SETUP ps, the hold cell's delay at FF with room.
   # The endpoints are read before any buffer goes in: a path object does not
   # survive a netlist change (signal 11 in get_property, top run 16).
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     lappend pins [get_property $path endpoint]
   }
+  set room [expr { [info exists ::env(ECO_HOLD_CELL_SETUP)] ? $::env(ECO_HOLD_CELL_SETUP) : 0 }]
   foreach pin $pins {
     for {set count 0} {$count < 6 && [get_property $pin slack_min] < 0} {incr count} {
+      if { [get_property $pin slack_max] < $room } {
+        utl::info FLW 987 [format "eco: %s keeps %.1f ps of setup, so no more hold cells" \
+          [get_full_name $pin] [get_property $pin slack_max]]
+        break
+      }
       incr ::eco_extra
       insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
         -buffer_name eco_hold_$::eco_extra -net_name eco_hold_net_$::eco_extra
@@ -138,27 +141,7 @@ proc eco_round { label } {
   }
 
   # Placement of the changed cells
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [[$inst getMaster] isFiller] } {
-      continue
-    }
-    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-      lappend changed $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  utl::info FLW 941 "eco $label: [llength $changed] new or resized cells"
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  return $changed
+  return [eco_place_changed $label $masters]
 }
 
 set block [ord::get_db_block]
@@ -226,120 +209,4 @@ if { [llength $changed] == 0 } {
   exit
 }
 
-# The changed cells' nets lose their wires and are routed again, and so do
-# the nets of the cells beside them: the router's incremental run on carrier
-# run 4 stopped with DRT-1231 (a pin without access point) on scan pins of
-# untouched flops next to new buffers.
-proc eco_destroy_wires { nets } {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-proc eco_add_nets { nets inst } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-set nets [dict create]
-foreach inst $changed {
-  set nets [eco_add_nets $nets $inst]
-}
-set changed_nets [dict size $nets]
-# Neighbours: cells within a bin of 1 um beside, above or below a changed
-# one (bins of 2 um made carrier run 5's second ECO route 12,864 nets again
-# for 378 changed cells, 1 h 35 min at 6 threads)
-set bin [expr { 1 * [$block getDbUnitsPerMicron] }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set bx [expr {[$box xMin] / $bin}]
-  set by [expr {[$box yMin] / $bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-      if { [dict exists $bins $key] } {
-        foreach other [dict get $bins $key] {
-          set nets [eco_add_nets $nets $other]
-        }
-      }
-    }
-  }
-}
-eco_destroy_wires $nets
-utl::info FLW 942 "eco: [dict size $nets] nets routed again ($changed_nets on changed cells)"
-global_route -end_incremental
-# Should the router still find a pin without access, that pin's net loses
-# its wires too and the router runs again, twice at most. The pins are read
-# from the router's own messages, caught as it logs them: the stage's log
-# file is written through a pipe and did not yet hold the message when the
-# router stopped (carrier run 7's first routed ECO stopped on DRT-1231 with
-# no pin found).
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins {}
-  foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $output] {
-    lappend pins $pin
-  }
-  set retry [dict create]
-  foreach pin [lsort -unique $pins] {
-    # The router prints the name as the database keeps it, brackets escaped
-    set iterm [$block findITerm $pin]
-    if { $iterm eq "NULL" } {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      dict set retry [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  if { $attempt >= 2 || [dict size $retry] == 0 } {
-    utl::error FLW 945 "eco: detailed routing stopped: $message"
-  }
-  utl::warn FLW 946 "eco: routing again without the wires of [dict size $retry] nets with pins lacking access"
-  eco_destroy_wires $retry
-}
-if { ![design_is_routed] } {
-  utl::error FLW 943 "eco: nets left unrouted"
-}
-# A patch that the router could not make clean is not kept: carrier run 7's
-# routed ECO, routed again after DRT-1231, stood at 534 violations (M1 and
-# M2 spacing) through all its passes. The flow's own 6_1_fill.odb then
-# stands, and the final report and GDS are made from it.
-set drvs [detailed_route_num_drvs]
-if { $drvs > 0 } {
-  utl::warn FLW 967 "eco: routing left $drvs violations, so the routed block stays as the flow left it"
-  exit
-}
-
-filler_placement $::env(FILL_CELLS)
-source [file join [file dirname [info script]] supply_connect.tcl]
-
-# The database is written before extraction: extract_parasitics drops the
-# router's patches (carrier run 6's first try lost its M2 to M5 minimum-area
-# patches that way, and sign-off's routing check failed).
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
-eco_figures after
+eco_route_changed $changed

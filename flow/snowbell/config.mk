@@ -189,3 +189,27 @@ export ECO_GRT_ROUNDS = 2
 # splits a net whose loads miss slew there
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_SPLIT_CELL = BUFx4_ASAP7_75t_R
+
+# Slow-corner ECO on the routed block
+# flow/common/slow_eco.tcl repairs setup at SS on the routed block's
+# extracted parasitics, before the fast-corner round there. Top run 18's
+# fast-corner stage at global routing had put HB4xp67 cells (45 ps at FF,
+# 106 ps at SS) in front of register-file flops that missed hold at FF by
+# 2 ps, and their setup at SS fell from +93 to -49 ps (placement
+# parasitics; runs/snowbell/route-r18.rst). The stage first makes such
+# hold cells faster, one of ECO_RELIEF_CELLS at a time, then repairs the
+# rest with repair_timing to ECO_SETUP_MARGIN (ps).
+export ECO_RELIEF_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 0
+# It writes the slow setup slack of every endpoint with less than
+# ECO_SETUP_GUARD_RANGE (ps) to spare; the fast-corner round after it
+# tightens those endpoints' setup to that slack over ECO_SETUP_GUARD_RATIO,
+# the ratio of SS to FF delay of the hold cells (2.1 for BUFx2, 2.4 for
+# HB4xp67), so that its hold cells cannot take the setup back
+# (flow/common/eco_common.tcl).
+export ECO_SETUP_GUARD_RANGE = 300
+export ECO_SETUP_GUARD_RATIO = 2.4
+# The fast-corner stage's own hold cells at pins that repair_timing leaves
+# go in only while the pin keeps this much setup (ps) at FF, about the
+# delay of ECO_HOLD_CELL there.
+export ECO_HOLD_CELL_SETUP = 20

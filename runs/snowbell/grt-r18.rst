@@ -146,8 +146,20 @@ outside the flow), meets hold everywhere: worst +8.5 ps
 global route's parasitics, most likely on clock nets, whose extra delay on
 the capture side costs hold. Each round
 also split slow ``pclk`` leaf nets (``eco: clknet_3_2_0_pclk split into
-two halves``), which delays those registers' capture clock. The stage was
-stopped in its last round at landing, so run 18 has no database after it.
+two halves``), which delays those registers' capture clock.
+
+Correction (read in the next session from the same log): the stage was
+not stopped in its last round. It ended its round 2 before landing and
+wrote its ``5_1_grt.odb`` (65 endpoints, 78 new or resized cells):
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco after round 2: hold -2.9 ps, setup 321.6 ps, slew misses 15, capacitance misses 0
+
+The endpoints behind the -57 to -60 ps, which the log lists after each
+round, were ``pclk`` registers of ``u_regs`` (``apb_prdata[0]``,
+``request_addr[1]``, ``request_data[0]``), and round 2 repaired them.
+Run 18 goes on from that database (runs/snowbell/route-r18.rst).
 
 Detailed routing trial (18d)
 ============================
@@ -190,8 +202,6 @@ Open
 ====
 
 - Detailed routing of run 18 itself, after its fast-corner stage, then the
-  final stages, GDS, views and sign-off.
+  final stages, GDS, views and sign-off (runs/snowbell/route-r18.rst).
 - Setup at global routing -19.3 ps at the link table's gate enables.
-- The fast-corner stage's -57 to -60 ps after each global route, whose
-  endpoints are still to be read, and its slew splits on ``pclk`` leaf
-  nets.
+- The fast-corner stage's slew splits on ``pclk`` leaf nets.

@@ -1,0 +1,286 @@
+# Procedures that the ECO stages share (flow/common/fast_eco.tcl at the
+# fast corner, flow/common/slow_eco.tcl at the slow one)
+set ::eco_common_dir [file dirname [file normalize [info script]]]
+
+proc eco_figures { label } {
+  set hold [sta::worst_slack -min]
+  set setup [sta::worst_slack -max]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::info FLW 940 [format "eco %s: hold %.1f ps, setup %.1f ps, slew misses %d, capacitance misses %d" \
+    $label $hold $setup $slews $caps]
+}
+
+# Cells as they stand, so that only new and resized ones move
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Placement of the cells that are new or have another master since
+# eco_masters gave MASTERS; every other cell stays where it is. Returns the
+# changed instances.
+proc eco_place_changed { label masters } {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  utl::info FLW 941 "eco $label: [llength $changed] new or resized cells"
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# Slow-corner setup guard
+# Each stage times one corner (see the level's config.mk, Corners), so the
+# fast corner's hold repair does not see the slow corner's setup: on top run
+# 18 it put an HB4xp67 (45 ps at FF, 106 ps at SS) in front of endpoints
+# that missed hold at FF by 2 ps, and their setup at SS fell by 140 ps. The
+# slow-corner stage writes the setup slack of the endpoints that have less
+# than ECO_SETUP_GUARD_RANGE (ps) to spare; the fast-corner stage reads it
+# and tightens each such endpoint's setup check at the fast corner, by a
+# setup uncertainty on its clock pin, until its fast slack is the slow one
+# divided by ECO_SETUP_GUARD_RATIO (the ratio of SS to FF delay of the hold
+# cells, 2.1 for BUFx2 and 2.4 for HB4xp67). The hold repair keeps setup
+# slack at or above zero, so a buffer that it adds costs at most the slow
+# slack at SS.
+proc eco_write_setup_guard { file range } {
+  set stream [open $file w]
+  puts $stream "# Setup slack (ps) at the slow corner of endpoints with less than $range ps, written by flow/common/slow_eco.tcl"
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $range -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    # Output ports have no clock pin to carry the guard
+    if { [get_pins -quiet [get_full_name $pin]] eq "" } {
+      continue
+    }
+    puts $stream [format "%s %.2f" [get_full_name $pin] [get_property $path slack]]
+    incr count
+  }
+  close $stream
+  utl::info FLW 981 "eco: setup guard of $count endpoints written to $file"
+}
+
+proc eco_apply_setup_guard { file ratio } {
+  if { ![file readable $file] } {
+    utl::error FLW 982 "eco: setup guard file $file not found"
+  }
+  set stream [open $file r]
+  set targets [dict create]
+  set lines 0
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> name slack] } {
+      utl::error FLW 983 "eco: setup guard line not understood: $line"
+    }
+    incr lines
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      utl::error FLW 984 "eco: setup guard names $name, which is not in the design"
+    }
+    dict set targets $name [expr { $slack / $ratio }]
+  }
+  close $stream
+  # Fast slack as it stands, then with no uncertainty on the clock pins, so
+  # that the uncertainty that gives the target can be set
+  set fast [dict create]
+  set clocks [dict create]
+  set skipped 0
+  dict for {name target} $targets {
+    set pin [get_pins $name]
+    dict set fast $name [get_property $pin slack_max]
+    # The clock input of the endpoint's cell: a register's clock pin, a clock
+    # gate's CLK
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] \
+                     -filter "direction == input && is_clock == 1"]
+    if { [llength $clock_pin] != 1 } {
+      utl::warn FLW 985 "eco: setup guard: no single clock pin beside $name, left unguarded"
+      incr skipped
+      continue
+    }
+    dict lappend clocks [get_full_name $clock_pin] $name
+  }
+  # A clock pin's own uncertainty replaces the clock's for hold as well
+  # (carrier's fast corner: +8 ps of hold slack at each guarded pin), so the
+  # hold uncertainty that it hides is measured and set back on the pin.
+  set hold_before [dict create]
+  dict for {clock_name names} $clocks {
+    dict set hold_before $clock_name [lmap name $names {get_property [get_pins $name] slack_min}]
+  }
+  dict for {clock_name names} $clocks {
+    set_clock_uncertainty -setup 0 [get_pins $clock_name]
+  }
+  # All slacks are read before any uncertainty is set again, so that the
+  # timer updates once
+  set uncertainties [dict create]
+  set hidden [dict create]
+  dict for {clock_name names} $clocks {
+    set uncertainty 0
+    set hold 0
+    foreach name $names before [dict get $hold_before $clock_name] {
+      set open [get_property [get_pins $name] slack_max]
+      set want [expr { min([dict get $fast $name], [dict get $targets $name]) }]
+      set uncertainty [expr { max($uncertainty, $open - $want) }]
+      # Endpoints without a hold check read a slack of 1e30 or more
+      set after [get_property [get_pins $name] slack_min]
+      if { abs($before) < 1e20 && abs($after) < 1e20 } {
+        set hold [expr { max($hold, $after - $before) }]
+      }
+    }
+    dict set uncertainties $clock_name $uncertainty
+    dict set hidden $clock_name $hold
+  }
+  set tightened 0
+  dict for {clock_name uncertainty} $uncertainties {
+    set pin [get_pins $clock_name]
+    set_clock_uncertainty -setup $uncertainty $pin
+    set_clock_uncertainty -hold [dict get $hidden $clock_name] $pin
+    incr tightened
+  }
+  # Output ports timed against a guarded clock pin (-reference_pin) are
+  # tightened with it, which only keeps hold cells off their paths.
+  utl::info FLW 986 "eco: setup guard from $file: $lines endpoints, $tightened clock pins tightened at ratio $ratio, $skipped endpoints without a clock pin"
+}
+
+# The changed cells' nets lose their wires and are routed again, and so do
+# the nets of the cells beside them: the router's incremental run on carrier
+# run 4 stopped with DRT-1231 (a pin without access point) on scan pins of
+# untouched flops next to new buffers. Fillers go back in and 6_1_fill.odb
+# is written; returns 0 when the patch is not clean and the routed block
+# stays as the flow left it.
+proc eco_destroy_wires { nets } {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+proc eco_add_nets { nets inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+proc eco_route_changed { changed } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst $changed {
+    set nets [eco_add_nets $nets $inst]
+  }
+  set changed_nets [dict size $nets]
+  # Neighbours: cells within a bin of 1 um beside, above or below a changed
+  # one (bins of 2 um made carrier run 5's second ECO route 12,864 nets again
+  # for 378 changed cells, 1 h 35 min at 6 threads)
+  set bin [expr { 1 * [$block getDbUnitsPerMicron] }]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bin}]
+    set by [expr {[$box yMin] / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+        if { [dict exists $bins $key] } {
+          foreach other [dict get $bins $key] {
+            set nets [eco_add_nets $nets $other]
+          }
+        }
+      }
+    }
+  }
+  eco_destroy_wires $nets
+  utl::info FLW 942 "eco: [dict size $nets] nets routed again ($changed_nets on changed cells)"
+  global_route -end_incremental
+  # Should the router still find a pin without access, that pin's net loses
+  # its wires too and the router runs again, twice at most. The pins are read
+  # from the router's own messages, caught as it logs them: the stage's log
+  # file is written through a pipe and did not yet hold the message when the
+  # router stopped (carrier run 7's first routed ECO stopped on DRT-1231 with
+  # no pin found).
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $output] {
+      lappend pins $pin
+    }
+    set retry [dict create]
+    foreach pin [lsort -unique $pins] {
+      # The router prints the name as the database keeps it, brackets escaped
+      set iterm [$block findITerm $pin]
+      if { $iterm eq "NULL" } {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        dict set retry [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    if { $attempt >= 2 || [dict size $retry] == 0 } {
+      utl::error FLW 945 "eco: detailed routing stopped: $message"
+    }
+    utl::warn FLW 946 "eco: routing again without the wires of [dict size $retry] nets with pins lacking access"
+    eco_destroy_wires $retry
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 943 "eco: nets left unrouted"
+  }
+  # A patch that the router could not make clean is not kept: carrier run 7's
+  # routed ECO, routed again after DRT-1231, stood at 534 violations (M1 and
+  # M2 spacing) through all its passes. The flow's own 6_1_fill.odb then
+  # stands, and the final report and GDS are made from it.
+  set drvs [detailed_route_num_drvs]
+  if { $drvs > 0 } {
+    utl::warn FLW 967 "eco: routing left $drvs violations, so the routed block stays as the flow left it"
+    return 0
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  source [file join $::eco_common_dir supply_connect.tcl]
+
+  # The database is written before extraction: extract_parasitics drops the
+  # router's patches (carrier run 6's first try lost its M2 to M5 minimum-area
+  # patches that way, and sign-off's routing check failed).
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_eco.spef
+  eco_figures after
+  return 1
+}

@@ -1,0 +1,139 @@
+# Setup repair at the slow corner on the routed database
+# The flow's repairs end at global routing, and the fast-corner stage
+# (flow/common/fast_eco.tcl) sees only the fast corner. On top run 18 its
+# hold cells in front of the register file's response flops took their
+# setup at SS from +93 to -49 ps (placement parasitics). This stage loads
+# the slow corner alone with the routed block's extracted parasitics, and:
+#   1. makes the hold cells in front of each endpoint that misses setup
+#      faster, one size at a time, down to a plain buffer, so that the
+#      endpoint keeps as much hold as its setup allows;
+#   2. repairs what is left with repair_timing (sizing and buffering; no pin
+#      swap, cloning or buffer removal, whose changes the routed patch below
+#      would not see);
+#   3. places the changed cells, routes their nets and their neighbours'
+#      again, and writes 6_1_fill.odb, from which the flow's final report
+#      follows;
+#   4. writes the setup guard (ECO_SETUP_GUARD) that the fast-corner stage
+#      reads, so that its hold repair does not take back what this stage
+#      gained (flow/common/eco_common.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+load_design 6_final.odb 1_synth.sdc
+set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] keep.tcl]
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
+  source $::env(GRT_LAYERS_TCL)
+}
+global_route -start_incremental
+read_spef $::env(RESULTS_DIR)/6_final.spef
+eco_figures before
+report_checks -path_delay max -group_path_count 5 -format end
+# The guard of the block as the flow left it; written again below if the
+# patch is kept
+eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+
+# Hold cells: the flow's (hold<n>) and the fast-corner stage's (eco_hold_<n>)
+proc eco_is_hold_cell { inst } {
+  return [regexp {(^|/)(hold[0-9]+|eco_hold_[0-9]+)$} [get_full_name $inst]]
+}
+
+# The chain of hold cells that drives PIN, nearest first
+proc eco_hold_chain { pin } {
+  set chain {}
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      break
+    }
+    set inst [get_cells -of_objects $drivers]
+    if { ![eco_is_hold_cell $inst] } {
+      break
+    }
+    lappend chain $inst
+    set pin [get_pins -of_objects $inst -filter "direction == input"]
+    if { [llength $pin] != 1 } {
+      break
+    }
+  }
+  return $chain
+}
+
+proc eco_relieve_hold_cells { cells } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_pins -quiet [get_full_name $pin]] ne "" } {
+      lappend pins $pin
+    }
+  }
+  set swapped 0
+  set endpoints 0
+  foreach pin $pins {
+    if { [get_property $pin slack_max] >= 0 } {
+      continue
+    }
+    set chain [eco_hold_chain $pin]
+    if { [llength $chain] == 0 } {
+      continue
+    }
+    incr endpoints
+    set before [get_property $pin slack_max]
+    foreach inst $chain {
+      if { [get_property $pin slack_max] >= 0 } {
+        break
+      }
+      # The slowest cell that meets setup, else the fastest
+      set current [get_property [get_lib_cells -of_objects $inst] name]
+      set best $current
+      set best_slack [get_property $pin slack_max]
+      set best_meets [expr { $best_slack >= 0 }]
+      foreach cell $cells {
+        if { $cell eq $current } {
+          continue
+        }
+        replace_cell $inst $cell
+        set slack [get_property $pin slack_max]
+        set meets [expr { $slack >= 0 }]
+        if { ($meets && (!$best_meets || $slack < $best_slack)) || (!$meets && !$best_meets && $slack > $best_slack) } {
+          set best $cell
+          set best_slack $slack
+          set best_meets $meets
+        }
+      }
+      replace_cell $inst $best
+      if { $best ne $current } {
+        incr swapped
+      }
+    }
+    utl::info FLW 988 [format "eco: %s setup %.1f -> %.1f ps with %d hold cells in front" \
+      [get_full_name $pin] $before [get_property $pin slack_max] [llength $chain]]
+  }
+  utl::info FLW 989 "eco: $swapped hold cells made faster in front of $endpoints endpoints"
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+keep_instances 1
+set masters [eco_masters]
+eco_relieve_hold_cells $::env(ECO_RELIEF_CELLS)
+eco_figures "after the hold cells"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+eco_figures "after repair_timing"
+set changed [eco_place_changed slow $masters]
+if { [llength $changed] == 0 } {
+  utl::info FLW 947 "eco: no cell changed"
+  exit
+}
+if { [eco_route_changed $changed] } {
+  eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+}
