@@ -11,6 +11,19 @@ proc eco_figures { label } {
     $label $hold $setup $slews $caps]
 }
 
+# The highest N among instances named PREFIX<N>, so that a later round or
+# stage numbers its cells on from there (the fast stage at global routing
+# and the two on the routed block each add eco_split_<N> cells)
+proc eco_last_index { prefix } {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^${prefix}(\\d+)\$" [$inst getName] -> n] && $n > $last } {
+      set last $n
+    }
+  }
+  return $last
+}
+
 # Cells as they stand, so that only new and resized ones move
 proc eco_masters {} {
   set masters [dict create]
@@ -46,6 +59,49 @@ proc eco_place_changed { label masters } {
   }
   check_placement -verbose
   return $changed
+}
+
+# Nets whose loads miss the slew limit on the parasitics loaded
+# On extracted parasitics repair_design times the nets that it changes on
+# wire-load models (EST-0027) and left a BUFx10 net of 99 loads at 0.326 ns
+# against 0.32 (carrier run 5). Each such net gets two buffers, one for the
+# loads left of their middle and one for those right of it.
+proc eco_split_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net ne "" } {
+          dict set nets [get_full_name $net] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lappend loads [list [lindex [$inst getLocation] 0] $pin]
+    }
+    if { [llength $loads] < 4 } {
+      utl::warn FLW 949 "eco: $name misses slew with [llength $loads] loads, left as it is"
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr { [llength $loads] / 2 }]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    foreach group $groups {
+      incr ::eco_split
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins [lmap load $group {lindex $load 1}] \
+        -buffer_name eco_split_$::eco_split -net_name eco_split_net_$::eco_split
+    }
+    utl::info FLW 950 "eco: $name split into two halves of [llength $loads] loads"
+  }
 }
 
 # Slow-corner setup guard

@@ -60,49 +60,6 @@ if { [info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD) ne "" } {
 }
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Nets whose loads miss the slew limit on the parasitics loaded
-# On extracted parasitics repair_design times the nets that it changes on
-# wire-load models (EST-0027) and left a BUFx10 net of 99 loads at 0.326 ns
-# against 0.32 (carrier run 5). Each such net gets two buffers, one for the
-# loads left of their middle and one for those right of it.
-proc eco_split_slow_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set nets [dict create]
-  foreach line [split $report "\n"] {
-    if { [regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
-      set pin [get_pins -quiet $name]
-      if { $pin ne "" } {
-        set net [get_nets -quiet -of_objects $pin]
-        if { $net ne "" } {
-          dict set nets [get_full_name $net] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      lappend loads [list [lindex [$inst getLocation] 0] $pin]
-    }
-    if { [llength $loads] < 4 } {
-      utl::warn FLW 949 "eco: $name misses slew with [llength $loads] loads, left as it is"
-      continue
-    }
-    set loads [lsort -integer -index 0 $loads]
-    set half [expr { [llength $loads] / 2 }]
-    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
-    foreach group $groups {
-      incr ::eco_split
-      insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins [lmap load $group {lindex $load 1}] \
-        -buffer_name eco_split_$::eco_split -net_name eco_split_net_$::eco_split
-    }
-    utl::info FLW 950 "eco: $name split into two halves of [llength $loads] loads"
-  }
-}
-
 # One round of repair: fast-corner slew and hold on the parasitics loaded,
 # buffers at the pins that the repair leaves, and placement of the new and
 # resized cells only. Returns the changed instances.
@@ -145,8 +102,8 @@ proc eco_round { label } {
 }
 
 set block [ord::get_db_block]
-set ::eco_extra 0
-set ::eco_split 0
+set ::eco_extra [eco_last_index eco_hold_]
+set ::eco_split [eco_last_index eco_split_]
 if { $stage eq "route" } {
   remove_fillers
 }

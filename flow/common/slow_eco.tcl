@@ -4,6 +4,7 @@
 # hold cells in front of the register file's response flops took their
 # setup at SS from +93 to -49 ps (placement parasitics). This stage loads
 # the slow corner alone with the routed block's extracted parasitics, and:
+#   0. repairs slew and capacitance at SS, as the fast stage does at FF;
 #   1. makes the hold cells in front of each endpoint that misses setup
 #      faster, one size at a time, down to a plain buffer, so that the
 #      endpoint keeps as much hold as its setup allows;
@@ -124,6 +125,12 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 keep_instances 1
 set masters [eco_masters]
+# Slew first: top run 18's routed block read 186 slew misses at SS (worst
+# 469 ps against 320)
+set ::eco_split [eco_last_index eco_split_]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+eco_split_slow_nets
+eco_figures "after the slew repair"
 eco_relieve_hold_cells $::env(ECO_RELIEF_CELLS)
 eco_figures "after the hold cells"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
