@@ -64,11 +64,16 @@ snowbell trial 18a     snowbell  global route,         +0.6       0         +15.
 snowbell trial 18b     snowbell  global route,         +0.2       0         +15.0      45        n/a  n/a        density 0.50, no order;
                                  stopped                                                                         3,376 hold buffers, overflow
                                                                                                                  beside carrier 2
-snowbell run 18        snowbell  fast-corner stage,    +0.3       0         +15.0      0         n/a  n/a        density 0.55, tree order, no
-                                 not ended                                                                       NDR under 10 um; 851 hold
+snowbell run 18        snowbell  global route          +0.3       0         +15.0      0         n/a  n/a        density 0.55, tree order, no
+                                                                                                                 NDR under 10 um; 851 hold
                                                                                                                  buffers; -19.3 ps at global
                                                                                                                  route; router trial 28,545
                                                                                                                  after pass 1, 3,988 after 3
+snowbell run 18        snowbell  GDS, sign-off         -77.3      -2092     -8.1       0         0    58.8%      routed in 9 passes; sign-off
+(routed)                                                                                                         FAIL: crossings, routing (12
+                                                                                                                 rail shorts), slack, clocks,
+                                                                                                                 electrical, constrained,
+                                                                                                                 exceptions, record
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -77,9 +82,9 @@ are described in ``carrier/synthesis.rst``, ``carrier/placement.rst`` and
 ``snowbell/floorplan.rst``, ``snowbell/placement.rst`` and
 ``snowbell/placement-r7.rst``, and this freeze's in ``carrier/clock-tree-r3.rst``,
 ``carrier/route-r4.rst`` and ``snowbell/cts-r8.rst``, and the later ones in
-``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst``, ``snowbell/route-r16.rst``, ``snowbell/trial-r17.rst`` and ``snowbell/grt-r18.rst``. For the top the
+``carrier/route-r5.rst``, ``carrier/route-r6.rst``, ``carrier/route-r7.rst``, ``snowbell/route-r10-r14.rst``, ``snowbell/route-r15.rst``, ``snowbell/route-r16.rst``, ``snowbell/trial-r17.rst``, ``snowbell/grt-r18.rst`` and ``snowbell/route-r18.rst``. For the top the
 area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations.
+after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count.

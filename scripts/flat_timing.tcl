@@ -34,10 +34,12 @@ if { $corner ni {slow fast} } {
 # and the corner's SPEF from the levels' last sign-off runs instead of the
 # flow's results.
 if { [setting FLAT_FROM flow] eq "signoff" } {
+  # Sign-off names its extractions by the kit's corner (SS.spef, FF.spef)
+  set spef_name [dict get {slow SS fast FF} $corner].spef
   set top_netlist [setting TOP_NETLIST build/signoff/snowbell/layout/final.v]
-  set top_spef [setting TOP_SPEF build/signoff/snowbell/parasitics/$corner.spef]
+  set top_spef [setting TOP_SPEF build/signoff/snowbell/parasitics/$spef_name]
   set carrier_netlist [setting CARRIER_NETLIST build/signoff/carrier/layout/final.v]
-  set carrier_spef [setting CARRIER_SPEF build/signoff/carrier/parasitics/$corner.spef]
+  set carrier_spef [setting CARRIER_SPEF build/signoff/carrier/parasitics/$spef_name]
 } else {
   set top_netlist [setting TOP_NETLIST build/snowbell/results/asap7/snowbell/base/6_final.v]
   set top_spef [setting TOP_SPEF build/snowbell/results/asap7/snowbell/base/6_final.spef]

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
     set kind partition
   } elseif { [$master isBlock] } {
     set kind sram
-  } elseif { [$inst getPlacementStatus] eq "FIRM" || [string match TAPCELL* [$master getName]] } {
+  } elseif { [$inst getPlacementStatus] eq "FIRM" || [string match TAPCELL* [$master getName]] || [$master isFiller] } {
+    # Taps and, on a routed database, fillers are left out
     continue
   } else {
     set kind cell

@@ -26,23 +26,21 @@ run` has run whole on it after each run. Carrier run 7 built it again from
 the checkout with the committed flow (`make carrier-final`, commit 86af8da)
 and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
-+1.9 ps. The top has been placed, given its clock tree and globally
-routed with no overflow on the frozen outline, but it has not yet been
-routed in detail, so it has no routed database, GDS or sign-off run. Run 16
-(`runs/snowbell/route-r16.rst`) stood at 654 router violations after eight
-passes, nearly all in one patch where the allocator's link table was packed
-against the south edge. Run 18 (`runs/snowbell/grt-r18.rst`, commit 3fb0e0a)
-spreads it (placement density 0.55 in place of 0.62), takes the tree
-builder's spacing rule off clock nets shorter than 10 um, and orders the
-scan chains along the clock tree: global routing converged with no
-overflow, the tree stage took 851 hold buffers against 3,198 and the
-fast-corner stage's first round 1,221 against 7,225. Setup after the repair
-at global routing is -19.3 ps at SS, at the link table's clock-gate
-enables. A detailed-routing trial on run 18's database before the
-fast-corner stage stood at 28,545 violations after its first pass, in
-19 min at 12 threads, and 3,988 after its third (27 min), where run 16
-took 43 min for 33,879 and stood at 7,203 after its third; run 18's
-fast-corner stage and that trial were stopped when the session had to land.
++1.9 ps. The top (run 18, `runs/snowbell/route-r18.rst`) has been routed in
+detail with no router violation (nine passes, 2 h 37 min at 12 threads),
+taken to GDS, and `signoff run` has run whole on it once: **SIGNOFF FAIL**,
+22 checks passed (among them DRC on the tool's sample of windows, LVS,
+IR drop, power, gate-level simulation, the equivalence and RTL proofs and
+the mutants) and eight failed: crossings, constrained and exceptions
+(mostly because the partition's Liberty view has no arcs on its `d2` and
+`d4` pins), routing (12 shorts of an M2 rail to the SRAMs' obstructions),
+slack (setup -77.3 ps at SS, hold -8.1 ps at FF), electrical (slew),
+clocks (`pclk` leaf slew at TT) and record. The figures are from the
+routed database before the ECO stages on the routed block: the new
+slow-corner stage (`flow/common/slow_eco.tcl`) took setup from -77.3 to
+-21.3 ps before its routed patch, which had not ended at landing, and the
+fast-corner stage on the routed block has not run on the top. Each failing
+item has a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -68,12 +66,16 @@ another corner is named.
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | about 592 ps, estimate from both levels (not measured: the flat clock report needs the routed top) | top run 16 and carrier run 7 | 3e44599 |
+| Insertion at partition flops, core | at most 595 ps | core register clock pins of both levels: 535.8 min, 584.9 mean, 673.8 max ps (the latest pins miss); not yet split by level | flat clock report, top run 18 | OWNCOMMIT |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops) | `scripts/scan_shift.sh carrier`, run 7 | 86af8da |
-| Top routing | no overflow, routed | no overflow at global routing (run 18, 29 extra iterations, 855,270 um); detailed routing not ended: run 16 stood at 654 violations after pass 8, a trial on run 18 before its fast-corner stage at 28,545 after pass 1 and 3,988 after pass 3, stopped (miss) | top runs 16 and 18 | 3fb0e0a |
-| Flat timing, total IR per rail | closed, 3% | not run | | |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
+| Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 8 (707,674 um); 12 shorts of the M2 VDD rail to the SRAMs' obstructions (miss); DRC and LVS passed | top run 18, sign-off | c034122 |
+| Top setup and hold, sign-off | 0 or better | setup -77.3 ps (SS, 131 endpoints), hold -8.1 ps (FF, 8 endpoints), before the ECO stages on the routed block (miss) | top run 18, sign-off | c034122 |
+| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, cause not yet read (miss) | `scripts/flat_timing.tcl`, top run 18 | OWNCOMMIT |
+| Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
+| Top SLVT share | at most 28% | 17.2% of 52,183 cells | `scripts/vt_utilization.tcl`, top run 18 | c034122 |
+| Top power | no target | 87.9 mW on the workload at TT | top run 18, sign-off | c034122 |
 
 ## Closed and open
 
@@ -95,47 +97,42 @@ fast corner, through a routed ECO round that splits the slow net and keeps
 
 Open, with the figures in `signoff/pending`:
 
-- Partition hold at FF passes by 1.9 ps (carrier run 7), within the 4 to
-  6 ps by which flat timing can read a partition's hold worse than the
-  partition alone; the flat run has not been made. The routed ECO round
-  that leaves 5 ps stood at 534 router violations in run 7 after a
-  DRT-1231 retry and was dropped.
-- `core` insertion at the partition flops is estimated at about 592 ps
-  against 595 ps (trunk about 198 ps in top run 16, partition tree 394.1 ps
-  in carrier run 7 against the plan's 220 ps); the flat clock report that
-  would measure it needs the routed top.
-- The top has not been routed in detail. Runs 10 to 14 found and fixed the
-  tie nets of carrier 0, the APB buffers in the channels and the root
-  padding; run 15's router left 44,334 violations after a first pass, mostly
-  on M2 to M4 (`runs/snowbell/route-r15.rst`); run 16, with M2 to M4 cut at
-  global routing and delay cells for the fast corner's hold, came down to
-  654 after eight passes, 1,040 of the 1,048 after pass 6 in the
-  allocator's link table at the south edge (`runs/snowbell/route-r16.rst`).
-  Run 18 spreads the table (density 0.55: its bins' mean 0.55 to 0.50, peak
-  0.76 to 0.68) and frees its 256 gated nets of the double-spacing rule;
-  global routing converges (`runs/snowbell/grt-r18.rst`). Its detailed
-  routing, GDS and sign-off run are still to come: the fast-corner stage
-  had not ended at landing, and a router trial on the database before that
-  stage was stopped after three passes (3,988 violations).
-- Run 18's setup after the repair at global routing is -19.3 ps at SS
-  (92 endpoints, total -552.6 ps), all at the enable pins of the link
-  table's clock gates, from the allocator's write-address decode; run 16
-  met it by 0.145 ps on the denser placement. Whether extraction after
-  detailed routing closes it is not known yet.
-- Run 18's fast-corner stage read hold at FF at -60.0 ps after its first
-  round on global-route parasitics (-50.9 ps before it on placement
-  parasitics), with 2,039 endpoints at first; the worst before the round
-  were scan-enable pins of `u_egress` flops on `d2` and write-data pins of
-  the regfiles. Its later rounds had not ended at landing.
-- The scan chains are now ordered along the clock tree
-  (`flow/common/scan_tree_order.tcl`, `SCAN_ORDER_BY_TREE = depth`), which
-  costs scan wire (22.9 to 58.9 mm in run 18); trial 17's ordered chains
-  passed the shift simulation, run 18's have not been simulated yet.
-- The top: detailed routing, GDS, its sign-off run, the flat timing run,
-  the total IR drop and the top's scan shift have not run. The partition's
-  Liberty view from `write_timing_model` has no arcs on pins whose registers
-  sit on `d2` or `d4`, so the top's own sign-off will time those pins only
-  through the flat run.
+- Top run 18's sign-off run fails eight checks, each with a row in
+  `signoff/pending` (`runs/snowbell/route-r18.rst`):
+  - crossings, constrained and exceptions: the partition's Liberty view
+    from `write_timing_model` has no arcs on pins whose registers sit on
+    `d2` or `d4`, so those outputs read as asynchronous, 1,060 top
+    endpoints are unconstrained and the multicycles through those pins
+    match nothing. The fix is a view with those arcs; until then only the
+    flat run times them. The APB handshake's and the resets' crossing
+    entries were missing and have been added.
+  - routing: 12 shorts of the M2 VDD follow-pin rail at y 95.035 um to the
+    obstruction of each SRAM and regfile, whose top edges lie on that
+    rail; the floorplan needs them a row lower or a halo.
+  - slack: setup -77.3 ps at SS (the regfile response flops behind the
+    fast-corner stage's HB4 cells, then the link table at -26 ps on the
+    core reset's fanout into `d2`), hold -8.1 ps at FF behind the input
+    `eg_credit`. electrical: 186 pins over the slew limit at SS. clocks:
+    `pclk` leaf slew up to 210 ps at TT, where the fast-corner stage split
+    leaf nets. record: no reference row for the top yet.
+- The new slow-corner ECO stage on the routed block took setup to -21.3 ps
+  (slew misses 186 to 8) before routing its patch; the link table's
+  clock-gate enables at -21.3 ps are left, and `repair_timing` could not
+  buffer their drivers. Its patch reaches 6,379 nets and its routing had
+  not ended at landing; the fast-corner stage on the routed block, now
+  guarded against taking setup back at SS, has not run on the top.
+- Flat timing (both levels, func, SS) reads setup -79.7 ps (core) and
+  -26.1 ps (d2), and hold -272.1 ps at SS and -179.5 ps at FF on 732
+  paths from the ingress ports to the partitions' `d4` flops, whose cause
+  (the flat run's `d4` definition against the ports' budgets, or the
+  layout) has not been read. Its clock report puts `core` insertion at
+  535.8 to 673.8 ps (mean 584.9) against 595, and skew at 137.9 (core),
+  121.1 (d2) and 134.2 ps (pclk) against 100.
+- Partition hold at FF passes by 1.9 ps alone (carrier run 7), whose
+  routed ECO round stood at 534 router violations after a DRT-1231 retry
+  and was dropped. The flat run's worst `core` hold at FF is +2.2 ps and
+  its `d2` hold -12.6 ps (12 endpoints), both levels together and not yet
+  split by level.
 - The top synthesizes to 2.7 times its 15,000-cell estimate, because the
   write FIFOs, the link table, the descriptor slots and the per-bearer state
   are flip-flops. The outline was sized from the real count.
@@ -175,5 +172,5 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. `make signoff` has not yet run end to end: this session ran its parts by
-hand.
+it. `make signoff` has not yet run end to end: its parts were run by hand
+(runs/snowbell/route-r18.rst names each command).
