@@ -66,13 +66,13 @@ another corner is named.
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | core register clock pins of both levels: 535.8 min, 584.9 mean, 673.8 max ps (the latest pins miss); not yet split by level | flat clock report, top run 18 | OWNCOMMIT |
+| Insertion at partition flops, core | at most 595 ps | core register clock pins of both levels: 535.8 min, 584.9 mean, 673.8 max ps (the latest pins miss); not yet split by level | flat clock report, top run 18 | 7199731 |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
 | Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 8 (707,674 um); 12 shorts of the M2 VDD rail to the SRAMs' obstructions (miss); DRC and LVS passed | top run 18, sign-off | c034122 |
 | Top setup and hold, sign-off | 0 or better | setup -77.3 ps (SS, 131 endpoints), hold -8.1 ps (FF, 8 endpoints), before the ECO stages on the routed block (miss) | top run 18, sign-off | c034122 |
-| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, cause not yet read (miss) | `scripts/flat_timing.tcl`, top run 18 | OWNCOMMIT |
+| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, cause not yet read (miss) | `scripts/flat_timing.tcl`, top run 18 | 7199731 |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
 | Top SLVT share | at most 28% | 17.2% of 52,183 cells | `scripts/vt_utilization.tcl`, top run 18 | c034122 |
 | Top power | no target | 87.9 mW on the workload at TT | top run 18, sign-off | c034122 |
