@@ -11,6 +11,22 @@ proc eco_figures { label } {
     $label $hold $setup $slews $caps]
 }
 
+# The level's timing as both ECO stages load it: the kept instances, the
+# level's SDC read again with the built tree, and the global router's layer
+# settings for the patch
+proc eco_load_timing {} {
+  set_thread_count $::env(NUM_CORES)
+  uplevel #0 [list source [file join $::eco_common_dir keep.tcl]]
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(LEVEL_SDC)]
+  set_propagated_clock [all_clocks]
+  uplevel #0 [list source $::env(FASTROUTE_TCL)]
+  # The level's own layer adjustments, where it has them
+  if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
+    uplevel #0 [list source $::env(GRT_LAYERS_TCL)]
+  }
+}
+
 # The highest N among instances named PREFIX<N>, so that a later round or
 # stage numbers its cells on from there (the fast stage at global routing
 # and the two on the routed block each add eco_split_<N> cells)

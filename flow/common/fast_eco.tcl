@@ -23,17 +23,7 @@ if { $stage eq "route" } {
 } else {
   load_design 5_1_grt.odb 1_synth.sdc
 }
-set_thread_count $::env(NUM_CORES)
-source [file join [file dirname [info script]] keep.tcl]
-
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FASTROUTE_TCL)
-# The level's own layer adjustments, where it has them
-if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
-  source $::env(GRT_LAYERS_TCL)
-}
+eco_load_timing
 if { $stage eq "route" } {
   global_route -start_incremental
   # Sign-off's own extraction of the routed block, where it is given

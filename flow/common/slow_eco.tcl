@@ -20,16 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 load_design 6_final.odb 1_synth.sdc
-set_thread_count $::env(NUM_CORES)
-source [file join [file dirname [info script]] keep.tcl]
-
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FASTROUTE_TCL)
-if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
-  source $::env(GRT_LAYERS_TCL)
-}
+eco_load_timing
 global_route -start_incremental
 read_spef $::env(RESULTS_DIR)/6_final.spef
 eco_figures before
