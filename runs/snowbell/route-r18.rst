@@ -26,14 +26,14 @@ script outside the flow (OpenSTA in OpenROAD, the slow corner alone, the
 level's SDC, propagated clocks), on the database before the stage
 (``r18_5_1_grt_before_eco.odb``) and after it:
 
-=================================  ==================  ==================
-Slow corner, setup                 before the stage    after the stage
-=================================  ==================  ==================
-placement parasitics, worst        +4.6 ps             -48.9 ps
-placement parasitics, endpoints    0                   17
-global-route parasitics, worst     -19.3 ps (flow)     -254.5 ps
-global-route parasitics, endpoints 92 (flow)           394
-=================================  ==================  ==================
+====================================  ==================  ==================
+Slow corner, setup                    before the stage    after the stage
+====================================  ==================  ==================
+placement parasitics, worst           +4.6 ps             -48.9 ps
+placement parasitics, endpoints       0                   17
+global-route parasitics, worst        -19.3 ps (flow)     -254.5 ps
+global-route parasitics, endpoints    92 (flow)           394
+====================================  ==================  ==================
 
 All 17 endpoints on placement parasitics are ``u_regs/response_data``
 flops. The stage had put an ``HB4xp67_ASAP7_75t_R`` (45 ps at FF, 106 ps
@@ -169,6 +169,62 @@ Causes, as far as they have been read:
   eight endpoints behind the input ``eg_credit``.
 - clocks: ``pclk`` leaf pins in ``u_regs`` at up to 210 ps of slew at TT.
 
+After the run
+-------------
+
+Two changes, each judged again on the same database with ``--only``:
+
+- ``signoff/snowbell.toml`` got ``[[crossing]]`` entries for the APB
+  bridge's handshake (``synchroniser`` on ``u_regs.request`` and
+  ``u_regs.ack``, ``qualified`` on the held request and response words),
+  for the core reset read on ``pclk``, for the resets in shift, and
+  ``other`` for ``rst_n`` into the partitions (whose own synchronizers the
+  partition's run judges). ``--only crossings``: 10 of 12 items passed, the
+  two left being the partition outputs without arcs.
+- ``sdc/carrier_views.sdc`` now declares ``core`` alone, and the
+  partition's views were written again from carrier run 7's routed
+  database (``make carrier-views``): 923 of 949 pins have arcs against
+  ``clk_core`` in the slow view, where 210 had any before.
+  ``--only crossings,constrained,exceptions,slack -j 4 --out
+  build/signoff/snowbell-views``:
+
+  .. code-block:: text
+
+     FAIL  crossings    12 of 13 items passed, 255 s
+           fail pending/*: nothing fails under the pending row snowbell:crossings: remove the row
+     FAIL  slack        35 of 42 items passed, 1000 s
+           fail hold/func/SS: -0.32683 ns (at least 0), in1_data[37] to u_carrier1/in_data[37];
+                364 of 29901 endpoints miss, by 109.4 ns in all
+           fail hold/func/TT: -0.25401 ns (at least 0), in1_data[1] to u_carrier1/in_data[1]; ...
+           fail setup/func/SS: -0.077349 ns (at least 0), u_carrier1/relay_out_cfg_ack to
+                u_regs/response_data[11]$_DFFE_PP_/D; 131 of 29906 endpoints miss
+           fail hold/func/FF: -0.21788 ns (at least 0), in1_data[1] to u_carrier1/in_data[1];
+                372 of 29901 endpoints miss, by 74.78 ns in all
+
+  .. code-block:: text
+
+     FAIL  constrained  19 of 20 items passed, 3360 s
+           fail pending/endpoints/*Top: nothing fails under the pending row ...: remove the row
+     OPEN  exceptions   2 of 3 items passed, 3360 s
+           fail paths: 6 of 21 exceptions match no path in any mode: set_multicycle_path at
+                sdc/snowbell_partitions.sdc:18, ...:20, ...:24, ...:26, ...:30 and 1 more
+           note: not proved here, and so in need of the project's proof or assertion: the
+                multicycle paths ... at sdc/snowbell_partitions.sdc:36, sdc/snowbell_partitions.sdc:38
+
+  So constrained passes (its one failure was a malformed pending row,
+  since mended and the row removed), and 6 multicycles through partition
+  pins still match no path, for a reason not yet read.
+
+  Crossings pass whole. The ingress ports now meet their registers, and
+  miss hold at every corner, as the flat run does (-272.1 ps at SS there).
+  The cause is in ``sdc/snowbell_ingress_clock.sdc``: it gives the
+  virtual ``d4`` the arrival at the partitions' ``clk_core`` pins as its
+  latency, while the ingress registers sit behind the partition's own tree
+  (about 420 ps more at SS, carrier run 7's clock report), and port
+  budgets count from the mean clock arrival at the registers. So the
+  ports' launch stands about 400 ps early against their registers. The
+  latency needs the partition's insertion at each corner; not done yet.
+
 Own checks on the same database (``make own-checks`` commands, outputs in
 ``build/signoff/own``):
 
@@ -195,11 +251,9 @@ Own checks on the same database (``make own-checks`` commands, outputs in
        pclk           4972.0          0.0       0        11.6          0.0       0
 
   The d4 hold misses are all input ports ``in*_data`` and ``in*_harq`` to
-  the partitions' ingress flops. The flat run leaves out
-  ``snowbell_partitions.sdc`` and defines ``d4`` on the partitions'
-  roots; whether the ports' budgets then stand against the clock that they
-  assume has not been read, so these figures are not yet a finding about
-  the layout.
+  the partitions' ingress flops: the ingress clock's latency in the SDC
+  (see "After the run" above), which sign-off reads the same once the
+  views carry arcs on those pins.
 - The flat clock hand-off report in the same run: insertion at ``core``
   register clock pins of both levels 535.8 min, 584.9 mean, 673.8 max
   against 595 ps (missed at the latest pins); skew core 137.9, d2 121.1,
@@ -266,17 +320,25 @@ endpoint, the link table's clock-gate enable
 output ``u_clocks/u_sync_core/stages[1]`` and crosses from ``core`` into
 ``d2`` with one core period, and buffering its drivers failed
 (RSZ-0075). The routed patch is the weak point: the router's first pass
-over the patched block read ROUTE_PASS0 violations and took 45 minutes at 8
+over the patched block read 22,983 violations and took 45 minutes at 8
 threads, about as long as a first pass of the whole top, since the 1 um
 neighbourhood of 187 scattered cells reaches 6,379 nets.
 
-ROUTE_RESULT
+Pass 1 read 3,109 violations (54 min). In pass 2, at 2,348, the router
+stopped on DRT-1231 (``u_crossbar/g_source[1].g_entry[3].word[17]$_DFF_P_/D``
+has no access point); the stage took that net's wires off as it should
+(FLW-0946) and started the router again from its first pass, and it was
+stopped there at landing (log kept as
+``build/lead/r18_6_0_slow_eco_stopped.log``, not committed). So the patch
+is in no measured figure, and the fast-corner stage on the routed block
+has not run on the top. Run after detailed routing, the slow stage's
+patch is nearly a second detailed routing; the stage belongs at global
+routing, beside the fast-corner stage, where the patch costs a global
+route.
 
 Open
 ====
 
-- A partition view with arcs on its ``d2`` and ``d4`` pins, so that the
-  top's sign-off times them (crossings, constrained, exceptions).
 - The 12 rail shorts at the SRAMs' top edges: the macros a row lower or a
   halo for the rail cut, from the floorplan.
 - Setup at SS: the link table's clock-gate enables at -21.3 ps after the
@@ -288,7 +350,10 @@ Open
   routing, at global routing, where the fast-corner stage already runs.
 - Hold at FF behind ``eg_credit`` (-8.1 ps), ``pclk`` leaf slew at TT,
   and slew at SS (186 pins before the slow-corner stage).
-- The flat run's ``d4`` hold at the ingress ports (-272.1 ps at SS),
-  whose cause has not been read, and its clock report's misses (core
-  insertion at the latest pins, skew over 100 ps in three domains).
+- The ingress clock's latency in ``sdc/snowbell_ingress_clock.sdc``: the
+  partition's own tree at each corner, so that the ingress ports' hold
+  (-326.8 ps at SS in sign-off, -272.1 ps in the flat run) counts from
+  their registers' clock.
+- The flat clock report's misses (core insertion at the latest pins, skew
+  over 100 ps in three domains).
 - A reference row for the top in runs/signoff.csv (``--record``).

@@ -32,13 +32,13 @@ taken to GDS, and `signoff run` has run whole on it once: **SIGNOFF FAIL**,
 22 checks passed (among them DRC on the tool's sample of windows, LVS,
 IR drop, power, gate-level simulation, the equivalence and RTL proofs and
 the mutants) and eight failed: crossings, constrained and exceptions
-(mostly because the partition's Liberty view has no arcs on its `d2` and
-`d4` pins), routing (12 shorts of an M2 rail to the SRAMs' obstructions),
+(mostly because the partition's Liberty view had no arcs on its `d2` and
+`d4` pins, since mended in the view's constraints), routing (12 shorts of an M2 rail to the SRAMs' obstructions),
 slack (setup -77.3 ps at SS, hold -8.1 ps at FF), electrical (slew),
 clocks (`pclk` leaf slew at TT) and record. The figures are from the
 routed database before the ECO stages on the routed block: the new
 slow-corner stage (`flow/common/slow_eco.tcl`) took setup from -77.3 to
--21.3 ps before its routed patch, which had not ended at landing, and the
+-21.3 ps before its routed patch, which did not end before landing, and the
 fast-corner stage on the routed block has not run on the top. Each failing
 item has a row in `signoff/pending`.
 
@@ -72,7 +72,7 @@ another corner is named.
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
 | Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 8 (707,674 um); 12 shorts of the M2 VDD rail to the SRAMs' obstructions (miss); DRC and LVS passed | top run 18, sign-off | c034122 |
 | Top setup and hold, sign-off | 0 or better | setup -77.3 ps (SS, 131 endpoints), hold -8.1 ps (FF, 8 endpoints), before the ECO stages on the routed block (miss) | top run 18, sign-off | c034122 |
-| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, cause not yet read (miss) | `scripts/flat_timing.tcl`, top run 18 | 7199731 |
+| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, from the ingress clock's latency in the SDC (miss) | `scripts/flat_timing.tcl`, top run 18 | 7199731 |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
 | Top SLVT share | at most 28% | 17.2% of 52,183 cells | `scripts/vt_utilization.tcl`, top run 18 | c034122 |
 | Top power | no target | 87.9 mW on the workload at TT | top run 18, sign-off | c034122 |
@@ -100,12 +100,21 @@ Open, with the figures in `signoff/pending`:
 - Top run 18's sign-off run fails eight checks, each with a row in
   `signoff/pending` (`runs/snowbell/route-r18.rst`):
   - crossings, constrained and exceptions: the partition's Liberty view
-    from `write_timing_model` has no arcs on pins whose registers sit on
+    from `write_timing_model` had no arcs on pins whose registers sit on
     `d2` or `d4`, so those outputs read as asynchronous, 1,060 top
-    endpoints are unconstrained and the multicycles through those pins
-    match nothing. The fix is a view with those arcs; until then only the
-    flat run times them. The APB handshake's and the resets' crossing
-    entries were missing and have been added.
+    endpoints were unconstrained and the multicycles through those pins
+    matched nothing. The views are now written with `core` alone
+    (`sdc/carrier_views.sdc`), which gives 923 of 949 pins their arcs, and
+    the APB handshake's and the resets' crossing entries have been added:
+    crossings and constrained then pass on the same database (`--only`),
+    and 6 of the 21 exceptions (multicycles through partition pins) still
+    match no path, for a reason not yet read.
+  - hold at the ingress ports: with those views, hold misses at every
+    corner (-326.8 ps at SS, -217.9 ps at FF, about 370 endpoints) from
+    `in*_data` to the partitions, as the flat run reads too.
+    `sdc/snowbell_ingress_clock.sdc` gives the virtual `d4` the arrival at
+    the partitions' clock pins, without their own tree (about 420 ps),
+    while port budgets count from the clock at the registers.
   - routing: 12 shorts of the M2 VDD follow-pin rail at y 95.035 um to the
     obstruction of each SRAM and regfile, whose top edges lie on that
     rail; the floorplan needs them a row lower or a halo.
@@ -118,14 +127,16 @@ Open, with the figures in `signoff/pending`:
 - The new slow-corner ECO stage on the routed block took setup to -21.3 ps
   (slew misses 186 to 8) before routing its patch; the link table's
   clock-gate enables at -21.3 ps are left, and `repair_timing` could not
-  buffer their drivers. Its patch reaches 6,379 nets and its routing had
-  not ended at landing; the fast-corner stage on the routed block, now
-  guarded against taking setup back at SS, has not run on the top.
+  buffer their drivers. Its patch reaches 6,379 nets: the router stood at
+  3,109 violations after its second pass, then met a pin without access
+  (DRT-1231), started again and was stopped at landing, so the patch is in
+  no figure. The fast-corner stage on the routed block, now guarded
+  against taking setup back at SS, has not run on the top. The slow stage
+  belongs at global routing, beside the fast one.
 - Flat timing (both levels, func, SS) reads setup -79.7 ps (core) and
   -26.1 ps (d2), and hold -272.1 ps at SS and -179.5 ps at FF on 732
-  paths from the ingress ports to the partitions' `d4` flops, whose cause
-  (the flat run's `d4` definition against the ports' budgets, or the
-  layout) has not been read. Its clock report puts `core` insertion at
+  paths from the ingress ports to the partitions' `d4` flops, the
+  ingress budgets' latency above. Its clock report puts `core` insertion at
   535.8 to 673.8 ps (mean 584.9) against 595, and skew at 137.9 (core),
   121.1 (d2) and 134.2 ps (pclk) against 100.
 - Partition hold at FF passes by 1.9 ps alone (carrier run 7), whose
@@ -162,7 +173,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (about 5 min on 3fb0e0a, fresh clone, bare environment, niced beside the top's 8-thread fast-corner stage)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (passed on e4b36e8 from a fresh clone, bare environment, in about 17 min niced beside an 8-thread ECO stage and a 4-job sign-off run; about 5 min alone on 3fb0e0a)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
