@@ -95,6 +95,12 @@ its mutation draw (30 of 30 with `tb/carrier_tb.sv`), and its slew at the
 fast corner, through a routed ECO round that splits the slow net and keeps
 5 ps of hold margin (run 6, FF +2.7 ps).
 
+Closed since top run 18's sign-off run: the partition's Liberty views carry
+arcs on the pins of its divided clocks (923 of 949 pins against 210;
+`sdc/carrier_views.sdc`, commit e4b36e8), and with the new crossing
+entries the top's crossings and constrained checks pass on run 18's
+routed database (`runs/snowbell/route-r18.rst`).
+
 Open, with the figures in `signoff/pending`:
 
 - Top run 18's sign-off run fails eight checks, each with a row in
