@@ -70,7 +70,8 @@ carrier-final: carrier-route
 
 # Hand-off views
 # LEF, GDS, netlist, SPEF, scan chains and one Liberty file a corner, each
-# corner in a session of its own.
+# corner in a session of its own. The partition's d4 insertion at each
+# corner goes into sdc/snowbell_carrier_d4.sdc, which is committed.
 CARRIER_VIEWS = $(CARRIER_WORK)/views
 
 carrier-views:
@@ -81,8 +82,10 @@ carrier-views:
 	  libs=$$(cd /tmp && $(CARRIER_FLOW) -s print-$${corner#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //'); \
 	  CARRIER_DB=$(CARRIER_RESULTS)/6_final.odb CARRIER_SPEF=$(CARRIER_RESULTS)/6_final.spef \
 	    CORNER_NAME=$${corner%:*} CORNER_LIBS="$$libs" LIB_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}.lib \
+	    INSERTION_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}_d4.tcl \
 	    openroad -no_init -exit flow/carrier/views.tcl || exit 1; \
 	done
+	python3 flow/carrier/insertion_table.py $(CARRIER_VIEWS) sdc/snowbell_carrier_d4.sdc
 	cp $(CARRIER_RESULTS)/6_final.gds $(CARRIER_VIEWS)/carrier.gds
 	cp $(CARRIER_RESULTS)/6_final.v $(CARRIER_VIEWS)/carrier.v
 	cp $(CARRIER_RESULTS)/6_final.spef $(CARRIER_VIEWS)/carrier.spef

@@ -226,19 +226,25 @@ if { $unannotated } {
 # clk_core, while the flat netlist shows the d2 and d4 registers behind
 # those pins, and the multicycles would hide their real failures.
 # snowbell_ingress_clock.sdc gives the virtual d4 the arrival at the
-# partitions' clk_core pins, which are no leaf pins here, and d4 is made on
-# the partitions' own roots below instead.
+# partitions' clk_core pins plus the partition's mean d4 insertion, both
+# read through the partition's Liberty view. Here d4 is made on the
+# partitions' own roots instead (flat_ingress_clock below), and the ingress
+# ports count from the register nearest its mean arrival.
 set abstract_only {snowbell_partitions.sdc snowbell_ingress_clock.sdc}
+set replaced {snowbell_ingress_clock.sdc flat_ingress_clock}
 set dropped {}
 proc flat_constraints {file} {
-  global abstract_only dropped
+  global abstract_only dropped replaced
   set channel [open $file]
   set text [read $channel]
   close $channel
   set lines {}
   foreach line [split $text "\n"] {
     if { [regexp {^\s*source\s+(sdc/\S+)\s*$} $line -> part] } {
-      if { [file tail $part] in $abstract_only } {
+      if { [dict exists $replaced [file tail $part]] } {
+        lappend dropped [file tail $part]
+        lappend lines [dict get $replaced [file tail $part]]
+      } elseif { [file tail $part] in $abstract_only } {
         lappend dropped [file tail $part]
       } else {
         lappend lines [flat_constraints $part]
@@ -256,29 +262,41 @@ proc flat_constraints {file} {
   }
   return [join $lines "\n"]
 }
-set ::clock_tree_built 1
-if { [catch { eval [flat_constraints $mode_sdc] } error] } {
-  stop "cannot read $mode_sdc: $error"
-}
-
 # Partition clocks
 # The top's d2 pattern also finds the partitions' divider ICGs in the flat
 # netlist, and its rising edges are those of carrier_clocks.sdc. The top's d4
 # is virtual and stands for the decoder's clock, so it is made again on the
-# partitions' own d4 roots, as the partition's SDC does for the mode. The
-# top's uncertainty and port delays on d4 are kept.
+# partitions' own d4 roots, as the partition's SDC does for the mode, where
+# the top's SDC sources snowbell_ingress_clock.sdc. The top's uncertainty on
+# d4 is kept, and its port delays on d4 count from at_d4: the register
+# nearest the mean d4 arrival, as in the partition's own budgets.
+proc flat_ingress_clock {} {
+  global partitions mode
+  set d4_roots [get_pins -hierarchical */u_gate_d4/u_icg/GCLK]
+  if { [llength $d4_roots] != [llength $partitions] } {
+    stop "found [llength $d4_roots] d4 divider ICGs for [llength $partitions] partitions"
+  }
+  set d4_divide [dict get {func 4 shift 1} $mode]
+  create_generated_clock -name d4 -source [get_ports clk_core] -master_clock core -divide_by $d4_divide $d4_roots
+  uplevel #0 {set at_d4 [at_mean_arrival d4]}
+  if { [llength $::at_d4] != 4 } {
+    stop "d4 reaches no partition register: at_mean_arrival gave '$::at_d4'"
+  }
+}
+set ::clock_tree_built 1
+if { [catch { eval [flat_constraints $mode_sdc] } error] } {
+  stop "cannot read $mode_sdc: $error"
+}
+if { "snowbell_ingress_clock.sdc" ni $dropped } {
+  stop "$mode_sdc does not source snowbell_ingress_clock.sdc, so d4 was not made on the partitions' roots"
+}
+
 set d2_sources [lmap pin [get_property [get_clocks d2] sources] {get_full_name $pin}]
 foreach instance $partitions {
   if { "$instance/u_clocks/u_gate_d2/u_icg/GCLK" ni $d2_sources } {
     stop "d2 does not reach $instance/u_clocks/u_gate_d2/u_icg/GCLK"
   }
 }
-set d4_roots [get_pins -hierarchical */u_gate_d4/u_icg/GCLK]
-if { [llength $d4_roots] != [llength $partitions] } {
-  stop "found [llength $d4_roots] d4 divider ICGs for [llength $partitions] partitions"
-}
-set d4_divide [dict get {func 4 shift 1} $mode]
-create_generated_clock -name d4 -source [get_ports clk_core] -master_clock core -divide_by $d4_divide $d4_roots
 foreach clock [all_clocks] {
   if { ![get_property $clock is_virtual] } {
     set_propagated_clock $clock

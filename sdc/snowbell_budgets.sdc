@@ -8,13 +8,14 @@ set at_pclk [at_mean_arrival pclk]
 
 # Ingress, south edge
 # d4 is virtual at the top, so these ports count from its edge, which
-# follows the partitions' clock pins once the tree is built.
+# follows the partition's registers behind their clock pins once the tree
+# is built (sdc/snowbell_ingress_clock.sdc).
 source sdc/snowbell_ingress_clock.sdc
 set ingress [get_ports in* -filter "direction == input"]
-set_input_delay -clock d4 -max 1800 $ingress
-set_input_delay -clock d4 -min 0 $ingress
-set_output_delay -clock d4 -max 1900 [get_ports in*_ready]
-set_output_delay -clock d4 -min 0 [get_ports in*_ready]
+set_input_delay {*}$at_d4 -max 1800 $ingress
+set_input_delay {*}$at_d4 -min 0 $ingress
+set_output_delay {*}$at_d4 -max 1900 [get_ports in*_ready]
+set_output_delay {*}$at_d4 -min 0 [get_ports in*_ready]
 
 # CE and segment ports, south edge
 set pushed [get_ports {ce* seg*}]

@@ -1,13 +1,38 @@
 # Latency of the virtual ingress clock (ps)
 # No top register runs on d4. The ingress registers sit inside the
-# partitions, behind the top's core trunk, which brings their clk_core pins
-# about 240 ps after the clock port. Once the tree is built, d4 takes the
-# early and late core arrival at those pins as its latency, so the ingress
-# ports count from the partitions' clock as every other port counts from
-# the clock of its own registers. An ideal d4 would ask for about 230 ps of
-# hold delay on every ingress bit and take as much from in_ready's setup.
-# Before the tree both clocks are ideal and nothing is set.
+# partitions, behind the top's core trunk and then the partition's own d4
+# tree. Every port budget counts from the mean clock arrival at the
+# registers of its clock, as the partition's own ingress budget does, so
+# once the tree is built d4 takes as its latency the early and late core
+# arrival at the partitions' clk_core pins plus the partition's mean d4
+# insertion behind that pin (sdc/snowbell_carrier_d4.sdc, written with the
+# partition's views for each Liberty view). The partition's Liberty view
+# times in_* against clk_core with that insertion inside its arcs, so
+# without it the ports would count from a clock about 360 ps (SS) ahead of
+# the registers that capture them (top run 18: hold -326.8 ps at SS on the
+# ingress ports). An ideal d4 would ask for about 230 ps of hold delay on
+# every ingress bit and take as much from in_ready's setup. Before the tree
+# both clocks are ideal and nothing is set.
+#
+# The budgets name the clock through at_d4, as the partition's do.
+set at_d4 [list -clock d4]
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  source sdc/snowbell_carrier_d4.sdc
+  # The loaded partition view: carrier_<view> from the hand-off views, or
+  # the provisional abstract (library carrier), whose arcs come from the
+  # partition's budgets and hold no tree
+  set carrier_libs [lsort -unique [lmap lib [get_libs -quiet carrier*] {get_name $lib}]]
+  if { [llength $carrier_libs] != 1 } {
+    error "snowbell_ingress_clock.sdc: expected one partition view, found: $carrier_libs"
+  }
+  set carrier_lib [lindex $carrier_libs 0]
+  if { $carrier_lib eq "carrier" } {
+    set d4_insertion 0.0
+  } elseif { [info exists carrier_d4_insertion($carrier_lib)] } {
+    set d4_insertion $carrier_d4_insertion($carrier_lib)
+  } else {
+    error "snowbell_ingress_clock.sdc: no d4 insertion for the partition view $carrier_lib in sdc/snowbell_carrier_d4.sdc"
+  }
   set_propagated_clock [get_clocks core]
   sta::worst_slack_cmd max
   set partition_clock_pins [get_pins u_carrier*/clk_core]
@@ -25,6 +50,9 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
       $paths finish
     }
   }
-  set_clock_latency -min [tcl::mathfunc::min {*}$early] [get_clocks d4]
-  set_clock_latency -max [tcl::mathfunc::max {*}$late] [get_clocks d4]
+  if { ![llength $early] || ![llength $late] } {
+    error "snowbell_ingress_clock.sdc: no core arrival at the partitions' clk_core pins"
+  }
+  set_clock_latency -min [expr {[tcl::mathfunc::min {*}$early] + $d4_insertion}] [get_clocks d4]
+  set_clock_latency -max [expr {[tcl::mathfunc::max {*}$late] + $d4_insertion}] [get_clocks d4]
 }

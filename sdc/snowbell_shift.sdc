@@ -47,10 +47,10 @@ set pclk_in [concat [get_ports apb_* -filter "direction == input"] [get_ports {s
 set pclk_out [concat [get_ports apb_* -filter "direction == output"] [get_ports {scan_out[19]}]]
 
 source sdc/snowbell_ingress_clock.sdc
-set_input_delay -clock d4 -max 3000 $d4_in
-set_input_delay -clock d4 -min 0 $d4_in
-set_output_delay -clock d4 -max 3000 $d4_out
-set_output_delay -clock d4 -min 0 $d4_out
+set_input_delay {*}$at_d4 -max 3000 $d4_in
+set_input_delay {*}$at_d4 -min 0 $d4_in
+set_output_delay {*}$at_d4 -max 3000 $d4_out
+set_output_delay {*}$at_d4 -min 0 $d4_out
 set_input_delay {*}$at_d2 -max 3000 $d2_in
 set_input_delay {*}$at_d2 -min 0 $d2_in
 set_output_delay {*}$at_d2 -max 3000 $d2_out

@@ -1,9 +1,9 @@
-# Setup repair at the slow corner on the routed database
+# Setup repair at the slow corner
 # The flow's repairs end at global routing, and the fast-corner stage
 # (flow/common/fast_eco.tcl) sees only the fast corner. On top run 18 its
 # hold cells in front of the register file's response flops took their
 # setup at SS from +93 to -49 ps (placement parasitics). This stage loads
-# the slow corner alone with the routed block's extracted parasitics, and:
+# the slow corner alone and:
 #   0. repairs slew and capacitance at SS, as the fast stage does at FF;
 #   1. makes the hold cells in front of each endpoint that misses setup
 #      faster, one size at a time, down to a plain buffer, so that the
@@ -11,18 +11,52 @@
 #   2. repairs what is left with repair_timing (sizing and buffering; no pin
 #      swap, cloning or buffer removal, whose changes the routed patch below
 #      would not see);
-#   3. places the changed cells, routes their nets and their neighbours'
-#      again, and writes 6_1_fill.odb, from which the flow's final report
-#      follows;
+#   3. places the changed cells and routes them (see ECO_STAGE);
 #   4. writes the setup guard (ECO_SETUP_GUARD) that the fast-corner stage
 #      reads, so that its hold repair does not take back what this stage
 #      gained (flow/common/eco_common.tcl).
+# ECO_STAGE says where it runs, as for the fast stage:
+#   grt    on the globally routed database, ahead of the fast stage: the
+#          design is routed globally, repaired on those parasitics, and
+#          routed globally again; 5_1_grt.odb is written back
+#   route  on the routed database with its extracted parasitics: the
+#          changed nets and their neighbours' are routed again and
+#          6_1_fill.odb is written. On top run 18 this patch reached 6,379
+#          nets and cost as much as a whole detailed route, so the top runs
+#          the stage at global routing first.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
-load_design 6_final.odb 1_synth.sdc
-eco_load_timing
-global_route -start_incremental
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set stage [expr { [info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route" }]
+if { $stage ni {grt route} } {
+  utl::error FLW 990 "eco: ECO_STAGE is $stage, not grt or route"
+}
+
+# Global routing of the whole design, and its parasitics. Returns 0 when the
+# router fails.
+proc eco_slow_global_route {} {
+  source [file join $::eco_common_dir supply_connect.tcl]
+  pin_access
+  if { [catch { global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_slow_eco.rpt \
+                  {*}$::env(GLOBAL_ROUTE_ARGS) } message] } {
+    utl::warn FLW 991 "eco: global routing failed: $message"
+    return 0
+  }
+  estimate_parasitics -global_routing
+  return 1
+}
+
+if { $stage eq "route" } {
+  load_design 6_final.odb 1_synth.sdc
+  eco_load_timing
+  global_route -start_incremental
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  load_design 5_1_grt.odb 1_synth.sdc
+  eco_load_timing
+  if { ![eco_slow_global_route] } {
+    utl::error FLW 992 "eco: global routing of the loaded database failed"
+  }
+}
 eco_figures before
 report_checks -path_delay max -group_path_count 5 -format end
 # The guard of the block as the flow left it; written again below if the
@@ -112,7 +146,9 @@ proc eco_relieve_hold_cells { cells } {
   utl::info FLW 989 "eco: $swapped hold cells made faster in front of $endpoints endpoints"
 }
 
-remove_fillers
+if { $stage eq "route" } {
+  remove_fillers
+}
 set_dont_use $::env(DONT_USE_CELLS)
 keep_instances 1
 set masters [eco_masters]
@@ -132,6 +168,17 @@ if { [llength $changed] == 0 } {
   utl::info FLW 947 "eco: no cell changed"
   exit
 }
-if { [eco_route_changed $changed] } {
-  eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+if { $stage eq "route" } {
+  if { [eco_route_changed $changed] } {
+    eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+  }
+  exit
 }
+# At global routing the changed cells' nets are routed with the rest, and
+# the guard is written from the new route's parasitics.
+if { ![eco_slow_global_route] } {
+  utl::error FLW 993 "eco: global routing after the repair failed; 5_1_grt.odb and the guard are left as they were"
+}
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+eco_figures "after global routing again"
+eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)

@@ -70,7 +70,12 @@ export MAX_ROUTING_LAYER = M7
 # Its default halo would make a partition taller than the core.
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0
+# The partitions' and the SRAMs' north and south edges lie on row
+# boundaries, so the rows that touch them would draw their followpin rails
+# half over the blocks' M1 and M2 obstructions (top run 18: 12 shorts of the
+# VDD rail at y 95.04 um). One row is cut off each such edge, and the
+# blocks' grids in flow/snowbell/pdn.tcl take the rails there away.
+export MACRO_ROWS_HALO_Y = 0.27
 export POST_FLOORPLAN_TCL = $(SNOWBELL_ROOT)/flow/snowbell/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/macros.tcl
 export TAPCELL_TCL = $(SNOWBELL_ROOT)/flow/common/tapcell.tcl
@@ -146,6 +151,11 @@ export TNS_END_PERCENT = 10
 # together at the roots, and hands over to the common repair with the
 # level's SDC read again.
 export PRE_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_trunk.tcl
+# Registers of these clocks that stand farther than CTS_GATHER_SPAN um from
+# the rest of their clock's sinks are moved to them before the tree is built
+# (flow/snowbell/cts_trunk.tcl, Outlying sinks).
+export CTS_GATHER_CLOCKS = pclk
+export CTS_GATHER_SPAN = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell.sdc

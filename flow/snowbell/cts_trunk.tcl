@@ -204,6 +204,58 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "trunk: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
 
+# Outlying sinks
+# The tree builder spreads its H-tree over the bounding box of a clock's
+# sinks. On top run 18 the placer put pclk's reset synchronizer next to the
+# presetn port on the east edge, 150 um from the 84 other pclk registers at
+# the east end of the top region, so the pclk tree's centre and buffers sat
+# in the channel between carriers 2 and 3, and its leaf nets ran 70 to 80 um
+# back over carrier 2 (leaf slew 210 ps at TT against sign-off's 60). For
+# each clock in CTS_GATHER_CLOCKS, the registers farther than
+# CTS_GATHER_SPAN um (Manhattan) from the median of its sinks are moved to
+# that median before the tree is built, and the placement is legalized
+# again. Their data and reset nets get longer; repair buffers them.
+proc gather_outlying_sinks {clock_name span} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+  if { [llength $insts] < 3 } {
+    utl::error FLW 955 "gather: $clock_name reaches [llength $insts] registers"
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
+  set limit [ord::microns_to_dbu $span]
+  set moved 0
+  foreach inst $insts x $xs y $ys {
+    if { abs($x - $median_x) + abs($y - $median_y) > $limit } {
+      utl::info FLW 956 [format "gather: %s moved from (%.1f, %.1f) to the %s sinks' median (%.1f, %.1f)" \
+        [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock_name \
+        [ord::dbu_to_microns $median_x] [ord::dbu_to_microns $median_y]]
+      $inst setLocation $median_x $median_y
+      incr moved
+    }
+  }
+  return $moved
+}
+set gathered 0
+foreach clock_name $::env(CTS_GATHER_CLOCKS) {
+  incr gathered [gather_outlying_sinks $clock_name $::env(CTS_GATHER_SPAN)]
+}
+if { $gathered } {
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  utl::info FLW 957 "gather: $gathered registers moved and the placement legalized"
+}
+
 # Tree roots
 # Below clk_core the tree builder would buffer the trunk again and stop at
 # the kept core root (ODB-0370). For the build, core starts at the core

@@ -49,10 +49,20 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# Block edges
+# A followpin rail on a row boundary that is also a block's north or south
+# edge lies half over the block's M1 and M2 obstructions (top run 18: 12
+# shorts at y 95.04 um). The rows that touch those edges are cut
+# (MACRO_ROWS_HALO_Y, one row), and a halo of 0.1 um above and below each
+# block takes the top grid's rails there away. It stays under the 0.27 um
+# row, so the next rail out, which powers the first whole row, is kept.
+set block_halo {0 0.1 0 0.1}
+
 # Partitions
 # Their supply pins are the M6 straps of their own grid, reached from the
 # M7 straps above.
-define_pdn_grid -name partitions -macro -cells carrier -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells carrier -voltage_domains CORE \
+  -halo $block_halo -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
@@ -60,7 +70,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # 8.36 um wide, so the straps over the macros repeat every 2.16 um to give
 # every rail several vias.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
-  -halo {0 0 0 0} -grid_over_boundary
+  -halo $block_halo -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
