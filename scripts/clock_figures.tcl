@@ -240,14 +240,19 @@ proc report_clock_figures {domains partition_pattern} {
   set missed 0
   puts ""
   puts "Insertion delay, late arrival at register clock pins (ps)"
-  puts [format "  %-6s %9s %8s %8s %8s %8s  %s" domain registers min mean max limit ""]
+  puts "  The limits hold at the partition flops; the other registers are shown"
+  puts "  on a line of their own, without a limit."
+  puts [format "  %-6s %-9s %9s %8s %8s %8s %8s  %s" domain registers count min mean max limit ""]
   foreach name $domains {
-    set values [lsort -real [lmap pin [dict get $domain_pins $name] {dict get $late $pin}]]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set partition_values [lmap pin [dict get $domain_pins $name] {
-      if { ![string match $partition_pattern $pin] } continue
-      dict get $late $pin
-    }]
+    set partition_values {}
+    set other_values {}
+    foreach pin [dict get $domain_pins $name] {
+      if { [string match $partition_pattern $pin] } {
+        lappend partition_values [dict get $late $pin]
+      } else {
+        lappend other_values [dict get $late $pin]
+      }
+    }
     set verdict ""
     set limit -
     if { [dict exists $insertion_limit $name] } {
@@ -261,8 +266,15 @@ proc report_clock_figures {domains partition_pattern} {
         set verdict ok
       }
     }
-    puts [format "  %-6s %9d %8.1f %8.1f %8.1f %8s  %s" $name [llength $values] \
-      [lindex $values 0] $mean [lindex $values end] $limit $verdict]
+    foreach {group values group_limit group_verdict} [list partition $partition_values $limit $verdict other $other_values - ""] {
+      if { [llength $values] == 0 } {
+        continue
+      }
+      set values [lsort -real $values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "  %-6s %-9s %9d %8.1f %8.1f %8.1f %8s  %s" $name $group [llength $values] \
+        [lindex $values 0] $mean [lindex $values end] $group_limit $group_verdict]
+    }
   }
   if { $macro_pins } {
     puts "  $macro_pins SRAM clock pins are left out"

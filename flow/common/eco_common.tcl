@@ -11,20 +11,28 @@ proc eco_figures { label } {
     $label $hold $setup $slews $caps]
 }
 
-# The level's timing as both ECO stages load it: the kept instances, the
-# level's SDC read again with the built tree, and the global router's layer
-# settings for the patch
+# What both ECO stages load ahead of the parasitics: the kept instances and
+# the global router's layer settings for the patch
 proc eco_load_timing {} {
   set_thread_count $::env(NUM_CORES)
   uplevel #0 [list source [file join $::eco_common_dir keep.tcl]]
-  set ::clock_tree_built 1
-  uplevel #0 [list source $::env(LEVEL_SDC)]
-  set_propagated_clock [all_clocks]
   uplevel #0 [list source $::env(FASTROUTE_TCL)]
   # The level's own layer adjustments, where it has them
   if { [info exists ::env(GRT_LAYERS_TCL)] && $::env(GRT_LAYERS_TCL) ne "" } {
     uplevel #0 [list source $::env(GRT_LAYERS_TCL)]
   }
+}
+
+# The level's SDC read again with the built tree, once the parasitics are
+# there. The top's SDC turns clock arrivals into numbers as it is read (the
+# virtual d4's latency, sdc/snowbell_ingress_clock.sdc), and read with no
+# parasitics it took the partitions' clock pins at 74 to 126 ps where the
+# tree brings them at about 200 ps (top run 19's slow stage read hold
+# -96.8 ps at the ingress ports from it).
+proc eco_read_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(LEVEL_SDC)]
+  set_propagated_clock [all_clocks]
 }
 
 # The highest N among instances named PREFIX<N>, so that a later round or

@@ -39,6 +39,7 @@ if { $stage eq "route" } {
   # whole design globally again at its end.
   estimate_parasitics -placement
 }
+eco_read_constraints
 
 eco_figures before
 # The slow corner's setup slack, where the slow-corner stage wrote it

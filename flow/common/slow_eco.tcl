@@ -57,6 +57,7 @@ if { $stage eq "route" } {
     utl::error FLW 992 "eco: global routing of the loaded database failed"
   }
 }
+eco_read_constraints
 eco_figures before
 report_checks -path_delay max -group_path_count 5 -format end
 # The guard of the block as the flow left it; written again below if the
