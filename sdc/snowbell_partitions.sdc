@@ -20,13 +20,19 @@ set partition_d4_in [get_pins -filter "direction == input" u_carrier*/in_*]
 # so a path launched at one of them has two core periods. Launch moves back
 # one core period. Only clk_core launches at these pins; the paths end at
 # the top's d2 registers and ports, and at the other partitions' relay pins,
-# which clk_core captures.
+# which clk_core captures. Assertions: the partition bench fails when any of
+# these outputs moves on a core edge that is not a d2 edge
+# (tb/carrier_tb.sv, "a d2 or d4 output changed on a core edge that is not
+# a d2 edge"), and the top bench fails when the ce, seg or eg ports, which
+# the partitions' and the top's d2 registers drive, do (tb/snowbell_tb.sv),
+# so both d2 clocks run in phase.
 set_multicycle_path 2 -setup -start -through $partition_d2_out -to [get_clocks {d2 core}]
 # Hold stays on the edge where the d2 data changes.
 set_multicycle_path 1 -hold -start -through $partition_d2_out -to [get_clocks {d2 core}]
 
 # The d2 registers that capture at the partition's pins take the top's d2
-# data on the second core edge after launch, not the first.
+# data on the second core edge after launch, not the first. The launches are
+# d2 registers, and the two d2 clocks run in phase (the assertions above).
 set partition_d2_launch [all_registers -clock d2]
 set_multicycle_path 2 -setup -end -from $partition_d2_launch -to $partition_d2_in
 # Hold stays on the launch edge.
@@ -34,7 +40,9 @@ set_multicycle_path 1 -hold -end -from $partition_d2_launch -to $partition_d2_in
 
 # The ingress registers behind in_* are on the partition's d4, in phase with
 # the decoder's, so the ports have four core periods. The ingress ports
-# are the only launches on d4.
+# are the only launches on d4. The benches' decoder drives them on d4 edges,
+# and the top bench's in_ready assertion below shows the partitions' d4 in
+# phase with it.
 set ingress_ports [get_ports in* -filter "direction == input"]
 set_multicycle_path 4 -setup -end -from $ingress_ports -to $partition_d4_in
 # Hold stays on the launch edge.

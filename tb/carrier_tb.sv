@@ -169,8 +169,8 @@ module carrier_tb;
   bit s_relay_out_cfg_ack;
   bit [31:0] s_relay_out_cfg_rdata;
 
-  logic [142:0] output_signature;
-  logic [142:0] previous_outputs;
+  logic [442:0] output_signature;
+  logic [442:0] previous_outputs;
   int rst_high_cycles = 0;
   bit last_edge_d2 = 0;
   int phase_errors = 0;
@@ -214,7 +214,8 @@ module carrier_tb;
     output_signature = {ce_valid, ce_type, ce_data, ce_slot,
                         seg_valid, seg_first, seg_last, seg_data, seg_bytes, seg_lcid,
                         line_valid, line_first, line_last, line_bytes, line_length, line_bearer, line_sn, line_sn18,
-                        line_forwarded, relay_out_line_valid, relay_in_line_credit, in_ready};
+                        line_forwarded, line_data, relay_out_line_valid, relay_out_fields,
+                        relay_in_line_credit, in_ready};
     if (rst_n && rst_high_cycles >= 16) begin
       if ($isunknown(output_signature) || $isunknown(cfg_ack) || $isunknown(relay_out_cfg_ack) ||
           $isunknown(relay_in_cfg_valid))

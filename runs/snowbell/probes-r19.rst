@@ -114,3 +114,27 @@ um) and its leaf nets ran 70 to 80 um back over carrier 2.
 (40 um) from its clock's median sink to that median before the tree. In
 top run 19 it moved those two flops to (439.0, 64.8) um, and the pclk
 sink box became 7.5 by 53 um.
+
+Exceptions check on the rewritten multicycles
+=============================================
+
+``signoff run`` with ``--only exceptions`` on top run 18's routed database
+and this commit's SDC (a copy of ``signoff/snowbell.toml`` whose files
+named run 18's folder, not committed; out folder
+``build/signoff/r18-exceptions``): exceptions PASS, 0 of 21 without a
+reason, 0 of 21 matching no path, no blanket; 8,068 excepted endpoints
+(4,532 before). Its note now names the eight partition multicycles as in
+need of the project's proof or assertion. ``sdc/snowbell_partitions.sdc``
+cites, for each, the bench assertion that holds it:
+
+- the partition bench's "a d2 or d4 output changed on a core edge that is
+  not a d2 edge" (``tb/carrier_tb.sv``), now over every d2 output: the
+  line data and the relay output fields were added to its signature (443
+  bits, from 143). ``+test=lines`` with seeds 1 and 2 passes with the
+  wider signature; with the relay output registers of
+  ``rtl/line_relay.v`` clocked on ``clk`` in a copy of the RTL, seed 1
+  fails with that message at 96.6 ns and on;
+- the top bench's "ce, seg or eg output changed on a core edge that is not
+  a d2 edge" and "in_ready changed on a core edge that is not a d4 edge"
+  (``tb/snowbell_tb.sv``), which hold the partitions' d2 and d4 in phase
+  with the top's and the bench's.
