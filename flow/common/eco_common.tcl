@@ -35,6 +35,20 @@ proc eco_read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# The parts of the level's SDC that turn clock arrivals into numbers
+# (ECO_ARRIVAL_SDC), read again after each change of parasitics. On top run
+# 19 the fast stage read the virtual d4's latency on placement parasitics
+# and timed its later rounds on global-route ones, where the partitions'
+# clock pins come later, and read hold -71 ps at the ingress ports from it.
+proc eco_update_arrivals {} {
+  if { ![info exists ::env(ECO_ARRIVAL_SDC)] || $::env(ECO_ARRIVAL_SDC) eq "" } {
+    return
+  }
+  foreach file $::env(ECO_ARRIVAL_SDC) {
+    uplevel #0 [list source $file]
+  }
+}
+
 # The highest N among instances named PREFIX<N>, so that a later round or
 # stage numbers its cells on from there (the fast stage at global routing
 # and the two on the routed block each add eco_split_<N> cells)

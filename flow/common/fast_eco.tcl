@@ -141,6 +141,7 @@ if { $stage eq "grt" } {
     }
     write_db $::env(RESULTS_DIR)/5_1_grt.odb
     estimate_parasitics -global_routing
+    eco_update_arrivals
     eco_figures "after round $round"
     if { $round >= $rounds || ([sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0) } {
       break

@@ -181,5 +181,6 @@ if { ![eco_slow_global_route] } {
   utl::error FLW 993 "eco: global routing after the repair failed; 5_1_grt.odb and the guard are left as they were"
 }
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+eco_update_arrivals
 eco_figures "after global routing again"
 eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)

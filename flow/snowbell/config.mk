@@ -219,6 +219,10 @@ export ECO_SETUP_MARGIN = 0
 # (flow/common/eco_common.tcl).
 export ECO_SETUP_GUARD_RANGE = 300
 export ECO_SETUP_GUARD_RATIO = 2.4
+# The SDC part that turns the partitions' clock-pin arrivals into the
+# virtual d4's latency, read again by the ECO stages after each change of
+# parasitics (flow/common/eco_common.tcl, eco_update_arrivals)
+export ECO_ARRIVAL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell_ingress_clock.sdc
 # The fast-corner stage's own hold cells at pins that repair_timing leaves
 # go in only while the pin keeps this much setup (ps) at FF, about the
 # delay of ECO_HOLD_CELL there.
