@@ -74,21 +74,67 @@ proc eco_masters {} {
 # Placement of the cells that are new or have another master since
 # eco_masters gave MASTERS; every other cell stays where it is. Returns the
 # changed instances.
+# A master's drawn footprint: its size, and the name and shapes of each
+# pin and routing-layer obstruction. Two masters with the same footprint
+# differ only below the routing layers: in ASAP7 the R, L and SL versions of
+# a cell differ in their threshold-voltage implant alone, so a cell swapped
+# between them keeps its place and its wires.
+proc eco_footprint { master } {
+  if { [info exists ::eco_footprints([$master getName])] } {
+    return $::eco_footprints([$master getName])
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set pin [list [$mterm getName]]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [lsort $pin]
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+      lappend shapes [list obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::eco_footprints([$master getName]) [lsort $shapes]
+  return $::eco_footprints([$master getName])
+}
+
+# Placement of the cells that are new or have another master since
+# eco_masters gave MASTERS; every other cell stays where it is, and so does
+# a cell whose new master has the old one's footprint. Returns the cells
+# that moved or are new; ::eco_swapped counts those swapped in place.
 proc eco_place_changed { label masters } {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [[$inst getMaster] isFiller] } {
+    set master [$inst getMaster]
+    if { [$master isFiller] } {
       continue
     }
-    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    set same_master [expr { [dict exists $masters $name] && [dict get $masters $name] eq [$master getName] }]
+    set in_place $same_master
+    if { !$same_master && [dict exists $masters $name] } {
+      set old [$db findMaster [dict get $masters $name]]
+      if { $old ne "NULL" && [eco_footprint $old] eq [eco_footprint $master] } {
+        set in_place 1
+        incr swapped
+      }
+    }
+    if { !$in_place } {
       lappend changed $inst
     } elseif { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
-  utl::info FLW 941 "eco $label: [llength $changed] new or resized cells"
+  set ::eco_swapped $swapped
+  utl::info FLW 941 "eco $label: [llength $changed] new or resized cells, $swapped swapped in place"
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "LOCKED" } {
@@ -280,7 +326,63 @@ proc eco_add_nets { nets inst } {
 }
 proc eco_route_changed { changed } {
   set block [ord::get_db_block]
-  set nets [dict create]
+  # A cell swapped in place keeps its place, but its nets lose their wires
+  # in the swap (on the partition's routed block, 3 nets for 2 swapped
+  # buffers), so they are routed again too, without their neighbours.
+  set unwired [eco_unwired_nets]
+  if { [llength $changed] == 0 && [dict size $unwired] == 0 } {
+    utl::info FLW 942 "eco: no net routed again, [expr {[info exists ::eco_swapped] ? $::eco_swapped : 0}] cells swapped in place"
+  } else {
+    eco_route_patch $block $changed $unwired
+    if { ![design_is_routed] } {
+      utl::error FLW 943 "eco: nets left unrouted"
+    }
+    # A patch that the router could not make clean is not kept: carrier run 7's
+    # routed ECO, routed again after DRT-1231, stood at 534 violations (M1 and
+    # M2 spacing) through all its passes. The flow's own 6_1_fill.odb then
+    # stands, and the final report and GDS are made from it.
+    set drvs [detailed_route_num_drvs]
+    if { $drvs > 0 } {
+      utl::warn FLW 967 "eco: routing left $drvs violations, so the routed block stays as the flow left it"
+      return 0
+    }
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  source [file join $::eco_common_dir supply_connect.tcl]
+
+  # The database is written before extraction: extract_parasitics drops the
+  # router's patches (carrier run 6's first try lost its M2 to M5 minimum-area
+  # patches that way, and sign-off's routing check failed).
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_eco.spef
+  eco_figures after
+  return 1
+}
+
+# Signal nets with two or more connections and no wire, by name
+proc eco_unwired_nets {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+# The routed patch: the changed cells' nets and their neighbours' lose their
+# wires and are routed again
+proc eco_route_patch { block changed unwired } {
+  set nets $unwired
   foreach inst $changed {
     set nets [eco_add_nets $nets $inst]
   }
@@ -313,7 +415,8 @@ proc eco_route_changed { changed } {
     }
   }
   eco_destroy_wires $nets
-  utl::info FLW 942 "eco: [dict size $nets] nets routed again ($changed_nets on changed cells)"
+  utl::info FLW 942 [format "eco: %d nets routed again: %d without wires after swaps in place, %d more on changed cells, %d on their neighbours" \
+    [dict size $nets] [dict size $unwired] [expr {$changed_nets - [dict size $unwired]}] [expr {[dict size $nets] - $changed_nets}]]
   global_route -end_incremental
   # Should the router still find a pin without access, that pin's net loses
   # its wires too and the router runs again, twice at most. The pins are read
@@ -349,32 +452,4 @@ proc eco_route_changed { changed } {
     utl::warn FLW 946 "eco: routing again without the wires of [dict size $retry] nets with pins lacking access"
     eco_destroy_wires $retry
   }
-  if { ![design_is_routed] } {
-    utl::error FLW 943 "eco: nets left unrouted"
-  }
-  # A patch that the router could not make clean is not kept: carrier run 7's
-  # routed ECO, routed again after DRT-1231, stood at 534 violations (M1 and
-  # M2 spacing) through all its passes. The flow's own 6_1_fill.odb then
-  # stands, and the final report and GDS are made from it.
-  set drvs [detailed_route_num_drvs]
-  if { $drvs > 0 } {
-    utl::warn FLW 967 "eco: routing left $drvs violations, so the routed block stays as the flow left it"
-    return 0
-  }
-
-  filler_placement $::env(FILL_CELLS)
-  source [file join $::eco_common_dir supply_connect.tcl]
-
-  # The database is written before extraction: extract_parasitics drops the
-  # router's patches (carrier run 6's first try lost its M2 to M5 minimum-area
-  # patches that way, and sign-off's routing check failed).
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco.spef
-  read_spef $::env(RESULTS_DIR)/6_eco.spef
-  eco_figures after
-  return 1
 }

@@ -152,7 +152,7 @@ if { $stage eq "grt" } {
   exit
 }
 
-if { [llength $changed] == 0 } {
+if { [llength $changed] == 0 && $::eco_swapped == 0 } {
   # Nothing to route again: the flow's 6_1_fill.odb stands.
   utl::info FLW 947 "eco: no cell changed"
   exit

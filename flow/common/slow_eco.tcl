@@ -161,11 +161,20 @@ eco_split_slow_nets
 eco_figures "after the slew repair"
 eco_relieve_hold_cells $::env(ECO_RELIEF_CELLS)
 eco_figures "after the hold cells"
+# On the routed block the level may ask for moves that keep each cell's
+# footprint only (ECO_ROUTE_SETUP_SEQUENCE, for example vt_swap): a cell
+# swapped between threshold-voltage versions keeps its place and wires
+# (eco_place_changed), so only the slew repair and the hold cells above add
+# to the routed patch.
+set sequence {}
+if { $stage eq "route" && [info exists ::env(ECO_ROUTE_SETUP_SEQUENCE)] && $::env(ECO_ROUTE_SETUP_SEQUENCE) ne "" } {
+  set sequence [list -sequence $::env(ECO_ROUTE_SETUP_SEQUENCE) -skip_last_gasp]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -verbose {*}$sequence
 eco_figures "after repair_timing"
 set changed [eco_place_changed slow $masters]
-if { [llength $changed] == 0 } {
+if { [llength $changed] == 0 && $::eco_swapped == 0 } {
   utl::info FLW 947 "eco: no cell changed"
   exit
 }

@@ -26,21 +26,24 @@ run` has run whole on it after each run. Carrier run 7 built it again from
 the checkout with the committed flow (`make carrier-final`, commit 86af8da)
 and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
-+1.9 ps. The top (run 18, `runs/snowbell/route-r18.rst`) has been routed in
-detail with no router violation (nine passes, 2 h 37 min at 12 threads),
-taken to GDS, and `signoff run` has run whole on it once: **SIGNOFF FAIL**,
-22 checks passed (among them DRC on the tool's sample of windows, LVS,
-IR drop, power, gate-level simulation, the equivalence and RTL proofs and
-the mutants) and eight failed: crossings, constrained and exceptions
-(mostly because the partition's Liberty view had no arcs on its `d2` and
-`d4` pins, since mended in the view's constraints), routing (12 shorts of an M2 rail to the SRAMs' obstructions),
-slack (setup -77.3 ps at SS, hold -8.1 ps at FF), electrical (slew),
-clocks (`pclk` leaf slew at TT) and record. The figures are from the
-routed database before the ECO stages on the routed block: the new
-slow-corner stage (`flow/common/slow_eco.tcl`) took setup from -77.3 to
--21.3 ps before its routed patch, which did not end before landing, and the
-fast-corner stage on the routed block has not run on the top. Each failing
-item has a row in `signoff/pending`.
++1.9 ps.
+
+The top's last whole sign-off run is on run 18 (`runs/snowbell/route-r18.rst`,
+config c034122): **SIGNOFF FAIL**, 22 checks passed (among them DRC on the
+tool's sample of windows, LVS, IR drop, power, gate-level simulation, the
+equivalence and RTL proofs and the mutants) and eight failed: crossings,
+constrained, exceptions, routing (12 rail shorts), slack, electrical,
+clocks and record. Top run 19 (`runs/snowbell/grt-r19.rst`) carries the
+fixes of what run 18 showed (`runs/snowbell/probes-r19.rst`): rails off
+the block edges, the partition's `d4` insertion in the ingress clock's
+latency, the partition multicycles written so that each matches its paths
+and cites the bench assertion that holds it, `pclk`'s reset synchronizer
+gathered before the tree, and the slow-corner ECO stage at global routing
+ahead of the fast-corner one. Before detailed routing it reads setup
+-56.8 ps at SS (251 endpoints, the link table's clock-gate enables and
+four register-file flops) and hold -10.0 ps at FF (3 endpoints) on
+global-route parasitics. Its detailed routing and sign-off are not yet in
+any figure here. Each failing item has a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -66,13 +69,14 @@ another corner is named.
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | core register clock pins of both levels: 535.8 min, 584.9 mean, 673.8 max ps (the latest pins miss); not yet split by level | flat clock report, top run 18 | 7199731 |
+| Insertion at partition flops, core | at most 595 ps | partition flops 535.8 min, 575.0 mean, 604.3 max ps (the latest miss by 9.3 ps); the top's own core registers 603.2 / 633.0 / 673.8 ps | flat clock report, top run 18 | 596d37a |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
 | Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 8 (707,674 um); 12 shorts of the M2 VDD rail to the SRAMs' obstructions (miss); DRC and LVS passed | top run 18, sign-off | c034122 |
 | Top setup and hold, sign-off | 0 or better | setup -77.3 ps (SS, 131 endpoints), hold -8.1 ps (FF, 8 endpoints), before the ECO stages on the routed block (miss) | top run 18, sign-off | c034122 |
-| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); d4 hold -272.1 ps at the ingress ports, from the ingress clock's latency in the SDC (miss) | `scripts/flat_timing.tcl`, top run 18 | 7199731 |
+| Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
+| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); FF hold -12.6 ps (d2), -7.2 ps (d4 ingress, against -179.5 before the ingress latency fix) (miss) | `scripts/flat_timing.tcl`, top run 18 | 811ddd3 |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
 | Top SLVT share | at most 28% | 17.2% of 52,183 cells | `scripts/vt_utilization.tcl`, top run 18 | c034122 |
 | Top power | no target | 87.9 mW on the workload at TT | top run 18, sign-off | c034122 |
@@ -95,56 +99,43 @@ its mutation draw (30 of 30 with `tb/carrier_tb.sv`), and its slew at the
 fast corner, through a routed ECO round that splits the slow net and keeps
 5 ps of hold margin (run 6, FF +2.7 ps).
 
-Closed since top run 18's sign-off run: the partition's Liberty views carry
-arcs on the pins of its divided clocks (923 of 949 pins against 210;
-`sdc/carrier_views.sdc`, commit e4b36e8), and with the new crossing
-entries the top's crossings and constrained checks pass on run 18's
-routed database (`runs/snowbell/route-r18.rst`).
+Closed since top run 18's sign-off run, each shown on run 18's database
+or run 19's floorplan and kept in `signoff/pending` until a whole run on a
+routed run 19 confirms it (`runs/snowbell/probes-r19.rst`):
+
+- the partition's Liberty views carry arcs on the pins of its divided
+  clocks (923 of 949 pins against 210; commit e4b36e8), and with the new
+  crossing entries the top's crossings and constrained checks pass;
+- the exceptions check passes with the partition multicycles written
+  `-to` their endpoint pins (0 of 21 without a path); each cites its bench
+  assertion, and the two new bench probes fail on a faulted copy of the
+  RTL;
+- the ingress clock's latency includes the partition's own `d4` tree, from
+  `sdc/snowbell_carrier_d4.sdc`, which `make carrier-views` writes: hold
+  at the ingress ports on run 18 reads +32.6 ps at SS where it read
+  -326.8 ps, and the flat run's `d4` hold +22.2 ps at SS;
+- no M1 or M2 rail lies over a block in run 19's floorplan (run 18: 32
+  pieces, 12 shorts in sign-off).
 
 Open, with the figures in `signoff/pending`:
 
-- Top run 18's sign-off run fails eight checks, each with a row in
-  `signoff/pending` (`runs/snowbell/route-r18.rst`):
-  - crossings, constrained and exceptions: the partition's Liberty view
-    from `write_timing_model` had no arcs on pins whose registers sit on
-    `d2` or `d4`, so those outputs read as asynchronous, 1,060 top
-    endpoints were unconstrained and the multicycles through those pins
-    matched nothing. The views are now written with `core` alone
-    (`sdc/carrier_views.sdc`), which gives 923 of 949 pins their arcs, and
-    the APB handshake's and the resets' crossing entries have been added:
-    crossings and constrained then pass on the same database (`--only`),
-    and 6 of the 21 exceptions (multicycles through partition pins) still
-    match no path, for a reason not yet read.
-  - hold at the ingress ports: with those views, hold misses at every
-    corner (-326.8 ps at SS, -217.9 ps at FF, about 370 endpoints) from
-    `in*_data` to the partitions, as the flat run reads too.
-    `sdc/snowbell_ingress_clock.sdc` gives the virtual `d4` the arrival at
-    the partitions' clock pins, without their own tree (about 420 ps),
-    while port budgets count from the clock at the registers.
-  - routing: 12 shorts of the M2 VDD follow-pin rail at y 95.035 um to the
-    obstruction of each SRAM and regfile, whose top edges lie on that
-    rail; the floorplan needs them a row lower or a halo.
-  - slack: setup -77.3 ps at SS (the regfile response flops behind the
-    fast-corner stage's HB4 cells, then the link table at -26 ps on the
-    core reset's fanout into `d2`), hold -8.1 ps at FF behind the input
-    `eg_credit`. electrical: 186 pins over the slew limit at SS. clocks:
-    `pclk` leaf slew up to 210 ps at TT, where the fast-corner stage split
-    leaf nets. record: no reference row for the top yet.
-- The new slow-corner ECO stage on the routed block took setup to -21.3 ps
-  (slew misses 186 to 8) before routing its patch; the link table's
-  clock-gate enables at -21.3 ps are left, and `repair_timing` could not
-  buffer their drivers. Its patch reaches 6,379 nets: the router stood at
-  3,109 violations after its second pass, then met a pin without access
-  (DRT-1231), started again and was stopped at landing, so the patch is in
-  no figure. The fast-corner stage on the routed block, now guarded
-  against taking setup back at SS, has not run on the top. The slow stage
-  belongs at global routing, beside the fast one.
-- Flat timing (both levels, func, SS) reads setup -79.7 ps (core) and
-  -26.1 ps (d2), and hold -272.1 ps at SS and -179.5 ps at FF on 732
-  paths from the ingress ports to the partitions' `d4` flops, the
-  ingress budgets' latency above. Its clock report puts `core` insertion at
-  535.8 to 673.8 ps (mean 584.9) against 595, and skew at 137.9 (core),
-  121.1 (d2) and 134.2 ps (pclk) against 100.
+- Top run 19's detailed routing, its final database, views and whole
+  sign-off run. Setup at SS before detailed routing is -56.8 ps: the
+  allocator's link-table clock-gate enables, launched by the core reset
+  synchronizer about 200 ps later on the `core` tree than `d2` reaches the
+  clock gates, and four register-file response flops behind a hold cell.
+  The slow-corner stage's repair at global routing moves back once the
+  design is routed again (-41.8 then -66.5 ps). The routed slow-corner
+  stage can now be limited to swaps that keep each cell's footprint
+  (`ECO_ROUTE_SETUP_SEQUENCE`, threshold-voltage swaps, which keep the
+  wires); it has been tried on the partition only.
+- Slew: 63 misses at SS and 22 at FF before detailed routing on run 19;
+  `pclk`'s leaf slew at TT (210 ps on run 18 against 60) not yet measured
+  on run 19.
+- Flat timing and the flat clock report on run 18: func setup -79.7 ps
+  (core) and -26.1 ps (d2) at SS; hold -12.6 ps (d2) and -7.2 ps (d4) at
+  FF; `core` insertion at the partition flops up to 604.3 ps against 595,
+  skew 137.9 (core), 121.1 (d2) and 134.2 ps (pclk) against 100.
 - Partition hold at FF passes by 1.9 ps alone (carrier run 7), whose
   routed ECO round stood at 534 router violations after a DRT-1231 retry
   and was dropped. The flat run's worst `core` hold at FF is +2.2 ps and
