@@ -20,13 +20,15 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   source sdc/snowbell_carrier_d4.sdc
   # The loaded partition view: carrier_<view> from the hand-off views, or
   # the provisional abstract (library carrier), whose arcs come from the
-  # partition's budgets and hold no tree
+  # partition's budgets and hold no tree. With no view at all (sign-off's
+  # early run on the synthesized netlist) the partitions have no arcs, and
+  # no tree behind their pins is counted.
   set carrier_libs [lsort -unique [lmap lib [get_libs -quiet carrier*] {get_name $lib}]]
-  if { [llength $carrier_libs] != 1 } {
+  if { [llength $carrier_libs] > 1 } {
     error "snowbell_ingress_clock.sdc: expected one partition view, found: $carrier_libs"
   }
   set carrier_lib [lindex $carrier_libs 0]
-  if { $carrier_lib eq "carrier" } {
+  if { $carrier_lib in {"" carrier} } {
     set d4_insertion 0.0
   } elseif { [info exists carrier_d4_insertion($carrier_lib)] } {
     set d4_insertion $carrier_d4_insertion($carrier_lib)
