@@ -106,3 +106,29 @@ through an HB4xp67 of 110.6 ps at SS that a hold repair put in front).
 
 Layout after the ECO stages: ``runs/snowbell/grt-r19.png`` (cells in
 green, partitions grey, SRAMs blue, pin channels beige).
+
+Detailed routing (in progress at landing)
+=========================================
+
+``make NUM_CORES=12 snowbell-do-5_2_route snowbell-do-5_3_fillcell
+snowbell-do-5_route snowbell-do-5_route.sdc``, started at 01:21 on the
+fast stage's ``5_1_grt.odb``. Violations after each pass, from
+``5_2_route.tmp.log``, against run 18's:
+
+=======  ========  ========  ==========  =========================
+Pass     run 19    run 18    elapsed     note
+=======  ========  ========  ==========  =========================
+0        28,460    27,922    21 min 38   pin access 2 min 11 before
+1        5,688     5,096     37 min 24
+2        4,379     4,170     32 min 34
+3        421       290       19 min 43
+4        37        49        11 min 42
+5        11        19        17 min 04   stubborn tiles, one thread
+6        11        8         11 min 06   7 M3 and 3 M4 spacing, 1 M2 short
+7        -         8         -           running at landing
+8        -         0         -
+=======  ========  ========  ==========  =========================
+
+Peak memory 30.9 GB. The stubborn-tile passes run on about one thread.
+No final database, parasitics, views, picture or sign-off figure of run
+19 exists at this commit.

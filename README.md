@@ -42,8 +42,10 @@ gathered before the tree, and the slow-corner ECO stage at global routing
 ahead of the fast-corner one. Before detailed routing it reads setup
 -56.8 ps at SS (251 endpoints, the link table's clock-gate enables and
 four register-file flops) and hold -10.0 ps at FF (3 endpoints) on
-global-route parasitics. Its detailed routing and sign-off are not yet in
-any figure here. Each failing item has a row in `signoff/pending`.
+global-route parasitics. Its detailed routing was at pass 7 with 11
+violations when these figures were written (commit e077dcd and its
+record), so no routed figure, view or sign-off run of run 19 exists yet.
+Each failing item has a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -170,7 +172,7 @@ the Debian package rumur.
 
 ## Use
 
-    .ci/run                 # CI: installs what it needs, then runs `make test` (passed on e4b36e8 from a fresh clone, bare environment, in about 17 min niced beside an 8-thread ECO stage and a 4-job sign-off run; about 5 min alone on 3fb0e0a)
+    .ci/run                 # CI: installs what it needs, then runs `make test` (see the closing lines of this section for the last run)
     make test               # lock, design, bench and coverage at both levels, mutants, four-state run, carrier to global placement, early sign-off, floorplan check
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
