@@ -182,5 +182,8 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. `make signoff` has not yet run end to end: its parts were run by hand
+it. CI (`.ci/run`) last passed on e077dcd from a fresh clone, bare
+environment and empty HOME, in about 16 min niced beside a 12-thread
+detailed route; later commits change records and docs only.
+`make signoff` has not yet run end to end: its parts were run by hand
 (runs/snowbell/route-r18.rst names each command).
