@@ -100,20 +100,22 @@ snowbell-cts:
 snowbell-route: snowbell-eco
 	$(SNOWBELL_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed database gets a slow-corner setup round and then a last
-# fast-corner round on its extracted parasitics (ECO_STAGE=route): new and
-# resized cells are placed, their nets and their neighbours' are routed
-# again, and the final report is made again from the result after each. The
-# slow round writes the setup guard that the fast one reads
-# (flow/common/eco_common.tcl).
+# The routed database is repaired by threshold-voltage swaps only
+# (flow/common/vt_eco.tcl): a slow-corner setup pass, which writes the setup
+# guard, then a fast-corner hold pass that keeps it. A swap keeps each cell's
+# footprint, so no wire changes and the flow's extraction stands; a routed
+# patch costs the top as much as a detailed route (top run 18: 6,379 nets).
+# The final report and GDS are made again from the result.
 SNOWBELL_SETUP_GUARD = $(SNOWBELL_RESULTS)/6_setup_guard.txt
+SNOWBELL_VT_ECO = RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD)
 snowbell-final: snowbell-route
 	$(SNOWBELL_FLOW) finish
-	$(SNOWBELL_FLOW) CORNERS=slow ECO_STAGE=route ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=6_0_slow_eco run
-	$(SNOWBELL_FLOW) do-6_report
-	$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_fast_eco run
+	$(MAKE) snowbell-vt-eco
+
+.PHONY: snowbell-vt-eco
+snowbell-vt-eco:
+	$(SNOWBELL_FLOW) CORNERS=slow VT_ECO_MODE=setup $(SNOWBELL_VT_ECO) RUN_LOG_NAME_STEM=6_0_vt_setup run
+	$(SNOWBELL_FLOW) CORNERS=fast VT_ECO_MODE=hold $(SNOWBELL_VT_ECO) RUN_LOG_NAME_STEM=6_0_vt_hold run
 	$(SNOWBELL_FLOW) do-6_report do-gds
 
 # Slow-corner setup and then fast-corner hold and slew repair after global

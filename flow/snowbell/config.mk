@@ -227,3 +227,19 @@ export ECO_ARRIVAL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell_ingress_clock.sdc
 # go in only while the pin keeps this much setup (ps) at FF, about the
 # delay of ECO_HOLD_CELL there.
 export ECO_HOLD_CELL_SETUP = 20
+
+# Threshold-voltage ECO on the routed top (flow/common/vt_eco.tcl): setup
+# at SS to VT_ECO_SETUP_MARGIN (ps), then hold at FF to VT_ECO_HOLD_MARGIN
+# (ps; what flat timing reads worse than the block alone, as for
+# ECO_ROUTE_HOLD_MARGIN), with the SLVT share kept under VT_ECO_SLVT_LIMIT
+# percent (the specification's limit is 28%).
+export VT_ECO_SETUP_MARGIN = 3
+export VT_ECO_HOLD_MARGIN = 5
+export VT_ECO_SLVT_LIMIT = 27.5
+# The root pad buffers that flow/snowbell/cts_post.tcl put in front of the
+# core and d2 roots to bring their mean arrivals together on placement
+# parasitics; the setup pass trims them on the routed parasitics first (on
+# top run 18's routed block, all nine core pads in SLVT took the core tree
+# 32 ps earlier at SS and 8 ps at FF, setup TNS from -463 to -27 ps, hold
+# unchanged at both corners).
+export VT_ECO_CLOCK_PADS = u_clocks/clock_root_pad_core* u_clocks/u_gate_d2/clock_root_pad_d2*
