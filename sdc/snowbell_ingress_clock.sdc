@@ -55,6 +55,14 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   if { ![llength $early] || ![llength $late] } {
     error "snowbell_ingress_clock.sdc: no core arrival at the partitions' clk_core pins"
   }
+  # The late latency is at least the mean core arrival at the top's
+  # registers: sign-off's port-budget check has no register of the virtual
+  # d4 at the top and counts the ingress budgets from core's mean arrival
+  # there (top run 19: 592.2 ps at SS, against 527.0 to 574.8 ps from the
+  # partitions, so the ingress windows missed its [0, 1.8 ns] by 17 ps).
+  # Only setup at the ingress ports, which have over 1.7 ns to spare, gets
+  # the later edge; hold keeps the partitions' earliest arrival.
+  set late_d4 [expr {max([tcl::mathfunc::max {*}$late] + $d4_insertion, [mean_clock_arrival core])}]
   set_clock_latency -min [expr {[tcl::mathfunc::min {*}$early] + $d4_insertion}] [get_clocks d4]
-  set_clock_latency -max [expr {[tcl::mathfunc::max {*}$late] + $d4_insertion}] [get_clocks d4]
+  set_clock_latency -max $late_d4 [get_clocks d4]
 }

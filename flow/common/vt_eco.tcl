@@ -108,23 +108,48 @@ proc vt_counts {} {
 
 # The cells that drive the data path of PATH, largest stage delay first:
 # each output pin on the path gives its instance and the delay from the pin
-# before it
+# before it. The launching register (the path's first pin, its output) comes
+# last, since its clock-to-output delay is not on the path's points; on a
+# scan path from one flop's output straight into the next one's scan input
+# it is the only cell there is.
 proc vt_path_cells { path } {
   set stages {}
   set previous ""
+  set launch {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if { $previous ne "" && [get_property $pin direction] eq "output" } {
-      set inst [get_cells -of_objects $pin]
-      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    if { [get_property $pin direction] eq "output" } {
+      set inst [get_cells -quiet -of_objects $pin]
+      set db_inst [expr { $inst eq "" ? "NULL" : [[ord::get_db_block] findInst [get_full_name $inst]] }]
       if { $db_inst ne "NULL" && ![$db_inst isDoNotTouch] && [llength [vt_versions [[$db_inst getMaster] getName]]] > 1 } {
-        lappend stages [list [expr { $arrival - [lindex $previous 1] }] $db_inst $pin]
+        if { $previous eq "" } {
+          set launch [list $db_inst $pin]
+        } else {
+          lappend stages [list [expr { $arrival - [lindex $previous 1] }] $db_inst $pin]
+        }
       }
     }
     set previous [list $pin $arrival]
   }
-  return [lmap stage [lsort -real -decreasing -index 0 $stages] { lrange $stage 1 2 }]
+  set cells [lmap stage [lsort -real -decreasing -index 0 $stages] { lrange $stage 1 2 }]
+  if { [llength $launch] } {
+    lappend cells $launch
+  }
+  return $cells
+}
+
+# The worst setup slack on any pin of INST: through its outputs, and at its
+# own inputs where it is a register
+proc vt_cell_setup_slack { inst } {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && abs($slack) < 1e20 && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Swap INST to MASTER_NAME by the timer, so that it updates incrementally
@@ -206,14 +231,107 @@ proc vt_slew_pass {} {
   utl::info FLW 1102 "vt eco: [dict size $drivers] drivers of nets over the slew limit, $swapped made faster"
 }
 
+# Repair at the corner loaded, on SIDE setup or hold: cells on the worst
+# path to each endpoint under MARGIN are swapped, largest stage delay first,
+# to the version that gives the endpoint the most slack, faster ones for
+# setup (R to L to SL, the SLVT share kept under VT_ECO_SLVT_LIMIT) and
+# slower ones for hold (SL to L to R). A hold swap is kept only where the
+# worst setup slack on the cell's pins (vt_cell_setup_slack; at the fast
+# corner, the guarded one) stays at or above zero, or where it stood if it
+# was below. The worst path is found again after each kept swap, since the
+# swaps move it. Returns the count of endpoints still under zero.
+proc vt_repair { side margin } {
+  set delay [expr { $side eq "setup" ? "max" : "min" }]
+  set property [expr { $side eq "setup" ? "slack_max" : "slack_min" }]
+  set endpoints [lmap path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] \
+                   { get_property $path endpoint }]
+  utl::info FLW 1107 "vt eco: [llength $endpoints] endpoints with $side slack under $margin ps"
+  set missed 0
+  foreach pin $endpoints {
+    set slack [get_property $pin $property]
+    if { $slack >= $margin } {
+      continue
+    }
+    set before $slack
+    set tries 0
+    set improved 1
+    while { $slack < $margin && $improved && $tries < 4 } {
+      incr tries
+      set improved 0
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] 0]
+      foreach item [vt_path_cells $path] {
+        lassign $item inst out_pin
+        set current [[$inst getMaster] getName]
+        set rank [lsearch $::vt_order [vt_flavour $current]]
+        if { $side eq "hold" } {
+          set floor [expr { min(0.0, [vt_cell_setup_slack $inst]) }]
+        }
+        set best $current
+        set best_slack $slack
+        foreach version [vt_versions $current] {
+          lassign $version flavour name
+          set other [lsearch $::vt_order $flavour]
+          if { $side eq "setup" } {
+            # Faster versions only, within the SLVT limit
+            if { $other <= $rank } {
+              continue
+            }
+            if { $flavour eq "SL" && 100.0 * ($::vt_slvt + 1) / $::vt_cells > $::vt_slvt_limit } {
+              continue
+            }
+          } elseif { $other >= $rank } {
+            # Slower versions only
+            continue
+          }
+          vt_swap $inst $name
+          set new [get_property $pin $property]
+          if { $new > $best_slack + 0.05 && ($side eq "setup" || [vt_cell_setup_slack $inst] >= $floor) } {
+            set best $name
+            set best_slack $new
+          }
+        }
+        vt_swap $inst $best
+        if { $best ne $current } {
+          if { [vt_flavour $current] eq "SL" } { incr ::vt_slvt -1 }
+          if { [vt_flavour $best] eq "SL" } { incr ::vt_slvt }
+          lappend ::vt_swaps [list [$inst getName] $current $best]
+          set slack $best_slack
+          set improved 1
+        }
+        if { $slack >= $margin } {
+          break
+        }
+      }
+    }
+    if { $slack < 0 } {
+      incr missed
+    }
+    utl::info FLW 1108 [format "vt eco: %s %s %.1f -> %.1f ps" [get_full_name $pin] $side $before $slack]
+  }
+  return $missed
+}
+
+# Swaps recorded in ::vt_swaps from index FIRST on, undone in reverse order
+proc vt_undo_swaps { first } {
+  set block [ord::get_db_block]
+  foreach swap [lreverse [lrange $::vt_swaps $first end]] {
+    lassign $swap name old new
+    vt_swap [$block findInst $name] $old
+    if { [vt_flavour $new] eq "SL" } { incr ::vt_slvt -1 }
+    if { [vt_flavour $old] eq "SL" } { incr ::vt_slvt }
+  }
+  set ::vt_swaps [lrange $::vt_swaps 0 [expr { $first - 1 }]]
+  eco_update_arrivals
+}
+
 # Clock root trim: the level's root pad buffers (VT_ECO_CLOCK_PADS, one
 # name pattern per root), which the tree stage sized on placement
 # parasitics to bring the roots' mean arrivals together, are trimmed on the
 # routed parasitics. Each root's pads are tried together, all or the first
 # half of them, in each other threshold-voltage version, and the trial that
 # gives the least total negative setup slack at this corner is kept, as long
-# as the worst hold slack here stays at VT_ECO_HOLD_MARGIN or where it stood,
-# if that was less.
+# as the worst hold slack here stays at VT_ECO_TRIM_HOLD_MARGIN or where it
+# stood, if that was less.
 # Every trial retimes the whole design (top run 18: about 4 minutes a trial
 # at 3 threads), so pads are not tried one by one. The hold pass at the fast
 # corner then judges hold there.
@@ -241,12 +359,12 @@ proc vt_clock_trim {} {
     set pads [lmap name [lsort -dictionary [lmap inst $pads { $inst getName }]] { [ord::get_db_block] findInst $name }]
     set current [lmap inst $pads { [$inst getMaster] getName }]
     set tns [sta::total_negative_slack_cmd max]
-    set hold_floor [expr { min($::env(VT_ECO_HOLD_MARGIN), [sta::worst_slack -min]) }]
+    set hold_floor [expr { min($::env(VT_ECO_TRIM_HOLD_MARGIN), [sta::worst_slack -min]) }]
     utl::info FLW 1104 [format "vt eco: clock trim of %d pad buffers %s, setup TNS %.1f ps, worst hold %.1f ps" \
       [llength $pads] $pattern [expr {$tns * 1e12}] [sta::worst_slack -min]]
-    set best $current
-    set best_tns $tns
+    # Trials: each other version on all the pads, or on the first half
     set half [expr { ([llength $pads] + 1) / 2 }]
+    set trials {}
     foreach flavour $::vt_order {
       foreach count [lsort -unique [list [llength $pads] $half]] {
         set trial {}
@@ -263,7 +381,7 @@ proc vt_clock_trim {} {
           if { [vt_flavour $name] eq "SL" && [vt_flavour $master] ne "SL" } { incr slvt_added }
           lappend trial $name
         }
-        if { $trial eq $current || $trial eq $best } {
+        if { $trial eq $current || $trial in [lmap t $trials { lindex $t 0 }] } {
           continue
         }
         if { 100.0 * ($::vt_slvt + $slvt_added) / $::vt_cells > $::vt_slvt_limit } {
@@ -274,10 +392,42 @@ proc vt_clock_trim {} {
         set new_hold [sta::worst_slack -min]
         utl::info FLW 1105 [format "vt eco: clock trim trial %d of %d pads in %s: setup TNS %.1f ps, worst hold %.1f ps" \
           $count [llength $pads] $flavour [expr {$new_tns * 1e12}] $new_hold]
-        if { $new_tns > $best_tns + 1e-12 && $new_hold >= $hold_floor } {
-          set best $trial
-          set best_tns $new_tns
-        }
+        lappend trials [list $trial $new_tns $new_hold]
+      }
+    }
+    vt_set_masters $pads $current
+    # The best trial that keeps hold; and the best one within
+    # VT_ECO_TRIM_HOLD_REPAIR ps of that, whose hold misses here the hold
+    # repair below may mend with slower cells
+    set best $current
+    set best_tns $tns
+    set repairable {}
+    set repairable_tns $tns
+    foreach t $trials {
+      lassign $t trial new_tns new_hold
+      if { $new_hold >= $hold_floor && $new_tns > $best_tns + 1e-12 } {
+        set best $trial
+        set best_tns $new_tns
+      }
+      if { $new_hold < $hold_floor && $new_hold >= $hold_floor - $::env(VT_ECO_TRIM_HOLD_REPAIR) && $new_tns > $repairable_tns + 1e-12 } {
+        set repairable $trial
+        set repairable_tns $new_tns
+      }
+    }
+    if { [llength $repairable] && $repairable_tns > $best_tns + 1e-12 } {
+      set first [llength $::vt_swaps]
+      vt_set_masters $pads $repairable
+      vt_repair hold $::env(VT_ECO_HOLD_MARGIN)
+      set new_tns [sta::total_negative_slack_cmd max]
+      set new_hold [sta::worst_slack -min]
+      utl::info FLW 1114 [format "vt eco: clock trim with hold repair at this corner (%d swaps): setup TNS %.1f ps, worst hold %.1f ps" \
+        [expr { [llength $::vt_swaps] - $first }] [expr {$new_tns * 1e12}] $new_hold]
+      if { $new_hold >= $hold_floor && $new_tns > $best_tns + 1e-12 } {
+        set best $repairable
+        set best_tns $new_tns
+      } else {
+        vt_undo_swaps $first
+        vt_set_masters $pads $current
       }
     }
     vt_set_masters $pads $best
@@ -306,68 +456,12 @@ if { $mode eq "setup" } {
   vt_clock_trim
   eco_figures "after the clock trim"
   vt_slew_pass
-  set slvt $::vt_slvt
-  set swaps $::vt_swaps
   eco_figures "after the slew pass"
   set margin $::env(VT_ECO_SETUP_MARGIN)
   report_checks -path_delay max -group_path_count 5 -format end
-  set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] \
-                   { get_property $path endpoint }]
-  utl::info FLW 1107 "vt eco: [llength $endpoints] endpoints with setup slack under $margin ps"
-  set missed 0
-  foreach pin $endpoints {
-    set slack [get_property $pin slack_max]
-    if { $slack >= $margin } {
-      continue
-    }
-    set before $slack
-    # The worst path to the endpoint as it stands now, and again after each
-    # kept swap, since the swaps move the worst path
-    set tries 0
-    set improved 1
-    while { $slack < $margin && $improved && $tries < 4 } {
-      incr tries
-      set improved 0
-      set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-      foreach item [vt_path_cells $path] {
-        lassign $item inst out_pin
-        set current [[$inst getMaster] getName]
-        set best $current
-        set best_slack $slack
-        foreach version [vt_versions $current] {
-          lassign $version flavour name
-          # Faster versions only
-          if { [lsearch $::vt_order $flavour] <= [lsearch $::vt_order [vt_flavour $current]] } {
-            continue
-          }
-          if { $flavour eq "SL" && 100.0 * ($slvt + 1) / $cells > $::vt_slvt_limit } {
-            continue
-          }
-          vt_swap $inst $name
-          set new [get_property $pin slack_max]
-          if { $new > $best_slack + 0.05 } {
-            set best $name
-            set best_slack $new
-          }
-        }
-        vt_swap $inst $best
-        if { $best ne $current } {
-          if { [vt_flavour $best] eq "SL" } { incr slvt }
-          if { [vt_flavour $current] eq "SL" } { incr slvt -1 }
-          lappend swaps [list [$inst getName] $current $best]
-          set slack $best_slack
-          set improved 1
-        }
-        if { $slack >= $margin } {
-          break
-        }
-      }
-    }
-    if { $slack < 0 } {
-      incr missed
-    }
-    utl::info FLW 1108 [format "vt eco: %s setup %.1f -> %.1f ps" [get_full_name $pin] $before $slack]
-  }
+  set missed [vt_repair setup $margin]
+  set slvt $::vt_slvt
+  set swaps $::vt_swaps
   utl::info FLW 1109 "vt eco: [llength $swaps] cells made faster; $missed endpoints still miss setup"
 } else {
   set margin $::env(VT_ECO_HOLD_MARGIN)
@@ -378,61 +472,11 @@ if { $mode eq "setup" } {
     utl::error FLW 1110 "vt eco: the hold pass needs the setup guard (ECO_SETUP_GUARD)"
   }
   report_checks -path_delay min -group_path_count 5 -format end
-  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] \
-                   { get_property $path endpoint }]
-  utl::info FLW 1107 "vt eco: [llength $endpoints] endpoints with hold slack under $margin ps"
-  set missed 0
-  foreach pin $endpoints {
-    set slack [get_property $pin slack_min]
-    if { $slack >= $margin } {
-      continue
-    }
-    set before $slack
-    set tries 0
-    set improved 1
-    while { $slack < $margin && $improved && $tries < 4 } {
-      incr tries
-      set improved 0
-      set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
-      foreach item [vt_path_cells $path] {
-        lassign $item inst out_pin
-        set current [[$inst getMaster] getName]
-        set floor [expr { min(0.0, [get_property $out_pin slack_max]) }]
-        set best $current
-        set best_slack $slack
-        foreach version [vt_versions $current] {
-          lassign $version flavour name
-          # Slower versions only
-          if { [lsearch $::vt_order $flavour] >= [lsearch $::vt_order [vt_flavour $current]] } {
-            continue
-          }
-          vt_swap $inst $name
-          set new [get_property $pin slack_min]
-          # The guarded setup slack through the cell stays at or above zero
-          # (or where it stood, if it was below)
-          if { $new > $best_slack + 0.05 && [get_property $out_pin slack_max] >= $floor } {
-            set best $name
-            set best_slack $new
-          }
-        }
-        vt_swap $inst $best
-        if { $best ne $current } {
-          if { [vt_flavour $current] eq "SL" } { incr slvt -1 }
-          if { [vt_flavour $best] eq "SL" } { incr slvt }
-          lappend swaps [list [$inst getName] $current $best]
-          set slack $best_slack
-          set improved 1
-        }
-        if { $slack >= $margin } {
-          break
-        }
-      }
-    }
-    if { $slack < 0 } {
-      incr missed
-    }
-    utl::info FLW 1108 [format "vt eco: %s hold %.1f -> %.1f ps" [get_full_name $pin] $before $slack]
-  }
+  set ::vt_slvt $slvt
+  set ::vt_swaps {}
+  set missed [vt_repair hold $margin]
+  set slvt $::vt_slvt
+  set swaps $::vt_swaps
   utl::info FLW 1109 "vt eco: [llength $swaps] cells made slower; $missed endpoints still miss hold"
 }
 

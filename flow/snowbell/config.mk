@@ -243,3 +243,13 @@ export VT_ECO_SLVT_LIMIT = 27.5
 # 32 ps earlier at SS and 8 ps at FF, setup TNS from -463 to -27 ps, hold
 # unchanged at both corners).
 export VT_ECO_CLOCK_PADS = u_clocks/clock_root_pad_core* u_clocks/u_gate_d2/clock_root_pad_d2*
+# A trim whose hold at SS falls at most this much (ps) under the margin is
+# tried with a hold repair at SS (slower cells on those paths, setup kept);
+# on top run 19 all nine core pads in SLVT took setup TNS from -3,544 to
+# -46 ps and worst hold at SS from +8.9 to -8.6 ps.
+export VT_ECO_TRIM_HOLD_REPAIR = 15
+# The trim keeps worst hold at SS at this margin (ps). Top run 19: the core
+# pads half in SLVT took setup TNS from -3,544 to -265 ps and worst hold at
+# SS from +8.9 to +2.1 ps (one scan input), all of them in SLVT to -8.6 ps,
+# which no slower cell on that path mends.
+export VT_ECO_TRIM_HOLD_MARGIN = 1

@@ -28,24 +28,22 @@ and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
 +1.9 ps.
 
-The top's last whole sign-off run is on run 18 (`runs/snowbell/route-r18.rst`,
-config c034122): **SIGNOFF FAIL**, 22 checks passed (among them DRC on the
-tool's sample of windows, LVS, IR drop, power, gate-level simulation, the
-equivalence and RTL proofs and the mutants) and eight failed: crossings,
-constrained, exceptions, routing (12 rail shorts), slack, electrical,
-clocks and record. Top run 19 (`runs/snowbell/grt-r19.rst`) carries the
-fixes of what run 18 showed (`runs/snowbell/probes-r19.rst`): rails off
-the block edges, the partition's `d4` insertion in the ingress clock's
-latency, the partition multicycles written so that each matches its paths
-and cites the bench assertion that holds it, `pclk`'s reset synchronizer
-gathered before the tree, and the slow-corner ECO stage at global routing
-ahead of the fast-corner one. Before detailed routing it reads setup
--56.8 ps at SS (251 endpoints, the link table's clock-gate enables and
-four register-file flops) and hold -10.0 ps at FF (3 endpoints) on
-global-route parasitics. Its detailed routing was at pass 7 with 11
-violations when these figures were written (commit e077dcd and its
-record), so no routed figure, view or sign-off run of run 19 exists yet.
-Each failing item has a row in `signoff/pending`.
+The top's last whole sign-off run is on run 19 before its routed ECO
+(`runs/snowbell/route-r19.rst`, config 0c97ea2): **SIGNOFF FAIL**, 24
+checks passed and six failed: routing and drc (one M4 spacing violation
+that the router left in the allocator's link table), slack (setup
+-45.7 ps at SS on 323 endpoints, hold -8.9 ps at FF on 3 scan inputs),
+electrical (slew at every corner, one scan input without a port buffer),
+sdc (the ingress ports' windows 17 ps off sign-off's reference, mended in
+the SDC since) and record. Run 19 confirms the fixes that run 18's
+sign-off asked for: no rail short, and crossings, constrained, exceptions
+and clocks (with `pclk`'s leaf slew) pass. The top's routed block is
+repaired by threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which
+keeps every wire): on run 19 a trim of the core root pads and the swaps
+took setup at SS from -45.7 to -24.0 ps (37 endpoints, all in the link
+table and all SLVT already) and hold at FF to -12.3 ps on the flow's own
+timer; sign-off's figures after the ECO are in the record. Each failing
+item has a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -75,13 +73,14 @@ another corner is named.
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
-| Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 8 (707,674 um); 12 shorts of the M2 VDD rail to the SRAMs' obstructions (miss); DRC and LVS passed | top run 18, sign-off | c034122 |
-| Top setup and hold, sign-off | 0 or better | setup -77.3 ps (SS, 131 endpoints), hold -8.1 ps (FF, 8 endpoints), before the ECO stages on the routed block (miss) | top run 18, sign-off | c034122 |
+| Top routing | no overflow, routed, DRC and LVS clean | 1 router violation after pass 9 (M4 spacing in the link table; 712,190 um), the same spot in DRC (miss); no short, LVS passed | top run 19, sign-off before the routed ECO | 0c97ea2 |
+| Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
+| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints), flow's timer and extraction (miss) | top run 19, `make snowbell-vt-eco` | this commit |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
 | Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); FF hold -12.6 ps (d2), -7.2 ps (d4 ingress, against -179.5 before the ingress latency fix) (miss) | `scripts/flat_timing.tcl`, top run 18 | 811ddd3 |
-| Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
-| Top SLVT share | at most 28% | 17.2% of 52,183 cells | `scripts/vt_utilization.tcl`, top run 18 | c034122 |
-| Top power | no target | 87.9 mW on the workload at TT | top run 18, sign-off | c034122 |
+| Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
+| Top SLVT share | at most 28% | 17.2% of 52,183 cells (run 18); 16.98% of 53,558 after run 19's routed ECO, counted by the ECO stage as the script counts | `scripts/vt_utilization.tcl`, top run 18; `flow/common/vt_eco.tcl`, run 19 | c034122, this commit |
+| Top power | no target | 87.9 mW on the workload at TT | top run 19, sign-off before the routed ECO | 0c97ea2 |
 
 ## Closed and open
 
@@ -101,40 +100,47 @@ its mutation draw (30 of 30 with `tb/carrier_tb.sv`), and its slew at the
 fast corner, through a routed ECO round that splits the slow net and keeps
 5 ps of hold margin (run 6, FF +2.7 ps).
 
-Closed since top run 18's sign-off run, each shown on run 18's database
-or run 19's floorplan and kept in `signoff/pending` until a whole run on a
-routed run 19 confirms it (`runs/snowbell/probes-r19.rst`):
+Closed by top run 19's sign-off run (`runs/snowbell/route-r19.rst`), after
+the probes of `runs/snowbell/probes-r19.rst`:
 
 - the partition's Liberty views carry arcs on the pins of its divided
   clocks (923 of 949 pins against 210; commit e4b36e8), and with the new
   crossing entries the top's crossings and constrained checks pass;
 - the exceptions check passes with the partition multicycles written
-  `-to` their endpoint pins (0 of 21 without a path); each cites its bench
-  assertion, and the two new bench probes fail on a faulted copy of the
-  RTL;
+  `-to` their endpoint pins (0 of 21 without a path, 8,068 excepted
+  endpoints); each cites its bench assertion, and the two new bench probes
+  fail on a faulted copy of the RTL;
 - the ingress clock's latency includes the partition's own `d4` tree, from
   `sdc/snowbell_carrier_d4.sdc`, which `make carrier-views` writes: hold
-  at the ingress ports on run 18 reads +32.6 ps at SS where it read
-  -326.8 ps, and the flat run's `d4` hold +22.2 ps at SS;
-- no M1 or M2 rail lies over a block in run 19's floorplan (run 18: 32
-  pieces, 12 shorts in sign-off).
+  at SS and TT passes everywhere;
+- no rail short (run 18: 12), from the rails kept off the block edges;
+- the clocks check passes at every corner, with `pclk`'s leaf slew at TT
+  (run 18: 210 ps against 60) after its reset synchronizer was gathered
+  before the tree.
 
 Open, with the figures in `signoff/pending`:
 
-- Top run 19's detailed routing, its final database, views and whole
-  sign-off run. Setup at SS before detailed routing is -56.8 ps: the
-  allocator's link-table clock-gate enables, launched by the core reset
-  synchronizer about 200 ps later on the `core` tree than `d2` reaches the
-  clock gates, and four register-file response flops behind a hold cell.
-  The slow-corner stage's repair at global routing moves back once the
-  design is routed again (-41.8 then -66.5 ps). The routed slow-corner
-  stage can now be limited to swaps that keep each cell's footprint
-  (`ECO_ROUTE_SETUP_SEQUENCE`, threshold-voltage swaps, which keep the
-  wires); it has been tried on the partition only.
-- Slew: 63 misses at SS and 22 at FF before detailed routing on run 19;
-  `pclk`'s leaf slew at TT (210 ps on run 18 against 60) not yet measured
-  on run 19.
-- Flat timing and the flat clock report on run 18: func setup -79.7 ps
+- Routing and DRC: one M4 spacing violation, VSS against a gated clock
+  net of the allocator's link table, where placement packs 0.76 to 0.98
+  of each 5 um bin with cells against 0.39 in the rest of the top region;
+  every violation of runs 18 and 19 after the router's fifth pass lay in
+  that patch. A density limit over the table is the next run's change.
+- Setup at SS: the link table's clock-gate enables and data, launched by
+  the core reset synchronizer on the top's `core` tree, late against `d2`
+  once routed (-45.7 ps in sign-off; -24.0 ps on the flow's timer after the
+  routed ECO's pad trim; those cells are all SLVT). The root pads of
+  `flow/snowbell/cts_post.tcl` are sized on placement parasitics; the
+  routed trim can only move whole groups of pads by their Vt.
+- Hold at FF: three scan inputs fed straight from the previous flop
+  (-8.9 ps in sign-off, -12.3 ps on the flow's timer after the trim); the
+  routed ECO by swaps cannot add the hold buffer they need.
+- Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
+  ECO (27 drivers made faster by it); the rest need larger drivers.
+- `scan_in[19]` has no port buffer (electrical's port_buffers item).
+- The sdc check's ingress windows (17 ps off sign-off's reference for the
+  virtual `d4`), mended in `sdc/snowbell_ingress_clock.sdc`, to be
+  confirmed by a sign-off run.
+- Flat timing and the flat clock report, not yet run on run 19; on run 18: func setup -79.7 ps
   (core) and -26.1 ps (d2) at SS; hold -12.6 ps (d2) and -7.2 ps (d4) at
   FF; `core` insertion at the partition flops up to 604.3 ps against 595,
   skew 137.9 (core), 121.1 (d2) and 134.2 ps (pclk) against 100.
@@ -177,13 +183,15 @@ the Debian package rumur.
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with fast-corner ECO rounds after global routing and on the routed block
     make carrier-views      # its hand-off views in build/carrier/views
-    make snowbell-final     # the top to its final database and GDS, likewise
+    make snowbell-final     # the top to its final database and GDS: both ECO stages at global routing, then the routed ECO by threshold-voltage swaps
+    make snowbell-vt-eco    # that routed ECO again on the top's final database (flow/common/vt_eco.tcl)
     make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) last passed on e077dcd from a fresh clone, bare
-environment and empty HOME, in about 16 min niced beside a 12-thread
-detailed route; later commits change records and docs only.
-`make signoff` has not yet run end to end: its parts were run by hand
-(runs/snowbell/route-r18.rst names each command).
+it. CI (`.ci/run`) last passed on 0c97ea2 from a fresh clone, bare
+environment and empty HOME, niced beside a 12-thread detailed route;
+later commits change the routed ECO stage, the ingress clock's SDC,
+records and docs. `make signoff` has not yet run end to end: its parts
+were run by hand (runs/snowbell/route-r18.rst and route-r19.rst name each
+command).
