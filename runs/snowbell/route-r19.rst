@@ -209,3 +209,52 @@ The flow's final report on the result (``6_finish.rpt``, SS):
    max slew violation count 52
    setup violation count 37
    hold violation count 1
+
+After the routed ECO: the checks that it touches
+=================================================
+
+``signoff run signoff/snowbell.toml -j 12 --only
+slack,electrical,clocks,sdc --out build/signoff/snowbell-eco`` on the
+ECO's ``6_final.odb`` and ``6_final.gds`` (``make snowbell-vt-eco``
+above), with the SDC of commit 7091d50 and the pending list of commit
+0c97ea2 (this run started before 7091d50's list, hence the stale row it
+names under clocks). Results as the run printed them, trimmed:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed, 149 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[19]
+         fail slew/func/SS: 52 pins over; worst u_egress/_2750_/B 0.3953 ns (at most 0.32), ...
+         fail slew/func/TT: 18 pins over; worst u_regs/place11046/A 0.355 ns (at most 0.32), ...
+         fail slew/func/FF: 26 pins over; worst u_crossbar/_18093_/A1 0.3451 ns (at most 0.32), ...
+         (the same three in shift)
+   open  slack
+         fail setup/func/SS: -0.024021 ns (at least 0), u_clocks/u_sync_core/stages[1]$_DFF_PN1_/QN to
+              u_alloc/g_link[18].u_gate/u_icg/ENA; 37 of 29906 endpoints miss, by 0.2477 ns in all
+         fail hold/func/TT: -0.007891 ns (at least 0), scan_in[17] to u_alloc/own[23]$_SDFFE_PP0P_/SI;
+              1 of 29901 endpoints miss, by 0.007891 ns in all
+         fail hold/func/FF: -0.01234 ns (at least 0), scan_in[17] to u_alloc/own[23]$_SDFFE_PP0P_/SI;
+              3 of 29901 endpoints miss, by 0.02151 ns in all
+         (hold the same in shift)
+   FAIL  clocks       22 of 23 items passed, 1448 s
+         fail pending/slew/*/TT: nothing fails under the pending row snowbell:clocks:slew/*/TT: remove the row
+   PASS  sdc          23 of 23 items passed, 1449 s
+   figures: period_ns=1.0172 setup_slack_ns=-0.024021 hold_slack_ns=-0.01234
+
+Against the run before the ECO: setup at SS -45.7 to -24.0 ps and 323 to
+37 endpoints (TNS -3.544 to -0.248 ns), slew misses 72/21/29 to 52/18/26
+at SS/TT/FF; hold at FF -8.9 to -12.3 ps, and one scan input now misses
+at TT by 7.9 ps (worst hold at TT was +2.1 ps before): the path from
+``scan_in[17]`` to ``u_alloc/own[23]``'s scan input, whose budget counts
+from a core register that the trim also moved; how the two moved against
+each other was not read. The clocks
+check passes on its own items (the row it names was removed in 7091d50).
+The sdc check passes with the ingress clock's late latency taken as the
+later of the partitions' arrival and core's mean arrival.
+
+The ECO's setup and hold loops were then made one procedure
+(``vt_repair`` in ``flow/common/vt_eco.tcl``). The stage as committed
+ran again on the same pre-ECO database and extraction, in a folder of its
+own at 3 threads (the run above used 10): its swap lists
+(``vt_eco_setup.txt``, 34 swaps, and ``vt_eco_hold.txt``, none) are equal
+to the run's line for line.

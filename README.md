@@ -40,9 +40,11 @@ sign-off asked for: no rail short, and crossings, constrained, exceptions
 and clocks (with `pclk`'s leaf slew) pass. The top's routed block is
 repaired by threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which
 keeps every wire): on run 19 a trim of the core root pads and the swaps
-took setup at SS from -45.7 to -24.0 ps (37 endpoints, all in the link
-table and all SLVT already) and hold at FF to -12.3 ps on the flow's own
-timer; sign-off's figures after the ECO are in the record. Each failing
+took sign-off's setup at SS from -45.7 to -24.0 ps (37 endpoints, all in
+the link table and all SLVT already) and slew misses at SS from 72 to 52,
+while hold at FF went from -8.9 to -12.3 ps and one scan input now misses
+at TT by 7.9 ps; with the mended SDC the sdc check passes (sign-off run
+of the checks that the ECO touches, same record). Each failing
 item has a row in `signoff/pending`.
 
 ## Targets and results
@@ -75,7 +77,7 @@ another corner is named.
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
 | Top routing | no overflow, routed, DRC and LVS clean | 1 router violation after pass 9 (M4 spacing in the link table; 712,190 um), the same spot in DRC (miss); no short, LVS passed | top run 19, sign-off before the routed ECO | 0c97ea2 |
 | Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
-| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints), flow's timer and extraction (miss) | top run 19, `make snowbell-vt-eco` | this commit |
+| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, sign-off `--only slack,electrical,clocks,sdc` after `make snowbell-vt-eco` | 7091d50 |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
 | Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); FF hold -12.6 ps (d2), -7.2 ps (d4 ingress, against -179.5 before the ingress latency fix) (miss) | `scripts/flat_timing.tcl`, top run 18 | 811ddd3 |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
@@ -114,6 +116,9 @@ the probes of `runs/snowbell/probes-r19.rst`:
   `sdc/snowbell_carrier_d4.sdc`, which `make carrier-views` writes: hold
   at SS and TT passes everywhere;
 - no rail short (run 18: 12), from the rails kept off the block edges;
+- the sdc check, with the ingress clock's late latency at least the top's
+  mean core arrival, sign-off's reference for the virtual `d4` (after the
+  routed ECO);
 - the clocks check passes at every corner, with `pclk`'s leaf slew at TT
   (run 18: 210 ps against 60) after its reset synchronizer was gathered
   before the tree.
@@ -131,15 +136,12 @@ Open, with the figures in `signoff/pending`:
   routed ECO's pad trim; those cells are all SLVT). The root pads of
   `flow/snowbell/cts_post.tcl` are sized on placement parasitics; the
   routed trim can only move whole groups of pads by their Vt.
-- Hold at FF: three scan inputs fed straight from the previous flop
-  (-8.9 ps in sign-off, -12.3 ps on the flow's timer after the trim); the
-  routed ECO by swaps cannot add the hold buffer they need.
+- Hold: three scan inputs at FF (-8.9 ps in sign-off before the routed
+  ECO, -12.3 ps after it) and one at TT after it (-7.9 ps); the routed ECO
+  by swaps cannot add the hold buffers they need.
 - Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
-  ECO (27 drivers made faster by it); the rest need larger drivers.
+  ECO, 52, 18 and 26 after it; the rest need larger drivers.
 - `scan_in[19]` has no port buffer (electrical's port_buffers item).
-- The sdc check's ingress windows (17 ps off sign-off's reference for the
-  virtual `d4`), mended in `sdc/snowbell_ingress_clock.sdc`, to be
-  confirmed by a sign-off run.
 - Flat timing and the flat clock report, not yet run on run 19; on run 18: func setup -79.7 ps
   (core) and -26.1 ps (d2) at SS; hold -12.6 ps (d2) and -7.2 ps (d4) at
   FF; `core` insertion at the partition flops up to 604.3 ps against 595,
