@@ -258,3 +258,46 @@ ran again on the same pre-ECO database and extraction, in a folder of its
 own at 3 threads (the run above used 10): its swap lists
 (``vt_eco_setup.txt``, 34 swaps, and ``vt_eco_hold.txt``, none) are equal
 to the run's line for line.
+
+Own checks on the routed ECO's result
+=====================================
+
+``scripts/vt_utilization.tcl`` on ``6_final.odb``: SLVT 17.0% of 53,558
+cells (limit 28%); top region utilization 59.0% (starting target 52%).
+
+``scripts/flat_timing.tcl`` (with ``scripts/flat_clock_report.tcl``) for
+both modes at both corners, ``FLAT_FROM=signoff``, the top's netlist from
+the ECO's sign-off run (``build/signoff/snowbell-eco/layout/final.v``)
+and its SPEF from the run before the ECO, whose wires are the same (that
+run kept ``FF.spef`` only; run 18's three corner files were equal byte
+for byte, one extraction), the partition's from carrier run 7's sign-off.
+Outputs in ``build/signoff/own19``:
+
+.. code-block:: text
+
+   func SS   setup core -28.5 ps (3), d2 -24.0 ps (37); hold d2 -33.7 ps (2), core -10.6 ps (1), d4 +34.6 ps
+   func FF   setup met;                         hold d2 -32.5 ps (3), core -20.4 ps (1), d4 +6.0 ps
+   shift SS  setup met;                         hold as func SS
+   shift FF  setup met;                         hold as func FF
+
+   Insertion delay, late arrival at register clock pins (ps), SS
+   domain registers     count      min     mean      max    limit
+   core   partition     19364    535.1    566.5    589.3      595  ok
+   core   other          3993    579.2    611.1    656.5        -
+   d2     partition      1840    579.0    589.7    599.4      714  ok
+   d2     other          9817    589.1    613.5    667.6        -
+   d4     partition       740    589.1    596.9    602.4      714  ok
+   Skew: core 121.4 ps (limit 100, missed), d2 88.6, d4 13.3, pclk 4.8 ps
+   FAIL: 257 limits missed in the flat clock hand-off report (skew within core,
+         and core-to-d2 pairs into the link table launched by u_clocks/u_sync_core)
+
+Core insertion at the partition flops now meets the specification's
+595 ps (run 18: 604.3 ps at the latest flop), after the core pad trim;
+``pclk``'s skew fell from 134.2 to 4.8 ps with its reset synchronizer
+gathered. The flat misses at SS on core setup are paths from
+``u_regs/cfg_wdata`` into carrier 1's relay registers; sign-off, which
+times them through the partition's Liberty view, does not fail them. The flat hold misses
+at the ``scan_in`` ports (-33.7 ps) are larger than sign-off's, where hold
+at SS passes: the flat run counts the ports' budgets from the mean core
+arrival over the partitions' flops as well, which are earlier than the
+top's own.

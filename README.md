@@ -71,7 +71,8 @@ another corner is named.
 | Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | partition flops 535.8 min, 575.0 mean, 604.3 max ps (the latest miss by 9.3 ps); the top's own core registers 603.2 / 633.0 / 673.8 ps | flat clock report, top run 18 | 596d37a |
+| Insertion at partition flops, core | at most 595 ps | partition flops 535.1 min, 566.5 mean, 589.3 max ps (met; run 18: 604.3 max); the top's own core registers 579.2 / 611.1 / 656.5 ps | flat clock report, top run 19 after the routed ECO | 58f2efe |
+| Skew within each domain | at most 100 ps | core 121.4 (miss), d2 88.6, d4 13.3, pclk 4.8 ps; core-to-d2 pairs into the link table up to about 124 ps (miss) | flat clock report, top run 19 after the routed ECO | 58f2efe |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
 | Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
@@ -79,7 +80,7 @@ another corner is named.
 | Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
 | Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, sign-off `--only slack,electrical,clocks,sdc` after `make snowbell-vt-eco` | 7091d50 |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
-| Flat timing, both levels | 0 or better | func SS setup -79.7 ps (core), -26.1 ps (d2); FF hold -12.6 ps (d2), -7.2 ps (d4 ingress, against -179.5 before the ingress latency fix) (miss) | `scripts/flat_timing.tcl`, top run 18 | 811ddd3 |
+| Flat timing, both levels | 0 or better | func SS setup -28.5 ps (core), -24.0 ps (d2); hold -33.7 ps (d2, SS) and -32.5 ps (d2, FF) at scan inputs; d4 hold +34.6 ps SS, +6.0 ps FF (miss) | `scripts/flat_timing.tcl`, top run 19 after the routed ECO | 58f2efe |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
 | Top SLVT share | at most 28% | 17.2% of 52,183 cells (run 18); 16.98% of 53,558 after run 19's routed ECO, counted by the ECO stage as the script counts | `scripts/vt_utilization.tcl`, top run 18; `flow/common/vt_eco.tcl`, run 19 | c034122, this commit |
 | Top power | no target | 87.9 mW on the workload at TT | top run 19, sign-off before the routed ECO | 0c97ea2 |
@@ -142,10 +143,12 @@ Open, with the figures in `signoff/pending`:
 - Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
   ECO, 52, 18 and 26 after it; the rest need larger drivers.
 - `scan_in[19]` has no port buffer (electrical's port_buffers item).
-- Flat timing and the flat clock report, not yet run on run 19; on run 18: func setup -79.7 ps
-  (core) and -26.1 ps (d2) at SS; hold -12.6 ps (d2) and -7.2 ps (d4) at
-  FF; `core` insertion at the partition flops up to 604.3 ps against 595,
-  skew 137.9 (core), 121.1 (d2) and 134.2 ps (pclk) against 100.
+- Flat timing and the flat clock report on run 19 after the routed ECO:
+  func setup -28.5 ps (core, three paths into carrier 1's relay registers
+  that sign-off does not fail) and -24.0 ps (d2) at SS; hold at the scan
+  inputs -33.7 ps at SS and -32.5 ps at FF; core skew 121.4 ps against 100
+  and core-to-d2 pairs into the link table over 100 ps. Core insertion at
+  the partition flops now meets 595 ps (589.3 ps at the latest).
 - Partition hold at FF passes by 1.9 ps alone (carrier run 7), whose
   routed ECO round stood at 534 router violations after a DRT-1231 retry
   and was dropped. The flat run's worst `core` hold at FF is +2.2 ps and
