@@ -301,3 +301,33 @@ at the ``scan_in`` ports (-33.7 ps) are larger than sign-off's, where hold
 at SS passes: the flat run counts the ports' budgets from the mean core
 arrival over the partitions' flops as well, which are earlier than the
 top's own.
+
+Whole sign-off run after the routed ECO
+=======================================
+
+``signoff run signoff/snowbell.toml -j 14 --out build/signoff/snowbell``
+on the ECO's ``6_final.odb`` and ``6_final.gds``, with the configuration,
+SDC and pending list of commit 97aaf82:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, grid, structure, design, bench, macros, equiv,
+         coverage, crossings, parasitics, corners, power, lvs, gatesim, ir, rtl,
+         mutants, clocks, constrained, exceptions, sdc, levels, goals
+   N/A   frozen, antenna, rebuilt, faults
+   OPEN  electrical   6 of 13 items passed   (slew 52/18/26 at SS/TT/FF, both modes; port_buffers scan_in[19])
+   OPEN  slack        37 of 42 items passed  (setup/func/SS -24.0 ps, 37 endpoints;
+                                              hold/*/TT -7.9 ps, 1; hold/*/FF -12.3 ps, 3)
+   OPEN  routing      5 of 6 items passed    (the one M4 spacing violation)
+   OPEN  drc          3 of 4 items passed    (M4.S.1 at the same spot)
+   OPEN  record       0 of 1 items passed
+   figures: synth_cells=45078 cell_area_um2=9534.1 wire_length_um=7.1219e+05 power_mw=87.95
+            period_ns=1.0172 setup_slack_ns=-0.024021 hold_slack_ns=-0.01234 timed_endpoints=75333
+            exceptions=21 excepted_endpoints=8068
+   SIGNOFF OPEN snowbell (not signed off): 25 passed; open: routing, drc, slack,
+   electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every item that fails stands in ``signoff/pending``, so the run reads
+OPEN: not signed off. ``scripts/scan_shift.sh snowbell`` on the ECO's
+netlist: PASS, 20 chains, the longest 4,908 flops, 35,794 flops in all
+(1,527 s).

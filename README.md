@@ -28,24 +28,23 @@ and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
 +1.9 ps.
 
-The top's last whole sign-off run is on run 19 before its routed ECO
-(`runs/snowbell/route-r19.rst`, config 0c97ea2): **SIGNOFF FAIL**, 24
-checks passed and six failed: routing and drc (one M4 spacing violation
-that the router left in the allocator's link table), slack (setup
--45.7 ps at SS on 323 endpoints, hold -8.9 ps at FF on 3 scan inputs),
-electrical (slew at every corner, one scan input without a port buffer),
-sdc (the ingress ports' windows 17 ps off sign-off's reference, mended in
-the SDC since) and record. Run 19 confirms the fixes that run 18's
-sign-off asked for: no rail short, and crossings, constrained, exceptions
-and clocks (with `pclk`'s leaf slew) pass. The top's routed block is
-repaired by threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which
-keeps every wire): on run 19 a trim of the core root pads and the swaps
-took sign-off's setup at SS from -45.7 to -24.0 ps (37 endpoints, all in
-the link table and all SLVT already) and slew misses at SS from 72 to 52,
-while hold at FF went from -8.9 to -12.3 ps and one scan input now misses
-at TT by 7.9 ps; with the mended SDC the sdc check passes (sign-off run
-of the checks that the ECO touches, same record). Each failing
-item has a row in `signoff/pending`.
+The top's last whole sign-off run is on run 19 after its routed ECO
+(`runs/snowbell/route-r19.rst`, config 97aaf82): **SIGNOFF OPEN**, not
+signed off: 25 checks passed, and five are open, each item under a row of
+`signoff/pending`: routing and drc (one M4 spacing violation that the
+router left in the allocator's link table), slack (setup -24.0 ps at SS
+on 37 endpoints of the link table; hold -12.3 ps at FF and -7.9 ps at TT
+on scan inputs), electrical (slew 52/18/26 pins at SS/TT/FF, and
+`scan_in[19]` without a port buffer) and record. Run 19 confirms the fixes
+that run 18's sign-off asked for: no rail short, and crossings,
+constrained, exceptions, sdc and clocks (with `pclk`'s leaf slew) pass.
+The whole run before the routed ECO read setup -45.7 ps at SS on 323
+endpoints and hold -8.9 ps at FF, with the sdc check failing on an ingress
+latency mended since. The top's routed block is repaired by
+threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which keeps every
+wire); its trim of the core root pads also brought the core insertion at
+the partition flops under 595 ps (589.3 ps at the latest, flat clock
+report).
 
 ## Targets and results
 
@@ -75,10 +74,10 @@ another corner is named.
 | Skew within each domain | at most 100 ps | core 121.4 (miss), d2 88.6, d4 13.3, pclk 4.8 ps; core-to-d2 pairs into the link table up to about 124 ps (miss) | flat clock report, top run 19 after the routed ECO | 58f2efe |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist) | `scripts/scan_shift.sh`, carrier run 7 and top run 18 | 86af8da, c034122 |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist after the routed ECO) | `scripts/scan_shift.sh`, carrier run 7 and top run 19 | 86af8da, 97aaf82 |
 | Top routing | no overflow, routed, DRC and LVS clean | 1 router violation after pass 9 (M4 spacing in the link table; 712,190 um), the same spot in DRC (miss); no short, LVS passed | top run 19, sign-off before the routed ECO | 0c97ea2 |
 | Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
-| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, sign-off `--only slack,electrical,clocks,sdc` after `make snowbell-vt-eco` | 7091d50 |
+| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, whole sign-off after `make snowbell-vt-eco` | 97aaf82 |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
 | Flat timing, both levels | 0 or better | func SS setup -28.5 ps (core), -24.0 ps (d2); hold -33.7 ps (d2, SS) and -32.5 ps (d2, FF) at scan inputs; d4 hold +34.6 ps SS, +6.0 ps FF (miss) | `scripts/flat_timing.tcl`, top run 19 after the routed ECO | 58f2efe |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
