@@ -193,9 +193,8 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) last passed on 0c97ea2 from a fresh clone, bare
-environment and empty HOME, niced beside a 12-thread detailed route;
-later commits change the routed ECO stage, the ingress clock's SDC,
-records and docs. `make signoff` has not yet run end to end: its parts
+it. CI (`.ci/run`) last passed on 8cfbb22 from a fresh clone, bare
+environment and empty HOME; later commits change docs only.
+`make signoff` has not yet run end to end: its parts
 were run by hand (runs/snowbell/route-r18.rst and route-r19.rst name each
 command).
