@@ -241,15 +241,37 @@ foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
 
-  # Chain input, after the ORFS input buffer if there is one
+  # Chain input, after the ORFS input buffer if there is one. A scan_in
+  # that nothing read before the stitch has none (ORFS buffers loaded
+  # inputs only), and gets a port buffer of its own here: on top run 19,
+  # scan_in[19], which no hold cell took either, drove the first flop's
+  # scan input straight, and sign-off's port_buffers item failed.
   set link [$scan_in getNet]
+  if { $link == "NULL" } {
+    set link [odb::dbNet_create $block "scan_in\[$bit\]"]
+    $scan_in connect $link
+  }
+  set buffered 0
   foreach iterm [$link getITerms] {
     set buffer [$iterm getInst]
     if { [regexp {^(BUF|HB)} [[$buffer getMaster] getName]] } {
       set link [[$buffer findITerm Y] getNet]
+      set buffered 1
     } else {
       utl::error FLW 959 "scan stitch: scan_in\[$bit\] already drives [$buffer getName]"
     }
+  }
+  if { !$buffered } {
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$bit]
+    lassign [scan_pin_centre $scan_in] pin_x pin_y
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $link
+    set link [odb::dbNet_create $block "scan_in_buffered_$bit"]
+    [$buffer findITerm Y] connect $link
   }
 
   foreach point $order {

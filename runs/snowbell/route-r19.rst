@@ -134,7 +134,15 @@ What fails, and why, as far as it was read:
 - slew: 72 pins at SS over 320 ps, on long nets (the worst in
   ``u_egress``).
 - port_buffers: ``scan_in[19]`` drives a scan input with no buffer
-  between; not yet read why the flow's input buffer is missing there.
+  between. Read after the run: the top's own scan inputs (16 to 19) are
+  read by nothing until the scan stitch, so ORFS's port buffering gives
+  them none, and the stitch used the port net itself where there was no
+  buffer; the others got a hold cell at global routing. The stitch now
+  puts a ``BUFx2`` at such a port (``scan_in_buffer_<bit>``): on a copy of
+  run 19's floorplan taken through global placement
+  (``do-3_3_place_gp``), scan_in[16] to [19] each got one, driving the
+  chain's first scan input, and the partitions' chains kept their ORFS
+  buffers. Not yet through a full run.
 - sdc: sign-off counts the ingress ports' budgets (clock ``d4``, virtual
   at the top, since its registers are all inside the partitions) from
   the top's mean ``core`` arrival, 592.2 ps at SS (the ``reference``

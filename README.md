@@ -141,7 +141,11 @@ Open, with the figures in `signoff/pending`:
   by swaps cannot add the hold buffers they need.
 - Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
   ECO, 52, 18 and 26 after it; the rest need larger drivers.
-- `scan_in[19]` has no port buffer (electrical's port_buffers item).
+- `scan_in[19]` has no port buffer (electrical's port_buffers item): the
+  top's own scan inputs are read by nothing before the scan stitch, so
+  ORFS gives them no input buffer. The stitch now adds one (four on a copy
+  of run 19's floorplan through global placement); not yet through a full
+  run.
 - Flat timing and the flat clock report on run 19 after the routed ECO:
   func setup -28.5 ps (core, three paths into carrier 1's relay registers
   that sign-off does not fail) and -24.0 ps (d2) at SS; hold at the scan
