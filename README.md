@@ -197,7 +197,7 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) last passed on 8cfbb22 from a fresh clone, bare
+it. CI (`.ci/run`) last passed on 0ce4527 from a fresh clone, bare
 environment and empty HOME; later commits change docs only.
 `make signoff` has not yet run end to end: its parts
 were run by hand (runs/snowbell/route-r18.rst and route-r19.rst name each
