@@ -81,7 +81,7 @@ another corner is named.
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
 | Flat timing, both levels | 0 or better | func SS setup -28.5 ps (core), -24.0 ps (d2); hold -33.7 ps (d2, SS) and -32.5 ps (d2, FF) at scan inputs; d4 hold +34.6 ps SS, +6.0 ps FF (miss) | `scripts/flat_timing.tcl`, top run 19 after the routed ECO | 58f2efe |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
-| Top SLVT share | at most 28% | 17.2% of 52,183 cells (run 18); 16.98% of 53,558 after run 19's routed ECO, counted by the ECO stage as the script counts | `scripts/vt_utilization.tcl`, top run 18; `flow/common/vt_eco.tcl`, run 19 | c034122, this commit |
+| Top SLVT share | at most 28% | 17.0% of 53,558 cells (run 18: 17.2% of 52,183) | `scripts/vt_utilization.tcl`, top run 19 after the routed ECO | 97aaf82 |
 | Top power | no target | 87.9 mW on the workload at TT | top run 19, sign-off before the routed ECO | 0c97ea2 |
 
 ## Closed and open
