@@ -289,6 +289,18 @@ proc eco_apply_setup_guard { file ratio } {
     dict set uncertainties $clock_name $uncertainty
     dict set hidden $clock_name $hold
   }
+  # What each guarded endpoint gives up, and each clock pin's uncertainty,
+  # for eco_setup_room
+  set ::eco_guard_offset [dict create]
+  dict for {clock_name names} $clocks {
+    set uncertainty [dict get $uncertainties $clock_name]
+    foreach name $names {
+      set open [expr { [get_property [get_pins $name] slack_max] }]
+      set want [expr { min([dict get $fast $name], [dict get $targets $name]) }]
+      dict set ::eco_guard_offset $name [expr { $open - $want }]
+    }
+  }
+  set ::eco_guard_uncertainty $uncertainties
   set tightened 0
   dict for {clock_name uncertainty} $uncertainties {
     set pin [get_pins $clock_name]
@@ -299,6 +311,30 @@ proc eco_apply_setup_guard { file ratio } {
   # Output ports timed against a guarded clock pin (-reference_pin) are
   # tightened with it, which only keeps hold cells off their paths.
   utl::info FLW 986 "eco: setup guard from $file: $lines endpoints, $tightened clock pins tightened at ratio $ratio, $skipped endpoints without a clock pin"
+}
+
+# Setup slack (ps) at the fast corner that a hold cell at PIN may use
+# The guard tightens a register's clock pin, and so every input of that
+# register, to the tightest of its guarded inputs: on top run 19 the fast
+# stage read -53 ps of setup at u_alloc/own[23]/SI, whose own path has
+# hundreds of ps to spare, because its D input was guarded, and left the
+# scan input's hold at -5 ps. Here the pin gets its own figure: its slack
+# without the clock pin's guard, less what its own guard reserves.
+proc eco_setup_room { pin } {
+  set slack [get_property $pin slack_max]
+  if { ![info exists ::eco_guard_uncertainty] } {
+    return $slack
+  }
+  set name [get_full_name $pin]
+  set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] \
+                   -filter "direction == input && is_clock == 1"]
+  if { [llength $clock_pin] == 1 && [dict exists $::eco_guard_uncertainty [get_full_name $clock_pin]] } {
+    set slack [expr { $slack + [dict get $::eco_guard_uncertainty [get_full_name $clock_pin]] }]
+  }
+  if { [dict exists $::eco_guard_offset $name] } {
+    set slack [expr { $slack - [dict get $::eco_guard_offset $name] }]
+  }
+  return $slack
 }
 
 # The changed cells' nets lose their wires and are routed again, and so do

@@ -63,21 +63,25 @@ proc eco_round { label } {
   # Endpoints that the repair leaves
   # repair_timing gives up on some endpoints (RSZ-0064), for example the
   # first flop behind an input port. Each gets buffers right at its pin, one
-  # at a time, until it meets hold or has six, and while its setup slack (at
-  # the fast corner, tightened by the setup guard where there is one) keeps
-  # more than ECO_HOLD_CELL_SETUP ps, the hold cell's delay at FF with room.
+  # at a time, until it meets hold with ECO_LEFT_HOLD_MARGIN ps (0 where
+  # the level sets none) or has six, and while its setup slack (at the fast
+  # corner, with its own setup guard where there is one: eco_setup_room)
+  # keeps more than ECO_HOLD_CELL_SETUP ps, the hold cell's delay at FF with
+  # room. Top run 19's stage repaired these to zero only, and three of them
+  # (scan inputs) missed hold at FF by up to 8.9 ps once routed.
   # The endpoints are read before any buffer goes in: a path object does not
   # survive a netlist change (signal 11 in get_property, top run 16).
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set margin [expr { [info exists ::env(ECO_LEFT_HOLD_MARGIN)] ? $::env(ECO_LEFT_HOLD_MARGIN) : 0 }]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
     lappend pins [get_property $path endpoint]
   }
   set room [expr { [info exists ::env(ECO_HOLD_CELL_SETUP)] ? $::env(ECO_HOLD_CELL_SETUP) : 0 }]
   foreach pin $pins {
-    for {set count 0} {$count < 6 && [get_property $pin slack_min] < 0} {incr count} {
-      if { [get_property $pin slack_max] < $room } {
+    for {set count 0} {$count < 6 && [get_property $pin slack_min] < $margin} {incr count} {
+      if { [eco_setup_room $pin] < $room } {
         utl::info FLW 987 [format "eco: %s keeps %.1f ps of setup, so no more hold cells" \
-          [get_full_name $pin] [get_property $pin slack_max]]
+          [get_full_name $pin] [eco_setup_room $pin]]
         break
       }
       incr ::eco_extra

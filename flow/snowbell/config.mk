@@ -166,6 +166,18 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # flops' arrival, so that each domain stays within its skew limit across
 # both levels.
 export CARRIER_CLOCK_INSERTION = 410
+# Clock gates whose tree holds at most CTS_DIRECT_MAX_SINKS registers
+# drive them directly, as CTS_DIRECT_GATE_CELL (flow/common/gate_direct.tcl,
+# from flow/snowbell/cts_post.tcl). On top run 19 the 256 link-table gates
+# (8 registers each, spread over about 23 x 18 um) had three BUFx12 each,
+# and the patch went from 0.55 of its area after placement to 0.76-0.98
+# after the tree. On run 19's tree database at SS (placement parasitics) the
+# registers' worst clock slew was 26.9 ps with the buffers, and driven by
+# the gate 167 ps as ICGx2 (R), 77 as ICGx5 (R), 64 as ICGx5 (L), 52 as
+# ICGx8DC (R) and 44 as ICGx8DC (L), their mean arrival 44 ps earlier
+# (562.7 against 606.7 ps). Sign-off holds clock pins to 60 ps at TT.
+export CTS_DIRECT_MAX_SINKS = 8
+export CTS_DIRECT_GATE_CELL = ICGx8DC_ASAP7_75t_L
 # Clock nets whose pins span less than this (um) lose the tree builder's
 # non-default rule after the tree (flow/snowbell/cts_post.tcl).
 export CLOCK_NDR_MIN_SPAN = 10
@@ -184,7 +196,14 @@ export PRE_FINAL_REPORT_TCL = $(SNOWBELL_ROOT)/flow/snowbell/final_pre.tcl
 # flow/common/fast_eco.tcl repairs hold and slew at the fast corner on the
 # routed database, with the partition's fast view, as at the partition.
 export ECO_HOLD_MARGIN = 10
-export ECO_SLEW_MARGIN = 10
+# The same margin for the endpoints that repair_timing leaves, which the
+# stage's own hold cells take (flow/common/fast_eco.tcl)
+export ECO_LEFT_HOLD_MARGIN = 10
+# Slew and capacitance margin (percent) of repair_design in the slow and
+# fast stages at global routing. At 10, top run 19 read 72 slew misses at
+# SS once routed (up to 395 ps against the 320 ps limit, 23% over), so the
+# global-route estimate fell short of the routed slew by more than 10%.
+export ECO_SLEW_MARGIN = 25
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # Delay cells for the fast corner's hold repair. Top run 15 took 11,524
 # BUFx2 there, mostly on the SRAMs' input pins, which need about 50 ps of

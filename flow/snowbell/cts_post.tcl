@@ -104,6 +104,13 @@ foreach pin $sram_clock_pins {
   incr index
 }
 
+# Small gated nets driven by their gate (flow/common/gate_direct.tcl),
+# before the roots are balanced on the registers' arrivals
+source [file join [file dirname [info script]] .. common gate_direct.tcl]
+if { [env_var_exists_and_non_empty CTS_DIRECT_MAX_SINKS] } {
+  drive_small_gated_nets $register_clock_pins $::env(CTS_DIRECT_MAX_SINKS) $::env(CTS_DIRECT_GATE_CELL)
+}
+
 # Level SDC
 # The tree was built with the clocks declared at the top's own roots. They
 # are dropped, and the level's SDC declares them again at the port, here
