@@ -108,7 +108,10 @@ foreach pin $sram_clock_pins {
 # before the roots are balanced on the registers' arrivals
 source [file join [file dirname [info script]] .. common gate_direct.tcl]
 if { [env_var_exists_and_non_empty CTS_DIRECT_MAX_SINKS] } {
-  drive_small_gated_nets $register_clock_pins $::env(CTS_DIRECT_MAX_SINKS) $::env(CTS_DIRECT_GATE_CELL)
+  set direct_gates [drive_small_gated_nets $register_clock_pins $::env(CTS_DIRECT_MAX_SINKS) $::env(CTS_DIRECT_GATE_CELL)]
+  if { [llength $direct_gates] && [env_var_exists_and_non_empty CTS_DIRECT_GATE_GROUP] } {
+    gate_hang_on_register_tree $register_clock_pins $direct_gates $::env(CTS_DIRECT_GATE_GROUP)
+  }
 }
 
 # Level SDC
