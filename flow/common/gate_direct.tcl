@@ -102,170 +102,92 @@ proc drive_small_gated_nets {register_clock_pins max_sinks gate_cell} {
   return $gates
 }
 
-# Direct gates on the register tree
-# The tree builder hangs clock gates on its macro subtree and balances
+# Direct gates' subtree padded to the registers' time
+# The tree builder hangs clock gates on a subtree of their own and balances
 # each for the tree below it. Once that tree is gone the gate's CLK pin
 # comes early: on top run 20's tree, 478 ps at SS against about 610 ps at
 # the d2 registers, and the enables, launched on the late core tree, missed
-# setup by 72 ps at global routing. So the direct gates are taken off that
-# subtree and hung, GATE_GROUP of them at a time, on a new leaf buffer that
-# copies the nearest register leaf of their tree and hangs on the same
-# parent net (as the SRAM clock pins are, in flow/snowbell/cts_post.tcl).
-# The gates then see a register's clock and their registers that plus the
-# gate's delay. Buffers of the old subtree that drive nothing any more go.
+# setup by 72 ps at global routing. Hung instead on new buffers beside the
+# register leaves, the gates overloaded the few leaf parents near the link
+# table (one net 248 ps of slew at TT; the slow stage then split such a
+# net and hold at SS fell to -64 ps). So the gates stay on their subtree,
+# and its branches that lead to direct gates only get buffers in series at
+# their head, until the gates' registers come at the mean time of the
+# clock's other registers.
 #
-# gate_hang_on_register_tree register_clock_pins gates group
-#   Returns the number of leaf buffers added.
-proc gate_hang_on_register_tree {register_clock_pins gates group} {
-  set block [ord::get_db_block]
-  # The clock input of each gate and the root net of its tree, found by
-  # walking up through buffers
-  set roots [dict create]
+# gate_exclusive_heads gates
+#   The highest nets of the gates' clock subtree below which every load is
+#   a buffer or one of the gates' CLK pins.
+proc gate_exclusive_heads {gates} {
+  set gate_pins [dict create]
+  set tops [dict create]
   foreach gate $gates {
     set clock [$gate findITerm CLK]
+    dict set gate_pins [$clock getId] 1
+    # Walk up through buffers to the subtree's top
     set net [$clock getNet]
     while { 1 } {
       set driver [$net getFirstOutput]
-      if { $driver eq "NULL" } {
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
         break
       }
-      set inst [$driver getInst]
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
-        break
-      }
-      set input ""
-      foreach iterm [$inst getITerms] {
+      set input "NULL"
+      foreach iterm [[$driver getInst] getITerms] {
         if { [$iterm isInputSignal] } {
           set input [$iterm getNet]
         }
       }
-      if { $input eq "" || $input eq "NULL" } {
+      if { $input eq "NULL" } {
         break
       }
       set net $input
     }
-    dict lappend roots [$net getName] $gate
+    dict set tops [$net getName] $net
   }
-  set added 0
-  set index 0
-  set emptied {}
-  dict for {root_name root_gates} $roots {
-    # Register leaves below the root: nets that drive register clock pins,
-    # through buffers only
-    set leaves {}
-    set nets [list [$block findNet $root_name]]
-    while { [llength $nets] } {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      set leaf 0
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        if { [string match BUF* [[$inst getMaster] getName]] } {
-          foreach output [$inst getITerms] {
-            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-              lappend nets [$output getNet]
-            }
+  set heads {}
+  dict for {name top} $tops {
+    set result [gate_exclusive_walk $top $gate_pins]
+    if { $result eq "all" } {
+      lappend heads $top
+    } else {
+      lappend heads {*}$result
+    }
+  }
+  return $heads
+}
+
+# Returns {1} when everything below net is exclusive, else the list of
+# exclusive heads below it (each a net)
+proc gate_exclusive_walk {net gate_pins} {
+  set exclusive 1
+  set below {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [dict exists $gate_pins [$iterm getId]] } {
+      continue
+    }
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set result [gate_exclusive_walk [$output getNet] $gate_pins]
+          if { $result eq "all" } {
+            lappend children [$output getNet]
+          } else {
+            set exclusive 0
+            lappend below {*}$result
           }
-        } elseif { [dict exists $register_clock_pins [$iterm getId]] } {
-          set leaf 1
         }
       }
-      if { $leaf && [$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
-        lappend leaves $net
-      }
-    }
-    if { [llength $leaves] == 0 } {
-      utl::error FLW 1124 "direct gates: no register leaf under $root_name"
-    }
-    # Groups of gates in order of x
-    set ordered [lsort -integer -index 1 [lmap gate $root_gates {list $gate [lindex [$gate getLocation] 0]}]]
-    for {set first 0} {$first < [llength $ordered]} {incr first $group} {
-      set members [lmap pair [lrange $ordered $first [expr {$first + $group - 1}]] {lindex $pair 0}]
-      set sum_x 0
-      set sum_y 0
-      foreach gate $members {
-        set box [[$gate findITerm CLK] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      set nearest ""
-      set best 0
-      foreach net $leaves {
-        set box [[[$net getFirstOutput] getInst] getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if { $nearest eq "" || $distance < $best } {
-          set nearest $net
-          set best $distance
-        }
-      }
-      set leaf [[$nearest getFirstOutput] getInst]
-      set parent ""
-      foreach iterm [$leaf getITerms] {
-        if { [$iterm isInputSignal] } {
-          set parent [$iterm getNet]
-        }
-      }
-      set name clock_gate_leaf_$index
-      incr index
-      set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      foreach iterm [$buffer getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm connect $parent
-        } elseif { [$iterm isOutputSignal] } {
-          $iterm connect $net
-        }
-      }
-      foreach gate $members {
-        set clock [$gate findITerm CLK]
-        lappend emptied [$clock getNet]
-        $clock disconnect
-        $clock connect $net
-      }
-      $buffer setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] $y
-      $buffer setPlacementStatus PLACED
-      incr added
+    } else {
+      set exclusive 0
     }
   }
-  # Buffers left without loads go, up the tree
-  set gone 0
-  set nets [lsort -unique $emptied]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads || [llength [$net getBTerms]] } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    set inst [$driver getInst]
-    set input "NULL"
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr gone
-    if { $input ne "NULL" } {
-      lappend nets $input
-    }
+  if { $exclusive } {
+    return all
   }
-  utl::info FLW 1125 "direct gates: [llength $gates] gates on $added new register-tree leaf buffers, $gone buffers of their old subtree removed"
-  return $added
+  return [concat $below $children]
 }

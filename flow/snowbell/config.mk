@@ -178,15 +178,11 @@ export CARRIER_CLOCK_INSERTION = 410
 # (562.7 against 606.7 ps). Sign-off holds clock pins to 60 ps at TT.
 export CTS_DIRECT_MAX_SINKS = 8
 export CTS_DIRECT_GATE_CELL = ICGx8DC_ASAP7_75t_L
-# The direct gates leave the builder's macro subtree, where their CLK pins
-# came 130 ps before the d2 registers, for new leaf buffers on the register
-# tree, this many gates a buffer (flow/common/gate_direct.tcl). On a copy
-# of run 20's placement with 8 a buffer, the tree stage ended with setup
-# met at SS (placement parasitics; -4.1 ps and 4 endpoints with the gates
-# left on the macro subtree), the gates' CLK pins at 569-614 ps against the
-# d2 registers' 589 ps mean, and their worst CLK slew at 59.7 ps at TT, at
-# sign-off's 60 ps limit: hence 4.
-export CTS_DIRECT_GATE_GROUP = 4
+# The direct gates' CLK pins stay on the builder's subtree for them, which
+# it balanced for the tree below each gate and which comes about 130 ps
+# before the d2 registers once that tree is gone; the branches that lead to
+# direct gates only get BUFx12 in series at their head until the gates'
+# registers come with the clock's others (flow/snowbell/cts_post.tcl).
 # Clock nets whose pins span less than this (um) lose the tree builder's
 # non-default rule after the tree (flow/snowbell/cts_post.tcl).
 export CLOCK_NDR_MIN_SPAN = 10

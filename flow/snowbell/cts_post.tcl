@@ -109,9 +109,8 @@ foreach pin $sram_clock_pins {
 source [file join [file dirname [info script]] .. common gate_direct.tcl]
 if { [env_var_exists_and_non_empty CTS_DIRECT_MAX_SINKS] } {
   set direct_gates [drive_small_gated_nets $register_clock_pins $::env(CTS_DIRECT_MAX_SINKS) $::env(CTS_DIRECT_GATE_CELL)]
-  if { [llength $direct_gates] && [env_var_exists_and_non_empty CTS_DIRECT_GATE_GROUP] } {
-    gate_hang_on_register_tree $register_clock_pins $direct_gates $::env(CTS_DIRECT_GATE_GROUP)
-  }
+} else {
+  set direct_gates {}
 }
 
 # Level SDC
@@ -231,6 +230,113 @@ proc report_means {round} {
   utl::info FLW 955 [format "cts: round %d, mean register arrival core %.1f ps, d2 %.1f ps" \
     $round [dict get $means core] [dict get $means d2]]
   return $means
+}
+
+# Direct gates' subtree padded (flow/common/gate_direct.tcl)
+# The heads of the branches that lead to direct gates only get BUFx12 in
+# series until the gates' registers come, on the mean, within half a buffer
+# of the clock's other registers. One buffer a head measures the step.
+proc pin_arrival {pin clock} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]] } {
+      set time [sta::time_sta_ui [$path arrival]]
+      if { $arrival eq "" || $time > $arrival } {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+proc direct_gap {clock gated others} {
+  sta::find_timing_cmd 0
+  set sum_gated 0.0
+  set count_gated 0
+  foreach pin $gated {
+    set arrival [pin_arrival $pin $clock]
+    if { $arrival ne "" } {
+      set sum_gated [expr {$sum_gated + $arrival}]
+      incr count_gated
+    }
+  }
+  if { $count_gated == 0 } {
+    utl::error FLW 1126 "direct gates: no arrival of $clock at the gates' registers"
+  }
+  set sum_others 0.0
+  set count 0
+  foreach pin $others {
+    set arrival [pin_arrival $pin $clock]
+    if { $arrival ne "" } {
+      set sum_others [expr {$sum_others + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum_others / $count - $sum_gated / $count_gated}]
+}
+if { [llength $direct_gates] } {
+  set heads [gate_exclusive_heads $direct_gates]
+  set gated {}
+  set gated_ids [dict create]
+  foreach gate $direct_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if { [dict exists $register_clock_pins [$iterm getId]] } {
+        dict set gated_ids [$iterm getId] 1
+      }
+    }
+  }
+  # The clock whose rising edge the gates' registers see, from the tags of
+  # their arrivals (all_registers -clock core also lists d2's registers)
+  sta::find_timing_cmd 0
+  set gate_clock ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [dict exists $gated_ids [[lindex [sta::sta_to_db_pin $pin] 0] getId]] } {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while { [$paths has_next] && $gate_clock eq "" } {
+        regexp {^\S+ \S+ \S+ (\S+) \^ } [[$paths next] tag] -> gate_clock
+      }
+      $paths finish
+      break
+    }
+  }
+  if { $gate_clock eq "" } {
+    utl::error FLW 1126 "direct gates: no clock reaches the gates' registers"
+  }
+  set others {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { [dict exists $gated_ids [$iterm getId]] } {
+      lappend gated $pin
+    } elseif { ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend others $pin
+    }
+  }
+  set first [direct_gap $gate_clock $gated $others]
+  set padded 0
+  set step 0.0
+  set gap $first
+  if { $first > 10.0 && [llength $heads] } {
+    foreach round {measure rest} {
+      set count [expr {$round eq "measure" ? 1 : int(round($gap / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        foreach head $heads {
+          lassign [centre [[[$head getFirstOutput] getInst] getBBox]] x y
+          insert_buffer -net [get_nets [$head getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_gate_pad -net_name clock_gate_pad_net
+          incr padded
+        }
+      }
+      set gap [direct_gap $gate_clock $gated $others]
+      if { $round eq "measure" } {
+        set step [expr {max(5.0, $first - $gap)}]
+      }
+    }
+  }
+  utl::info FLW 1125 [format "direct gates: %d registers under %d gates on %s came %.1f ps before the clock's others; %d buffers on %d branch heads, now %.1f ps" \
+    [llength $gated] [llength $direct_gates] $gate_clock $first $padded [llength $heads] $gap]
 }
 
 set means [report_means 0]
