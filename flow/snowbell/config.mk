@@ -175,9 +175,14 @@ export CARRIER_CLOCK_INSERTION = 410
 # registers' worst clock slew was 26.9 ps with the buffers, and driven by
 # the gate 167 ps as ICGx2 (R), 77 as ICGx5 (R), 64 as ICGx5 (L), 52 as
 # ICGx8DC (R) and 44 as ICGx8DC (L), their mean arrival 44 ps earlier
-# (562.7 against 606.7 ps). Sign-off holds clock pins to 60 ps at TT.
+# (562.7 against 606.7 ps). Sign-off holds clock pins to 60 ps at TT. The
+# DC gates' enable setup is larger, though (about 60 ps at SS for ICGx8DC
+# in LVT against 38 for ICGx5), and the enables bind: on run 20's tree
+# database with ICGx8DC (L), the worst enable's setup at SS was +0.2 ps,
+# with ICGx5 (L) +18.6, ICGx5 (SL) +25.2 and ICGx8DC (SL) +9.5 ps, and the
+# registers' worst clock slew at TT 33.3, 47.1, 43.0 and 31.0 ps.
 export CTS_DIRECT_MAX_SINKS = 8
-export CTS_DIRECT_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export CTS_DIRECT_GATE_CELL = ICGx5_ASAP7_75t_SL
 # The direct gates' CLK pins stay on the builder's subtree for them, which
 # it balanced for the tree below each gate and which comes about 130 ps
 # before the d2 registers once that tree is gone; the branches that lead to

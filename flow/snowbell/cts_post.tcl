@@ -122,6 +122,24 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [get_clocks {core d2 pclk}]
 estimate_parasitics -placement
 
+# Latest arrival of a clock's rising edge at a pin, slow corner ("" if the
+# clock does not reach it)
+proc pin_arrival {pin clock} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]] } {
+      set time [sta::time_sta_ui [$path arrival]]
+      if { $arrival eq "" || $time > $arrival } {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
 # Mean arrival of a clock at the top's registers, slow corner, late
 proc mean_arrival {clock} {
   sta::find_timing_cmd 0
@@ -131,18 +149,7 @@ proc mean_arrival {clock} {
     if { [[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock] } {
       continue
     }
-    set arrival ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]] } {
-        set time [sta::time_sta_ui [$path arrival]]
-        if { $arrival eq "" || $time > $arrival } {
-          set arrival $time
-        }
-      }
-    }
-    $paths finish
+    set arrival [pin_arrival $pin $clock]
     if { $arrival ne "" } {
       set total [expr {$total + $arrival}]
       incr count
@@ -236,45 +243,26 @@ proc report_means {round} {
 # The heads of the branches that lead to direct gates only get BUFx12 in
 # series until the gates' registers come, on the mean, within half a buffer
 # of the clock's other registers. One buffer a head measures the step.
-proc pin_arrival {pin clock} {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]] } {
-      set time [sta::time_sta_ui [$path arrival]]
-      if { $arrival eq "" || $time > $arrival } {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  return $arrival
-}
-proc direct_gap {clock gated others} {
-  sta::find_timing_cmd 0
-  set sum_gated 0.0
-  set count_gated 0
-  foreach pin $gated {
-    set arrival [pin_arrival $pin $clock]
-    if { $arrival ne "" } {
-      set sum_gated [expr {$sum_gated + $arrival}]
-      incr count_gated
-    }
-  }
-  if { $count_gated == 0 } {
-    utl::error FLW 1126 "direct gates: no arrival of $clock at the gates' registers"
-  }
-  set sum_others 0.0
+# Mean arrival of clock over pins that it reaches, and how many it reaches
+proc pins_mean_arrival {pins clock} {
+  set total 0.0
   set count 0
-  foreach pin $others {
+  foreach pin $pins {
     set arrival [pin_arrival $pin $clock]
     if { $arrival ne "" } {
-      set sum_others [expr {$sum_others + $arrival}]
+      set total [expr {$total + $arrival}]
       incr count
     }
   }
-  return [expr {$sum_others / $count - $sum_gated / $count_gated}]
+  return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+proc direct_gap {clock gated others} {
+  sta::find_timing_cmd 0
+  lassign [pins_mean_arrival $gated $clock] gated_mean gated_count
+  if { $gated_count == 0 } {
+    utl::error FLW 1126 "direct gates: no arrival of $clock at the gates' registers"
+  }
+  return [expr {[lindex [pins_mean_arrival $others $clock] 0] - $gated_mean}]
 }
 if { [llength $direct_gates] } {
   set heads [gate_exclusive_heads $direct_gates]
