@@ -767,6 +767,16 @@ partition flops comes to about 660 ps, over the 595 ps limit. ``d2`` and
 ``d4`` stay under 714 ps. The miss stands in ``signoff/pending`` until a
 shallower partition tree is built.
 
+The top's allocator holds a link table of 256 entries, each a clock gate
+with 8 registers, and each entry's registers lie spread over the whole
+table. The stock builder moved every gate to the table's centre and gave
+each three BUFx12 (768 in all), which packed the table to 0.98 of its area
+in places and held the last router violation of top run 19. From top run
+20 on, a gate with at most 8 registers drives them directly, as ICGx5 in
+SLVT, and the branches of the ``d2`` tree that lead to such gates only are
+padded at their heads so that their registers come with the other ``d2``
+registers (``flow/common/gate_direct.tcl``; ``runs/snowbell/cts-r20.rst``).
+
 On a crossing among ``core``, ``d2`` and ``d4`` the launch and capture clocks
 share everything up to the root cells. Only the root cell and the tree below
 it, about 250 ps at most, are unshared, and 5% each way on that costs about

@@ -46,6 +46,21 @@ wire); its trim of the core root pads also brought the core insertion at
 the partition flops under 595 ps (589.3 ps at the latest, flat clock
 report).
 
+Top run 20 (`runs/snowbell/cts-r20.rst`, commit 9be8960) changes the
+link table's clock: its 256 clock gates of 8 registers each drive their
+registers directly (ICGx5 in SLVT) in place of the tree builder's 768
+BUFx12, and the gates' branch of the `d2` tree is padded at its heads so
+that their registers come with the other `d2` registers
+(`flow/common/gate_direct.tcl`). With it, the fast stage's hold cells at
+the endpoints that repair leaves go to a 10 ps margin, the slew repair at
+global routing runs at 25%, and the top's own `scan_in` ports have port
+buffers. Before detailed routing it reads setup -66.4 ps at SS (120
+endpoints, TNS -2.54 ns; run 19 -56.8 ps, 251, -4.22 ns), hold -6.5 ps at
+FF (7 endpoints; run 19 -10.0 ps, 3) and 35 and 8 slew misses at SS and
+FF (63 and 22), on global-route parasitics; the table's cells fill at most
+0.78 of a 5 um bin after the tree (run 19: 0.98). Its detailed route was
+running at this commit: no routed or sign-off figure of run 20 exists yet.
+
 ## Targets and results
 
 Each figure names its run; the records are in `runs/`. "Bench" is
@@ -79,6 +94,7 @@ another corner is named.
 | Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
 | Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, whole sign-off after `make snowbell-vt-eco` | 97aaf82 |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
+| Top setup and hold, before detailed routing | 0 or better | setup -66.4 ps (SS, 120 endpoints, TNS -2.54 ns), hold -6.5 ps (FF, 7 endpoints), slew misses 35 (SS) and 8 (FF), global-route parasitics (miss) | top run 20 after both ECO stages | 9be8960 |
 | Flat timing, both levels | 0 or better | func SS setup -28.5 ps (core), -24.0 ps (d2); hold -33.7 ps (d2, SS) and -32.5 ps (d2, FF) at scan inputs; d4 hold +34.6 ps SS, +6.0 ps FF (miss) | `scripts/flat_timing.tcl`, top run 19 after the routed ECO | 58f2efe |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
 | Top SLVT share | at most 28% | 17.0% of 53,558 cells (run 18: 17.2% of 52,183) | `scripts/vt_utilization.tcl`, top run 19 after the routed ECO | 97aaf82 |
@@ -129,23 +145,35 @@ Open, with the figures in `signoff/pending`:
   net of the allocator's link table, where placement packs 0.76 to 0.98
   of each 5 um bin with cells against 0.39 in the rest of the top region;
   every violation of runs 18 and 19 after the router's fifth pass lay in
-  that patch. A density limit over the table is the next run's change.
+  that patch. The tree builder had moved all 256 of the table's clock gates
+  to its centre, with three BUFx12 each; run 20 takes the buffers off and
+  the table fills at most 0.78 of a bin. Its detailed route is pending.
 - Setup at SS: the link table's clock-gate enables and data, launched by
   the core reset synchronizer on the top's `core` tree, late against `d2`
   once routed (-45.7 ps in sign-off; -24.0 ps on the flow's timer after the
   routed ECO's pad trim; those cells are all SLVT). The root pads of
   `flow/snowbell/cts_post.tcl` are sized on placement parasitics; the
-  routed trim can only move whole groups of pads by their Vt.
+  routed trim can only move whole groups of pads by their Vt. In run 20
+  the enables meet setup at global routing; its worst setup there is in
+  the register file's response flops (-66.4 ps) and bit 6 of the link
+  table's next pointers (-56.3 ps).
 - Hold: three scan inputs at FF (-8.9 ps in sign-off before the routed
   ECO, -12.3 ps after it) and one at TT after it (-7.9 ps); the routed ECO
-  by swaps cannot add the hold buffers they need.
+  by swaps cannot add the hold buffers they need. The fast stage at global
+  routing had left them at -5 ps, its own hold cells going only to zero
+  and one of them refused for a setup guard that belonged to the flop's
+  D input; from run 20 they go to 10 ps against each pin's own guard, and
+  run 20's hold misses at FF before detailed routing are functional
+  (-6.5 ps at `u_count/slot_last[5][7]`).
 - Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
-  ECO, 52, 18 and 26 after it; the rest need larger drivers.
+  ECO, 52, 18 and 26 after it; the rest need larger drivers. Run 20's
+  repair at global routing runs at 25% margin (35 misses at SS there,
+  against run 19's 63).
 - `scan_in[19]` has no port buffer (electrical's port_buffers item): the
   top's own scan inputs are read by nothing before the scan stitch, so
-  ORFS gives them no input buffer. The stitch now adds one (four on a copy
-  of run 19's floorplan through global placement); not yet through a full
-  run.
+  ORFS gives them no input buffer. The stitch now adds one (all four,
+  `scan_in[16]` to `[19]`, in run 20's tree database); not yet through a
+  routed run and sign-off.
 - Flat timing and the flat clock report on run 19 after the routed ECO:
   func setup -28.5 ps (core, three paths into carrier 1's relay registers
   that sign-off does not fail) and -24.0 ps (d2) at SS; hold at the scan
@@ -197,8 +225,9 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) last passed on 0ce4527 from a fresh clone, bare
-environment and empty HOME; later commits change docs only.
+it. CI (`.ci/run`) last passed on 9be8960 from a fresh clone, bare
+environment and empty HOME; later commits change docs and run records
+only.
 `make signoff` has not yet run end to end: its parts
 were run by hand (runs/snowbell/route-r18.rst and route-r19.rst name each
 command).
