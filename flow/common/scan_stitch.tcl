@@ -124,6 +124,18 @@ proc scan_pin_centre { port } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A port buffer named name, placed at the port's pin inside the core
+proc scan_port_buffer { block master name port } {
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [scan_pin_centre $port] pin_x pin_y
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set pins {}
 foreach bit $bits {
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
@@ -262,13 +274,7 @@ foreach chain $chains {
     }
   }
   if { !$buffered } {
-    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$bit]
-    lassign [scan_pin_centre $scan_in] pin_x pin_y
-    set core [$block getCoreArea]
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [scan_port_buffer $block $buffer_master scan_in_buffer_$bit $scan_in]
     [$buffer findITerm A] connect $link
     set link [odb::dbNet_create $block "scan_in_buffered_$bit"]
     [$buffer findITerm Y] connect $link
@@ -310,13 +316,7 @@ foreach chain $chains {
   if { [string match TIE* $driver_master] && [llength [$out_net getITerms]] == 1 } {
     odb::dbInst_destroy $driver
     incr removed
-    set buffer [odb::dbInst_create $block $buffer_master scan_buffer_$bit]
-    lassign [scan_pin_centre $scan_out] pin_x pin_y
-    set core [$block getCoreArea]
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [scan_port_buffer $block $buffer_master scan_buffer_$bit $scan_out]
     [$buffer findITerm Y] connect $out_net
   } elseif { [regexp {^(BUF|HB)} $driver_master] } {
     set buffer $driver

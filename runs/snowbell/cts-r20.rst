@@ -168,3 +168,18 @@ Detailed routing
 ``5_1_grt.odb`` and was still running at this commit (run 19 took 4 h 04
 at 12 threads). No routed figure of run 20 exists here, and run 19 stays
 the top's last whole sign-off.
+
+The two worst setup paths before detailed routing (SS, global-route
+parasitics, from the same script):
+
+- ``u_regs/response_data[29]``: from carrier 1's Liberty view (its
+  ``cfg_ack`` side) through an HB4xp67 hold cell of 109.8 ps and a BUFx2
+  hold cell, both named by the flow's hold repair at global routing
+  (``hold<n>``); -66.4 ps.
+- ``u_alloc/g_link[182].next[6]``: launched by the core reset synchronizer
+  ``u_clocks/u_sync_core/stages[1]``, whose clock pin comes at 676 ps on
+  the core register tree (core mean 606 ps after the tree), through a
+  buffered net of fanout 67; -56.3 ps with a 47 ps library setup time.
+
+Both are the next run's targets: the synchronizer's place on the core
+tree, and hold cells on the response path that cost setup at SS.
