@@ -225,7 +225,7 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) last passed on 9be8960 from a fresh clone, bare
+it. CI (`.ci/run`) last passed on acfab51 from a fresh clone, bare
 environment and empty HOME; later commits change docs and run records
 only.
 `make signoff` has not yet run end to end: its parts
