@@ -28,38 +28,34 @@ and reads SIGNOFF PASS for the partition (`runs/carrier/route-r7.rst`); its
 routed ECO round did not route clean and was dropped, so hold at FF is
 +1.9 ps.
 
-The top's last whole sign-off run is on run 19 after its routed ECO
-(`runs/snowbell/route-r19.rst`, config 97aaf82): **SIGNOFF OPEN**, not
-signed off: 25 checks passed, and five are open, each item under a row of
-`signoff/pending`: routing and drc (one M4 spacing violation that the
-router left in the allocator's link table), slack (setup -24.0 ps at SS
-on 37 endpoints of the link table; hold -12.3 ps at FF and -7.9 ps at TT
-on scan inputs), electrical (slew 52/18/26 pins at SS/TT/FF, and
-`scan_in[19]` without a port buffer) and record. Run 19 confirms the fixes
-that run 18's sign-off asked for: no rail short, and crossings,
-constrained, exceptions, sdc and clocks (with `pclk`'s leaf slew) pass.
-The whole run before the routed ECO read setup -45.7 ps at SS on 323
-endpoints and hold -8.9 ps at FF, with the sdc check failing on an ingress
-latency mended since. The top's routed block is repaired by
-threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which keeps every
-wire); its trim of the core root pads also brought the core insertion at
-the partition flops under 595 ps (589.3 ps at the latest, flat clock
-report).
+The top's last whole sign-off run is on run 20 after its routed ECO
+(`runs/snowbell/route-r20.rst`, flow of commit 9be8960, record 294ce45):
+**SIGNOFF OPEN**, 27 checks passed, and slack, electrical and record open;
+not signed off. Routing, DRC and LVS pass (the router ended with no
+violation), setup passes at every corner in both modes (+5.9 ps at SS),
+and the port buffers pass. Open, each under a row of `signoff/pending`:
+slack (hold -1.2 ps at FF in shift mode, three scan-enable pins in
+`u_egress`), electrical (slew over 320 ps on 6 pins at SS and 1 at TT and
+FF, the worst on the `pclk` reset synchronizer's reset pin) and record.
 
-Top run 20 (`runs/snowbell/cts-r20.rst`, commit 9be8960) changes the
-link table's clock: its 256 clock gates of 8 registers each drive their
-registers directly (ICGx5 in SLVT) in place of the tree builder's 768
-BUFx12, and the gates' branch of the `d2` tree is padded at its heads so
+Run 20 (`runs/snowbell/cts-r20.rst`) changes the link table's clock: its
+256 clock gates of 8 registers each drive their registers directly (ICGx5
+in SLVT) in place of the tree builder's 768 BUFx12, which had packed the
+table to 0.98 of a 5 um bin and held every late router violation of runs
+18 and 19; the gates' branch of the `d2` tree is padded at its heads so
 that their registers come with the other `d2` registers
 (`flow/common/gate_direct.tcl`). With it, the fast stage's hold cells at
-the endpoints that repair leaves go to a 10 ps margin, the slew repair at
-global routing runs at 25%, and the top's own `scan_in` ports have port
-buffers. Before detailed routing it reads setup -66.4 ps at SS (120
-endpoints, TNS -2.54 ns; run 19 -56.8 ps, 251, -4.22 ns), hold -6.5 ps at
-FF (7 endpoints; run 19 -10.0 ps, 3) and 35 and 8 slew misses at SS and
-FF (63 and 22), on global-route parasitics; the table's cells fill at most
-0.78 of a 5 um bin after the tree (run 19: 0.98). Its detailed route was
-running at this commit: no routed or sign-off figure of run 20 exists yet.
+the endpoints that repair leaves go to a 10 ps margin against each pin's
+own setup guard, the slew repair at global routing runs at 25%, and the
+top's own `scan_in` ports have port buffers. Detailed routing took 52
+minutes (run 19: 4 h 04). The routed block is repaired by
+threshold-voltage swaps only (`flow/common/vt_eco.tcl`, which keeps every
+wire).
+
+Run 19's whole sign-off after its routed ECO (`runs/snowbell/route-r19.rst`)
+read SIGNOFF OPEN with one router violation in the link table, setup
+-24.0 ps at SS, hold -12.3 ps at FF and -7.9 ps at TT on scan inputs, slew
+52/18/26 pins and `scan_in[19]` without a port buffer.
 
 ## Targets and results
 
@@ -82,23 +78,23 @@ another corner is named.
 | Partition hold, routed | 0 or better | +1.9 ps FF, +15.0 ps TT, +31.7 ps SS | carrier sign-off, run 7 | 86af8da |
 | Partition slew | Liberty's limits | met at every corner | carrier sign-off, run 7 | 86af8da |
 | Partition utilization | 58% at the floorplan | 58.1% synthesized, 74.3% routed | carrier run 7 | 86af8da |
-| Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed | top runs 8 and 13 | ce791fd |
+| Top region utilization | 52% at the floorplan | 52.1% synthesized, 55.6% placed (runs 8 and 13, ce791fd); 58.4% routed with taps and SRAMs (run 20, `scripts/vt_utilization.tcl`) | top runs 8, 13 and 20 | ce791fd, 294ce45 |
 | SLVT share | at most 28% | 12.7% of 30,449 cells (partition, routed) | `scripts/vt_utilization.tcl`, run 7 | 86af8da |
 | Partition insertion and skew, own tree | share of 595 / 714 ps, 100 ps | core 394.1, d2 416.2, d4 423.0 ps mean; skew 46.3 ps (core); every crossing within 100 ps | `scripts/clock_report.tcl`, run 7 | 86af8da |
-| Insertion at partition flops, core | at most 595 ps | partition flops 535.1 min, 566.5 mean, 589.3 max ps (met; run 18: 604.3 max); the top's own core registers 579.2 / 611.1 / 656.5 ps | flat clock report, top run 19 after the routed ECO | 58f2efe |
-| Skew within each domain | at most 100 ps | core 121.4 (miss), d2 88.6, d4 13.3, pclk 4.8 ps; core-to-d2 pairs into the link table up to about 124 ps (miss) | flat clock report, top run 19 after the routed ECO | 58f2efe |
+| Insertion at partition flops, core | at most 595 ps | partition flops 517.1 min, 554.4 mean, 581.0 max ps (met; run 19: 589.3 max); the top's own core registers 557.5 / 587.4 / 622.8 ps | flat clock report, top run 20 after the routed ECO | 294ce45 |
+| Skew within each domain | at most 100 ps | core 105.7 (miss; run 19 121.4), d2 89.1, d4 25.2, pclk 5.4 ps; 244 crossing limits missed, core-to-d2 and d2-to-core, up to 137.2 ps (miss) | flat clock report, top run 20 after the routed ECO | 294ce45 |
 | Partition static IR drop | 0.5% (its share of 3%) | VDD 0.35%, VSS 0.38% | carrier sign-off, run 7 | 86af8da |
 | Partition DRC, LVS, routing | clean | clean (0 router violations) | carrier sign-off, run 7 | 86af8da |
-| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, tree-ordered, routed netlist after the routed ECO) | `scripts/scan_shift.sh`, carrier run 7 and top run 19 | 86af8da, 97aaf82 |
-| Top routing | no overflow, routed, DRC and LVS clean | 1 router violation after pass 9 (M4 spacing in the link table; 712,190 um), the same spot in DRC (miss); no short, LVS passed | top run 19, sign-off before the routed ECO | 0c97ea2 |
+| Scan shift, every chain | passes | partition passes (4 chains, 5,477 flops, carrier run 7); top passes (20 chains, 35,794 flops, longest 4,908, routed netlist after the routed ECO) | `scripts/scan_shift.sh`, carrier run 7 and top run 20 | 86af8da, 294ce45 |
+| Top routing | no overflow, routed, DRC and LVS clean | 0 router violations after pass 7 (692,959 um, 52 min at 12 threads; run 19: 1 after pass 9, 4 h 04); routing, DRC and LVS pass | top run 20, whole sign-off after the routed ECO | 294ce45 |
 | Top setup and hold, sign-off | 0 or better | setup -45.7 ps (SS, 323 endpoints, TNS -3.544 ns), hold -8.9 ps (FF, 3 endpoints); hold at SS and TT met (miss) | top run 19, sign-off before the routed ECO | 0c97ea2 |
-| Top setup and hold, after the routed ECO | 0 or better | setup -24.0 ps (SS, 37 endpoints, TNS -0.248 ns), hold -12.3 ps (FF, 3 endpoints) and -7.9 ps (TT, 1 endpoint) (miss) | top run 19, whole sign-off after `make snowbell-vt-eco` | 97aaf82 |
+| Top setup and hold, after the routed ECO | 0 or better | setup +5.9 ps (SS, met at every corner in both modes); hold -1.2 ps (FF, shift, 3 scan-enable pins), met elsewhere (miss; run 19: setup -24.0 ps, hold -12.3 ps) | top run 20, whole sign-off after `make snowbell-vt-eco` | 294ce45 |
 | Top setup and hold, before detailed routing | 0 or better | setup -56.8 ps (SS, 251 endpoints), hold -10.0 ps (FF, 3 endpoints), global-route parasitics (miss) | top run 19 after both ECO stages | 811ddd3 |
 | Top setup and hold, before detailed routing | 0 or better | setup -66.4 ps (SS, 120 endpoints, TNS -2.54 ns), hold -6.5 ps (FF, 7 endpoints), slew misses 35 (SS) and 8 (FF), global-route parasitics (miss) | top run 20 after both ECO stages | 9be8960 |
-| Flat timing, both levels | 0 or better | func SS setup -28.5 ps (core), -24.0 ps (d2); hold -33.7 ps (d2, SS) and -32.5 ps (d2, FF) at scan inputs; d4 hold +34.6 ps SS, +6.0 ps FF (miss) | `scripts/flat_timing.tcl`, top run 19 after the routed ECO | 58f2efe |
+| Flat timing, both levels | 0 or better | setup met in both modes at SS (core +3.2, d2 +9.8 ps); hold d2 -4.2 ps at SS, d2 -12.8 ps and d4 -11.7 ps (263 ingress endpoints) at FF (miss) | `scripts/flat_timing.tcl`, top run 20 after the routed ECO | 294ce45 |
 | Total static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.936 / 1.592 on run 18; run 19's sign-off reads the top at 1.936 / 1.592 as well) | `scripts/ir_total.py`, top run 18 and carrier run 7 | c034122 |
-| Top SLVT share | at most 28% | 17.0% of 53,558 cells (run 18: 17.2% of 52,183) | `scripts/vt_utilization.tcl`, top run 19 after the routed ECO | 97aaf82 |
-| Top power | no target | 87.9 mW on the workload at TT | top run 19, sign-off before the routed ECO | 0c97ea2 |
+| Top SLVT share | at most 28% | 17.2% of 51,802 cells (run 19: 17.0% of 53,558) | `scripts/vt_utilization.tcl`, top run 20 after the routed ECO | 294ce45 |
+| Top power | no target | 88.0 mW on the workload at TT | top run 20, whole sign-off | 294ce45 |
 
 ## Closed and open
 
@@ -139,47 +135,32 @@ the probes of `runs/snowbell/probes-r19.rst`:
   (run 18: 210 ps against 60) after its reset synchronizer was gathered
   before the tree.
 
+Closed by top run 20's whole sign-off (`runs/snowbell/route-r20.rst`):
+routing and DRC (the link table's patch, see above), setup at every
+corner, the scan inputs' hold of run 19, and the top's `scan_in` port
+buffers.
+
 Open, with the figures in `signoff/pending`:
 
-- Routing and DRC: one M4 spacing violation, VSS against a gated clock
-  net of the allocator's link table, where placement packs 0.76 to 0.98
-  of each 5 um bin with cells against 0.39 in the rest of the top region;
-  every violation of runs 18 and 19 after the router's fifth pass lay in
-  that patch. The tree builder had moved all 256 of the table's clock gates
-  to its centre, with three BUFx12 each; run 20 takes the buffers off and
-  the table fills at most 0.78 of a bin. Its detailed route is pending.
-- Setup at SS: the link table's clock-gate enables and data, launched by
-  the core reset synchronizer on the top's `core` tree, late against `d2`
-  once routed (-45.7 ps in sign-off; -24.0 ps on the flow's timer after the
-  routed ECO's pad trim; those cells are all SLVT). The root pads of
-  `flow/snowbell/cts_post.tcl` are sized on placement parasitics; the
-  routed trim can only move whole groups of pads by their Vt. In run 20
-  the enables meet setup at global routing; its worst setup there is in
-  the register file's response flops (-66.4 ps) and bit 6 of the link
-  table's next pointers (-56.3 ps).
-- Hold: three scan inputs at FF (-8.9 ps in sign-off before the routed
-  ECO, -12.3 ps after it) and one at TT after it (-7.9 ps); the routed ECO
-  by swaps cannot add the hold buffers they need. The fast stage at global
-  routing had left them at -5 ps, its own hold cells going only to zero
-  and one of them refused for a setup guard that belonged to the flop's
-  D input; from run 20 they go to 10 ps against each pin's own guard, and
-  run 20's hold misses at FF before detailed routing are functional
-  (-6.5 ps at `u_count/slot_last[5][7]`).
-- Slew: 72 pins at SS, 21 at TT and 29 at FF in sign-off before the routed
-  ECO, 52, 18 and 26 after it; the rest need larger drivers. Run 20's
-  repair at global routing runs at 25% margin (35 misses at SS there,
-  against run 19's 63).
-- `scan_in[19]` has no port buffer (electrical's port_buffers item): the
-  top's own scan inputs are read by nothing before the scan stitch, so
-  ORFS gives them no input buffer. The stitch now adds one (all four,
-  `scan_in[16]` to `[19]`, in run 20's tree database); not yet through a
-  routed run and sign-off.
-- Flat timing and the flat clock report on run 19 after the routed ECO:
-  func setup -28.5 ps (core, three paths into carrier 1's relay registers
-  that sign-off does not fail) and -24.0 ps (d2) at SS; hold at the scan
-  inputs -33.7 ps at SS and -32.5 ps at FF; core skew 121.4 ps against 100
-  and core-to-d2 pairs into the link table over 100 ps. Core insertion at
-  the partition flops now meets 595 ps (589.3 ps at the latest).
+- Hold at FF in shift mode: -1.2 ps on three scan-enable pins in
+  `u_egress` (`eg_data[48]`, `eg_data[42]`, `eg_count[27]`); the routed
+  ECO's hold pass found no threshold-voltage swap that helps, so they need
+  hold cells or margin on the `scan_en` paths at the fast stage.
+- Slew over 320 ps: 6 pins at SS, 1 at TT and FF. The one at every corner
+  is the reset pin of `u_regs/u_reset_pclk/stages[0]` (335.5 ps at SS),
+  the `pclk` reset synchronizer that the tree stage gathers 155 um west to
+  the other `pclk` registers, left on the `presetn` net without a buffer;
+  the others are a `u_egress` gate (328.9 ps) and four crossbar pins.
+- Flat timing and the flat clock report on run 20 after the routed ECO:
+  setup met in both modes at SS (run 19: -28.5 ps); hold -4.2 ps at SS
+  (d2, carrier 2's line outputs into the crossbar) and, at FF, -12.8 ps
+  (d2, `scan_in[17]` into `u_alloc/shared_held[27]`) and -11.7 ps on 263
+  ingress endpoints (d4, `in*_data` into the partitions' `main_beat`
+  registers; run 19: +6.0 ps), which sign-off, reading the partitions
+  through their Liberty views, does not fail; core skew 105.7 ps against
+  100 (run 19: 121.4) and 244 crossing limits missed, up to 137.2 ps.
+  Core insertion at the partition flops meets 595 ps (581.0 ps at the
+  latest).
 - Partition hold at FF passes by 1.9 ps alone (carrier run 7), whose
   routed ECO round stood at 534 router violations after a DRT-1231 retry
   and was dropped. The flat run's worst `core` hold at FF is +2.2 ps and
