@@ -207,8 +207,8 @@ the Debian package rumur.
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
 it. CI (`.ci/run`) last passed on acfab51 from a fresh clone, bare
-environment and empty HOME; later commits change docs and run records
-only.
+environment and empty HOME; later commits change docs, run records and
+`signoff/pending` only.
 `make signoff` has not yet run end to end: its parts
 were run by hand (runs/snowbell/route-r18.rst and route-r19.rst name each
 command).
