@@ -171,7 +171,7 @@ M3 spacing             3,877             2,639
 Half the CPU time and a quarter fewer violations, most of the fall on M2.
 The second pass reached 10% in 3 min and was still running when the session
 had to stop, so the top still has no routed database; the stage's input is
-kept (``build/lead/top16_5_1_grt_after_eco.odb``) for the next start.
+kept (``build/kept/top16_5_1_grt_after_eco.odb``) for the next start.
 
 Detailed routing, second start
 ==============================
@@ -179,7 +179,7 @@ Detailed routing, second start
 The next session started ``do-5_2_route`` again from the same database, at
 12 threads, beside trials 17 and 17b at 2 to 3 threads each
 (``runs/snowbell/trial-r17.rst``). The first pass ended on the same 33,879
-violations as at 14 threads. By pass (``5_2_route.log, kept as build/lead/r16_5_2_route_second_start.log``):
+violations as at 14 threads. By pass (``5_2_route.log, kept as build/kept/r16_5_2_route_second_start.log``):
 
 ====  ==========  ========
 Pass  Violations  Elapsed

@@ -329,7 +329,7 @@ stopped on DRT-1231 (``u_crossbar/g_source[1].g_entry[3].word[17]$_DFF_P_/D``
 has no access point); the stage took that net's wires off as it should
 (FLW-0946) and started the router again from its first pass, and it was
 stopped there at landing (log kept as
-``build/lead/r18_6_0_slow_eco_stopped.log``, not committed). So the patch
+``build/kept/r18_6_0_slow_eco_stopped.log``, not committed). So the patch
 is in no measured figure, and the fast-corner stage on the routed block
 has not run on the top. Run after detailed routing, the slow stage's
 patch is nearly a second detailed routing; the stage belongs at global

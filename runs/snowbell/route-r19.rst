@@ -67,7 +67,7 @@ Sign-off run on the routed top, before the routed ECO
 =====================================================
 
 ``signoff run`` whole, ``-j 8``, on this database and GDS (copied to
-``build/lead/r19_noeco``; a temporary copy of ``signoff/snowbell.toml``
+``build/kept/r19_noeco``; a temporary copy of ``signoff/snowbell.toml``
 named them, which is why the record check asks for a row under another
 name), with the configuration of commit 0c97ea2. Results as the run
 printed them:

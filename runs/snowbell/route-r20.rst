@@ -12,7 +12,7 @@ followed on the same ``5_1_grt.odb``, with the flow of that commit:
   threshold-voltage swaps, ``flow/common/vt_eco.tcl``) and ``make
   snowbell-views``;
 - a copy of the final database before the routed ECO is kept in
-  ``build/lead/r20_noeco`` (not committed).
+  ``build/kept/r20_noeco`` (not committed).
 
 Detailed routing
 ================
