@@ -121,7 +121,9 @@ snowbell-vt-eco:
 # Slow-corner setup and then fast-corner hold and slew repair after global
 # routing, so that the top's detailed routing runs once: the stages up to
 # global routing, the two repairs, then detailed routing with fill. The
-# slow stage writes the setup guard that the fast one reads.
+# slow stage writes the setup guard that the fast one reads. A last stage
+# repairs slew at SS again, on the nets that the fast stage's hold cells
+# load and that the slow stage's route moved.
 SNOWBELL_GRT_SETUP_GUARD = $(SNOWBELL_RESULTS)/5_setup_guard.txt
 snowbell-grt:
 	$(SNOWBELL_FLOW) grt
@@ -131,6 +133,8 @@ snowbell-eco: snowbell-grt
 	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=5_1_slow_eco run
 	$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=grt ECO_SETUP_GUARD=$(SNOWBELL_GRT_SETUP_GUARD) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=5_1_fast_eco run
+	$(SNOWBELL_FLOW) CORNERS=slow ECO_STAGE=grt ECO_SLEW_ONLY=1 ECO_SETUP_GUARD=$(SNOWBELL_GRT_SETUP_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=5_1_slew_eco run
 
 # Hand-off views of the top: its abstract LEF, GDS and netlist
 SNOWBELL_VIEWS = $(SNOWBELL_WORK)/views

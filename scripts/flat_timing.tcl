@@ -252,6 +252,7 @@ proc flat_constraints {file} {
       continue
     }
     if { ![regexp {^\s*#} $line] } {
+      set line [regsub -all {\mat_mean_arrival\M} $line flat_at_mean_arrival]
       foreach name $abstract_only {
         if { [string first $name $line] >= 0 } {
           stop "$file names $name in a way that cannot be left out"
@@ -262,6 +263,63 @@ proc flat_constraints {file} {
   }
   return [join $lines "\n"]
 }
+# Top port references
+# Sign-off times the top alone, where the partitions are macros and their
+# flops no sinks, so a top port counts from the top register nearest the
+# mean arrival at the top's own registers. Flat, at_mean_arrival would pool
+# the partition flops too (top run 20: core's reference moved into carrier
+# 0, about 30 ps earlier, and scan_in[17] read -12.8 ps of hold at FF
+# where sign-off passed), so the ports' references are picked as sign-off
+# picks them, from the top's registers alone.
+proc flat_at_mean_arrival {clock} {
+  global partitions
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    return [list -clock $name]
+  }
+  set top_pins {}
+  set sums {}
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    set inside 0
+    foreach instance $partitions {
+      if { [string match $instance/* $pin_name] } {
+        set inside 1
+        break
+      }
+    }
+    if { $inside } {
+      continue
+    }
+    dict set top_pins $pin $corners
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  if { ![dict size $top_pins] } {
+    stop "$name reaches no register of the top"
+  }
+  set top_means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $rising $name] } {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if { ![llength $ranked] } {
+    stop "$name reaches every top register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "  reference    $name ports count from $label"
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Partition clocks
 # The top's d2 pattern also finds the partitions' divider ICGs in the flat
 # netlist, and its rising edges are those of carrier_clocks.sdc. The top's d4

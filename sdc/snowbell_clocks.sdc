@@ -31,11 +31,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pclk is asynchronous to core. Every path between them enters a sync_bit
 # two-stage synchronizer or is held stable by the four-phase handshake, so
 # only the wire and logic delay is bounded, to one core period, and the hold
-# check, which has no meaning between unrelated clocks, is dropped. The bound
-# starts at registers only: a test port that reaches both domains keeps the
-# budget of its own clock.
+# check, which has no meaning between unrelated clocks, is dropped, towards d2
+# as well. No pclk register reaches a d2 register, but scan_en and
+# test_mode carry a pclk budget for the pclk registers, and with the hold
+# check left towards d2 the flow put 17 hold buffers on scan_en to delay it
+# past the d2 tree, 300 ps after pclk's (top run 20). The bound starts at
+# registers only: a test port that reaches both domains keeps the budget of
+# its own clock.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks core]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks {core d2}]
 # Same bound for the way back: the handshake acknowledge and the read data
 # that the pclk side samples only after the acknowledge is synchronized.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core] -to [get_clocks pclk]

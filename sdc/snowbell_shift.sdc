@@ -17,9 +17,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pclk stays asynchronous to clk_core in shift. Paths between them enter a
 # synchronizer or the handshake, so only their delay is bounded.
 # The bound starts at registers only, so scan_en and test_mode, which reach
-# both domains, keep their port budget.
+# both domains, keep their port budget. Hold towards d2 is dropped too: no
+# pclk register reaches d2, and the pclk budget of scan_en would otherwise be
+# timed against the d2 registers' SE pins (top run 20: -1.2 ps at FF).
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks core]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks {core d2}]
 # Same for the acknowledge and read data on the way back.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]

@@ -30,6 +30,14 @@ set stage [expr { [info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route" }
 if { $stage ni {grt route} } {
   utl::error FLW 990 "eco: ECO_STAGE is $stage, not grt or route"
 }
+# ECO_SLEW_ONLY = 1 runs the slew repair alone, after the fast-corner stage
+# at global routing: its hold cells load nets that this stage repaired
+# before, and it repairs slew at FF only (top run 20 read 38 slew misses at
+# SS after the slow stage's global route and 35 before detailed routing).
+set slew_only [expr { [info exists ::env(ECO_SLEW_ONLY)] && $::env(ECO_SLEW_ONLY) == 1 }]
+if { $slew_only && $stage ne "grt" } {
+  utl::error FLW 1131 "eco: ECO_SLEW_ONLY runs at global routing only"
+}
 
 # Global routing of the whole design, and its parasitics. Returns 0 when the
 # router fails.
@@ -62,7 +70,9 @@ eco_figures before
 report_checks -path_delay max -group_path_count 5 -format end
 # The guard of the block as the flow left it; written again below if the
 # patch is kept
-eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+if { !$slew_only } {
+  eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
+}
 
 # Hold cells: the flow's (hold<n>) and the fast-corner stage's (eco_hold_<n>)
 proc eco_is_hold_cell { inst } {
@@ -159,6 +169,31 @@ set ::eco_split [eco_last_index eco_split_]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_split_slow_nets
 eco_figures "after the slew repair"
+if { $slew_only } {
+  # The route after a repair moves other nets' parasitics too, so the repair
+  # runs again on the new route while misses are left, twice at most.
+  for {set round 1} {1} {incr round} {
+    set changed [eco_place_changed "slew round $round" $masters]
+    if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+      utl::info FLW 947 "eco: no cell changed"
+      break
+    }
+    if { ![eco_slow_global_route] } {
+      utl::error FLW 1132 "eco: global routing after the slew repair failed; 5_1_grt.odb is left as it was"
+    }
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    eco_update_arrivals
+    eco_figures "after global routing again, round $round"
+    if { $round >= 2 || [sta::max_slew_violation_count] == 0 } {
+      break
+    }
+    set masters [eco_masters]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    eco_split_slow_nets
+    eco_figures "after the slew repair, round [expr {$round + 1}]"
+  }
+  exit
+}
 eco_relieve_hold_cells $::env(ECO_RELIEF_CELLS)
 eco_figures "after the hold cells"
 # On the routed block the level may ask for moves that keep each cell's

@@ -160,12 +160,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SNOWBELL_ROOT)/sdc/snowbell.sdc
 export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
-# Mean insertion of the partition's own trees at SS with derates, which
-# scripts/clock_report.tcl gives on the routed partition (core 403, d2 414,
-# d4 420 ps on carrier run 4). The top's roots are padded to the partition
-# flops' arrival, so that each domain stays within its skew limit across
-# both levels.
-export CARRIER_CLOCK_INSERTION = 410
+# Mean core insertion behind the partition's clock pin at SS with derates,
+# in place at the top. The top's roots are padded to the partition flops'
+# arrival, so that each domain stays within its skew limit across both
+# levels. The partition's own report gives 394 ps (carrier run 7,
+# scripts/clock_report.tcl), but flat timing of top run 20 read the
+# partition flops at a mean 554.4 ps with their pins at a mean 194.3 ps, so
+# 360 ps behind the pin. At 410 the top's registers came out 33 ps later
+# than the partition flops on the mean (587.4 ps), and core skew across
+# both levels was 105.7 ps.
+export CARRIER_CLOCK_INSERTION = 360
 # Clock gates whose tree holds at most CTS_DIRECT_MAX_SINKS registers
 # drive them directly, as CTS_DIRECT_GATE_CELL (flow/common/gate_direct.tcl,
 # from flow/snowbell/cts_post.tcl). On top run 19 the 256 link-table gates

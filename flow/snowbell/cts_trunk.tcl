@@ -235,17 +235,46 @@ proc gather_outlying_sinks {clock_name span} {
   set median_x [lindex [lsort -integer $xs] $middle]
   set median_y [lindex [lsort -integer $ys] $middle]
   set limit [ord::microns_to_dbu $span]
-  set moved 0
+  set moved {}
   foreach inst $insts x $xs y $ys {
     if { abs($x - $median_x) + abs($y - $median_y) > $limit } {
       utl::info FLW 956 [format "gather: %s moved from (%.1f, %.1f) to the %s sinks' median (%.1f, %.1f)" \
         [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock_name \
         [ord::dbu_to_microns $median_x] [ord::dbu_to_microns $median_y]]
       $inst setLocation $median_x $median_y
-      incr moved
+      dict set moved [$inst getName] 1
     }
   }
-  return $moved
+
+  # Tie cells that serve only moved registers go along. Left behind, a TIEHI
+  # drove the synchronizer's RESETN over 155 um, and repair does not buffer
+  # tie nets (top run 20: 335.5 ps of slew at SS against the limit of 320).
+  set ties 0
+  foreach name [dict keys $moved] {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set tie ""
+      set others 0
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]] } {
+          set tie [$other getInst]
+        } elseif { ![dict exists $moved [[$other getInst] getName]] } {
+          incr others
+        }
+      }
+      if { $tie ne "" && $others == 0 && [llength [$net getBTerms]] == 0 } {
+        $tie setLocation $median_x $median_y
+        incr ties
+      }
+    }
+  }
+  if { $ties } {
+    utl::info FLW 1130 "gather: $ties tie cells moved with the $clock_name registers"
+  }
+  return [dict size $moved]
 }
 set gathered 0
 foreach clock_name $::env(CTS_GATHER_CLOCKS) {
