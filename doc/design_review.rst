@@ -309,7 +309,8 @@ before the partition's line FIFO raises its hold.
        entries lost none.
      - serious
      - The write FIFO is eight lines again (commit b033d8c).
-     - the review's own runs with eight lines; no bench case yet
+     - ``+test=small_behind_busy`` and the last phase of ``+test=review``
+       (carriers 1 to 3 must lose no beat)
    * - A2
      - In the traffic of A1 no bearer is split, yet carrier 0's bearer
        parks. While egress reads three 1,500-byte PDUs (282 ``d2`` cycles),
@@ -319,8 +320,10 @@ before the partition's line FIFO raises its hold.
        (328 to 491 with eight FIFO entries). No PDU was lost. The
        specification states that nothing parks within the merge reach.
      - minor
-     - open
-     - not yet covered
+     - The RTL is kept. The stall is stated as a limit of the block, with a
+       bound on carrier 0's lost beats (``plan.rst``, Limits of the block).
+     - ``+test=small_behind_busy`` and the last phase of ``+test=review``
+       (every PDU once and in order, carrier 0 within the bound)
    * - A3
      - RX_REORD is loaded with RX_NEXT when the start scan reaches the
        bearer, up to 15 cycles after the timer should start, so it takes in
@@ -359,3 +362,30 @@ The other parts of the changes hold:
 * An expiry seen up to 16 cycles late only holds a hole open longer, by far
   less than one tick of 256 cycles, and TS 38.323 section 5.2.2.2 gives
   every later step the same outcome.
+
+Finding A2 was settled by the specification rather than the RTL. Avoiding
+the stall needs an RTL change (a deeper window, for example), and the RTL is
+frozen, so a change would mean rebuilding both levels. The bench case runs
+the traffic of A1 twice, first with the three 1,500-byte carriers starting
+together and then up to a PDU apart. Over seeds 1 to 30 of
+``+test=small_behind_busy``, carrier 0 stalled for 718 to 735 beats in the
+first round (28.6 to 31.9% of the beats it took, 11.9 to 12.2 Gb/s, at most 41
+to 44 ``d4`` cycles in a row) and for 8.5 to 29.6% in the second (at most 39
+cycles in a row). The review's own runs (379 to 500 of about 2,400 beats) fall
+in the second range, so starting the long PDUs together is the harder case.
+Carriers 1 to 3 never stalled, no PDU was lost, and every PDU left in order.
+Sign-off's run of ``+test=review`` (seed 11, ``--only lock,design,bench``,
+folder ``build/signoff/bench-check``) printed 732 stall beats of 2,325 (31.5%,
+at most 43 in a row) in the first round and 236 of 2,347 in the second.
+
+Two figures come from a throwaway copy of the bench, which is not part of the
+testbench. A probe on ``count_derive`` counted 60 or 61 descriptors of
+carrier 0 parked in the first round and 18 to 92 in the second (seeds 1 to
+10). With PDUs of 29 to 32 bytes on carrier 0 (two lines each, about 99% of
+egress) nothing parked and nothing stalled, with the long PDUs started
+together or apart (seed 1).
+
+On seed 1 the case fails when its bound is tightened to 25% (carrier 0
+stalled 723 beats, 29.4% of the 2,456 it took) and on a copy of the RTL in which the
+window discards a far descriptor instead of parking it (835 PDUs of bearer 0
+never came out). Neither change was kept.

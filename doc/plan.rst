@@ -425,16 +425,14 @@ Each carrier has four descriptor slots in ``count_derive``, which hold its
 waiting, its parked and its discarded descriptors (until their chunks are
 freed) alike. Full rate needs three slots. A descriptor parks when its
 COUNT is 32 or more past RX_DELIV, which happens when a leg runs ahead of the
-other, and also when a bearer of small PDUs gets 32 COUNTs ahead of the
-egress. The second case showed in the review of the area changes (finding
-A2): with carrier 0 sending 16-byte PDUs while egress was busy with three
-1,500-byte PDUs of other carriers, its four slots filled and its line port
-stopped for a while. No PDU is lost, but such a load stalls ingress. A parked descriptor keeps its slot while later descriptors pass
-it. It is sent through the window again when the release steps over its
-COUNT modulo 32, which is the step that brings it into the window, and at
-once after a ``BEARER_CFG`` or ``RX_DELIV`` write for its bearer. When all
-four slots are taken, the carrier's next descriptor waits, and its write FIFO
-and line port stop behind it.
+other, and also when a bearer of small PDUs gets 32 COUNTs ahead of a busy
+egress, which stalls its carrier for a while (see Limits of the block). A
+parked descriptor keeps its slot while later descriptors pass it. It is sent
+through the window again when the release steps over its COUNT modulo 32,
+which is the step that brings it into the window, and at once after a
+``BEARER_CFG`` or ``RX_DELIV`` write for its bearer. When all four slots are
+taken, the carrier's next descriptor waits, and its write FIFO and line port
+stop behind it.
 
 Release and t-Reordering
 ------------------------
@@ -986,5 +984,15 @@ Other limits:
 * A carrier holds at most four descriptors that wait or are parked. With four
   parked, its line port stops, so COUNTs below them on the same carrier wait
   until t-Reordering skips them, and they are then discarded.
+* A bearer of small PDUs can park with no skew at all. While egress reads
+  other bearers' long PDUs, a bearer of one-line PDUs at one carrier's full
+  rate gets 32 COUNTs ahead of RX_DELIV, its carrier's four slots fill with
+  parked descriptors, and the line port stops until the release catches up.
+  Nothing is lost. With 16-byte PDUs on carrier 0 and 1,500-byte PDUs on
+  carriers 1 to 3 (about 96% of egress), carrier 0 stalls for at most 35% of
+  the beats it takes and at most 48 ``d4`` cycles (195 ns) in a row, and the
+  other carriers do not stall. The bench checks these bounds in
+  ``+test=small_behind_busy``, which is also the last phase of
+  ``+test=review``.
 * CE and segment ports have no flow control. The L2 processor must take every
   beat.

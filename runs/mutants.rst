@@ -27,13 +27,13 @@ specification settled in favour of the RTL's count (commit 8c5a0a6).
 Results
 =======
 
-==========================  =========================  ==========
+==========================  ==========================  ==========
 Run                         all modules (bar 26 of 30)  control
                                                         (bar 14)
-==========================  =========================  ==========
+==========================  ==========================  ==========
 8c5a0a6                     24 of 30 (80%)              18 of 20
 6a30a81 (CI, 23:23)         26 of 30 (86.7%)            18 of 20
-==========================  =========================  ==========
+==========================  ==========================  ==========
 
 The directed tests added for the second row: ``+test=large`` withholds
 egress credits while carrier 0 holds a 142-chunk PDU and checks that a
@@ -59,8 +59,90 @@ cannot model the design's memories. Our reading of each:
 * ``count_derive`` in-flight recheck term: a parked COUNT is rechecked about
   60 cycles before a skip walk can reach it, and the flight takes a few
   cycles. This is reasoning, not a proof.
-* In the control draw, ``line_packer`` ``go`` and the ``rx_write_bearer``
-  enable in ``apb_regs`` were not chased.
+* In the control draw, ``line_packer`` ``go`` (mutant 93) and the load
+  enable of ``rx_write_bearer`` in ``apb_regs`` (mutant 106) change nothing
+  at the top's ports under legal inputs (see Control survivors of the top's
+  draw).
+
+Control survivors of the top's draw
+===================================
+
+We ran the top's draw on the bench before and after the small-PDU case was
+added (``+test=small_behind_busy``, also the last phase of ``+test=review``).
+The RTL did not change, so the draw is the same in both runs:
+
+.. code-block:: text
+
+   signoff run signoff/snowbell.toml --only mutants -j 4 --out build/signoff/bench-mutants-before
+   signoff run signoff/snowbell.toml --only mutants -j 4 --out build/signoff/bench-mutants
+
+======================================  ======================  ============
+Run                                     all (bar 26 of 30)      control
+                                                                (bar 14)
+======================================  ======================  ============
+``bench-mutants-before``, 162 s         26 of 30 (86.7%)        18 of 20
+``bench-mutants``, 175 s                26 of 30 (86.7%)        18 of 20
+======================================  ======================  ============
+
+Both runs end in the same summary lines::
+
+  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+and the same survivors: 1, 5, 7 and 9 in the full draw (listed above) and two
+in control logic::
+
+  survivor 93 (control): rtl/line_packer.v:137: u_carrier3.u_line.go stuck at 0
+    as the condition of 'end else if (go) begin', in the logic of
+    u_carrier3.u_line.first_pending
+  survivor 106 (control): rtl/apb_regs.v:300: 'core_state == CORE_DECODE'
+    inverted as the condition of 'if (core_state == CORE_DECODE) begin', in
+    the logic of u_regs.rx_write_bearer
+
+We made both by hand in a copy of the RTL outside the repository (93 in
+``u_carrier3`` alone, through a renamed copy of ``carrier`` and
+``line_packer``). All twelve bench runs passed on each copy, as in the tool's
+runs, and neither can be seen at a port of ``snowbell``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Mutant
+     - What it changes
+     - Why the top cannot see it
+     - Partition bench
+   * - 93
+     - ``first_pending`` of carrier 3's packer stays 0 after reset. A PDU's
+       first line then has ``line_first`` set only when it leaves in the
+       cycle the PDU starts (PDUs of one or two bytes).
+     - ``first_pending`` feeds nothing but ``line_first``. Carrier 3's
+       ``line_first`` only reaches the relay register in ``u_carrier2``,
+       whose output is left open, and the crossbar never reads it.
+     - ``tb/carrier_tb.sv`` (``+test=lines``, seeds 1 and 2) fails on the
+       copy: ``line 0 of 1 of SN 1053 has line_first 0``. It counts in the
+       partition's own draw, not in the top's, whose benches must have
+       ``snowbell`` as their top.
+   * - 106
+     - ``rx_write_bearer`` loads in every ``core`` cycle except in
+       ``CORE_DECODE``, in place of only there.
+     - It is read only while ``rx_write_valid`` is high, in ``CORE_RX``, where
+       the copy loads the same ``addr`` in every cycle. In the first
+       ``CORE_RX`` cycle it holds the address that ``addr`` had in the last
+       ``CORE_IDLE`` cycle, which is the new one unless that cycle was the
+       first of ``CORE_IDLE``. A new request waits for the APB side to see
+       the core out of reset and the last acknowledge fall, both through
+       two-flop synchronizers on ``pclk``, so ``addr`` has already loaded the
+       new address for about ten ``core`` cycles.
+     - None, since ``apb_regs`` is in the top.
+
+Mutant 106 shows only outside the specification. In a throwaway run with
+``rst_n`` low for 3 ``core`` cycles (the minimum is 64), released just after
+an ``RX_DELIV[7]`` write started, the copy wrote ``RX_DELIV[2]``, the bearer
+of the access before, at 3 of 24 release offsets. The real RTL wrote
+``RX_DELIV[7]``. A bench case there could assert nothing, because the
+specification gives no outcome for a reset that short, so we add none. Both
+mutants stay survivors of the top's draw, which still meets its bars.
 
 Partition draw
 ==============

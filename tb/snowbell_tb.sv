@@ -368,6 +368,8 @@ module snowbell_tb;
   bit count_stalls = 0;
   longint stall_beats = 0;
   longint stall_beats_of [0:3];
+  int stall_run_of [0:3];
+  int longest_stall_of [0:3];
   real first_accept_ns [0:3];
   real last_accept_ns [0:3];
   longint accepted_bits [0:3];
@@ -390,9 +392,13 @@ module snowbell_tb;
         current_beat[k]++;
         if (current_beat[k] == beats_in_tb[k])
           current_tb[k] = null;
+        stall_run_of[k] = 0;
       end else if (drive_valid[k] && count_stalls) begin
         stall_beats++;
         stall_beats_of[k]++;
+        stall_run_of[k]++;
+        if (stall_run_of[k] > longest_stall_of[k])
+          longest_stall_of[k] = stall_run_of[k];
       end
 
       // hold the beat until it is taken
@@ -641,6 +647,8 @@ module snowbell_tb;
       accepted_beats[k] = 0;
       enqueued_beats[k] = 0;
       stall_beats_of[k] = 0;
+      stall_run_of[k] = 0;
+      longest_stall_of[k] = 0;
       accepted_bits[k] = 0;
       rate_started[k] = 0;
       seg_open[k] = 0;
@@ -1232,8 +1240,16 @@ module snowbell_tb;
 
   initial begin
     wait (started);
+    if (test_name == "small_behind_busy") begin
+      test_small_behind_busy();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     #1;
-    if (!finished && !(test_name inside {"workload", "ce_latency", "duplicates", "large", "skew", "mixed", "reset_traffic", "reset_min", "apb_reset", "divider", "review", "murphi"}))
+    if (!finished && !(test_name inside {"workload", "ce_latency", "duplicates", "large", "skew", "mixed", "reset_traffic", "reset_min", "apb_reset", "divider", "review", "murphi", "small_behind_busy"}))
       begin
         fail($sformatf("unknown test %s", test_name));
         finished = 1;

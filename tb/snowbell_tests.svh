@@ -1570,7 +1570,8 @@
 
   // ---------------------------------------------------------------------
   // Write FIFO against egress read, reordering on one carrier, COUNTs lost
-  // for good, and the credit start after reset
+  // for good, the credit start after reset, and small PDUs behind a busy
+  // egress
 
   // A bearer's COUNTs from c+32 up in one TB, then c to c+31 in the TB that
   // had failed to decode before it, with the NDI it had then
@@ -1697,6 +1698,10 @@
       check_initial_credits();
       wait_drained(50000);
     end
+    check_registers();
+
+    // Small PDUs behind a busy egress, on LCID 3 and bearers 8 to 11
+    small_behind_busy(3, 8);
     check_registers();
   endtask
 
@@ -1854,5 +1859,92 @@
 
     set_t_reordering(64);
     wait_drained(50000);
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Small PDUs behind a busy egress: carrier 0 sends 16-byte PDUs of its own
+  // bearer at full rate and carriers 1 to 3 send 1,500-byte PDUs of theirs,
+  // about 96% of egress. No bearer is split, yet while egress reads three
+  // long PDUs carrier 0's bearer runs 32 COUNTs ahead, parks and stops its
+  // line port. Every PDU must leave once and in order, the long carriers must
+  // not stall, and carrier 0 may stall for at most 35% of the beats it takes
+  // and 48 d4 cycles in a row. The long PDUs start together in the first
+  // round, which is the worst case, and up to a PDU apart in the second.
+
+  localparam int SMALL_STALL_PERCENT = 35;
+  localparam int SMALL_STALL_LONGEST = 48;
+
+  task automatic small_behind_busy(int lcid, int first_bearer);
+    int all_carriers [$] = '{0, 1, 2, 3};
+    for (int k = 0; k < 4; k++) begin
+      set_channel(k, lcid, first_bearer + k, MODE_UM, 1, 0);
+      set_bearer(first_bearer + k, rng.next() & 32'h0FFF_FFFF, 0);
+      source[k].long_length_percent = 0;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      longint beats_before [0:3];
+      longint beats;
+      longint pdus_before;
+      int sent = 960 + 3 * 12;
+      real stall_percent;
+      wait_carriers_idle(all_carriers);
+      wait_drained(50000);
+
+      queue_bearer(first_bearer, '{0}, '{lcid}, 960, 16, 16, 1);
+      for (int k = 1; k < 4; k++)
+        queue_bearer(first_bearer + k, '{k}, '{lcid}, 12, 1500, 1500, 1);
+      for (int k = 0; k < 4; k++) begin
+        rate_started[k] = 0;
+        accepted_bits[k] = 0;
+        stall_beats_of[k] = 0;
+        stall_run_of[k] = 0;
+        longest_stall_of[k] = 0;
+        hold_cycles[k] = k == 0 || round == 0 ? 0 : rng.range(0, 188);
+        beats_before[k] = accepted_beats[k];
+      end
+      pdus_before = pdus_out;
+      count_stalls = 1;
+
+      // A subPDU is 19 bytes on carrier 0 and 1,504 on the others, so the
+      // long PDUs fill their TBs and keep their carriers at full rate
+      build_carrier(0, 1000, 2000, 0, 0, 1, 0);
+      for (int k = 1; k < 4; k++)
+        while (source[k].pending() != 0) begin
+          int pdus = rng.range(1, 4);
+          if (pdus > source[k].pending())
+            pdus = source[k].pending();
+          send_tb(k, source[k].build(1504 * pdus, 0));
+        end
+      wait_ingress_idle(100000);
+      count_stalls = 0;
+      wait_drained(50000);
+
+      // figures and limits
+      for (int k = 0; k < 4; k++)
+        $display("small behind busy, round %0d, carrier %0d: %0d beats, %.3f Gb/s, %0d stall beats, longest %0d",
+                 round, k, accepted_beats[k] - beats_before[k], rate_gbps(k), stall_beats_of[k], longest_stall_of[k]);
+      if (pdus_out - pdus_before != sent)
+        fail($sformatf("small behind busy: %0d PDUs left egress, %0d were sent", pdus_out - pdus_before, sent));
+      for (int k = 1; k < 4; k++)
+        if (stall_beats_of[k] != 0)
+          fail($sformatf("small behind busy: carrier %0d with 1,500-byte PDUs stalled %0d beats", k, stall_beats_of[k]));
+      if (round == 0 && stall_beats_of[0] == 0)
+        fail("small behind busy: carrier 0 never stalled, so its bearer never ran 32 COUNTs ahead");
+      beats = accepted_beats[0] - beats_before[0];
+      stall_percent = 100.0 * stall_beats_of[0] / beats;
+      if (stall_percent > SMALL_STALL_PERCENT)
+        fail($sformatf("small behind busy: carrier 0 stalled %0d beats, %.1f%% of the %0d it took, limit %0d%%",
+                       stall_beats_of[0], stall_percent, beats, SMALL_STALL_PERCENT));
+      if (longest_stall_of[0] > SMALL_STALL_LONGEST)
+        fail($sformatf("small behind busy: carrier 0 stalled %0d d4 cycles in a row, limit %0d", longest_stall_of[0],
+                       SMALL_STALL_LONGEST));
+    end
+  endtask
+
+  task automatic test_small_behind_busy();
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    small_behind_busy(1, 0);
     check_registers();
   endtask

@@ -175,8 +175,6 @@ Open, with the figures in `signoff/pending`:
   clock pin, without the partition's tree, so a top built on it is not the
   real top; run 16 therefore waited for the partition's views
   (`runs/snowbell/route-r16.rst`).
-- Review finding A2 (a bearer of small PDUs 32 COUNTs ahead of a busy egress
-  parks and stops its carrier) is open.
 
 ## Limits of the block
 
@@ -184,6 +182,12 @@ The merge reach is 32 COUNTs per bearer and 16 KB of buffer, about 2 to 4 us
 of skew between the legs of a split bearer at full rate. A leg that runs
 further ahead is resolved by t-Reordering, and its late PDUs are discarded
 and counted.
+
+A bearer of small PDUs can also park without any skew, when it runs 32
+COUNTs ahead of an egress busy with other bearers' long PDUs. Its carrier
+then stalls for a while and nothing is lost (review finding A2). The bound is
+in doc/plan.rst (Limits of the block), and `+test=small_behind_busy`, the last
+phase of `+test=review`, checks it.
 
 ## Tools
 
