@@ -59,13 +59,21 @@ carrier-eco: carrier-grt
 carrier-route: carrier-eco
 	$(CARRIER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The routed database gets a last fast-corner round on its extracted
-# parasitics (ECO_STAGE=route): new and resized cells are placed, their nets
-# and their neighbours' are routed again, and the final report and GDS are
-# made again from the result.
+# The routed database is repaired by threshold-voltage swaps only, as at the
+# top (flow/common/vt_eco.tcl): a slow-corner setup pass that writes the
+# setup guard, then a fast-corner hold pass that keeps it. A swap keeps the
+# cell's footprint, so no wire changes. Carrier run 7's routed round with
+# hold buffers instead stood at 534 router violations for 64 passes and was
+# dropped. The final report and GDS are made again from the result.
+CARRIER_VT_ECO = RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl ECO_SETUP_GUARD=$(CARRIER_RESULTS)/6_setup_guard.txt
 carrier-final: carrier-route
 	$(CARRIER_FLOW) finish
-	$(CARRIER_FLOW) CORNERS=fast ECO_STAGE=route RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_fast_eco run
+	$(MAKE) carrier-vt-eco
+
+.PHONY: carrier-vt-eco
+carrier-vt-eco:
+	$(CARRIER_FLOW) CORNERS=slow VT_ECO_MODE=setup $(CARRIER_VT_ECO) RUN_LOG_NAME_STEM=6_0_vt_setup run
+	$(CARRIER_FLOW) CORNERS=fast VT_ECO_MODE=hold $(CARRIER_VT_ECO) RUN_LOG_NAME_STEM=6_0_vt_hold run
 	$(CARRIER_FLOW) do-6_report do-gds
 
 # Hand-off views

@@ -108,3 +108,14 @@ export ECO_GRT_ROUNDS = 2
 # splits a net whose loads miss slew there
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_SPLIT_CELL = BUFx4_ASAP7_75t_R
+
+# Threshold-voltage ECO on the routed partition (flow/common/vt_eco.tcl):
+# setup at SS to VT_ECO_SETUP_MARGIN (ps), then hold at FF to
+# VT_ECO_HOLD_MARGIN (ps), which flat timing reads inside a partition worse
+# than alone, with the SLVT share under VT_ECO_SLVT_LIMIT percent (the
+# specification's limit is 28%). The partition has no clock pads to trim.
+export VT_ECO_SETUP_MARGIN = 3
+export VT_ECO_HOLD_MARGIN = 5
+export VT_ECO_SLVT_LIMIT = 27.5
+export ECO_SETUP_GUARD_RANGE = 300
+export ECO_SETUP_GUARD_RATIO = 2.4
