@@ -17,6 +17,7 @@ all: snowbell-place
 
 include flow/carrier.mk
 include flow/snowbell.mk
+include flow/handoff.mk
 
 model:
 	$(MAKE) -C model model
