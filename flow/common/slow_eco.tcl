@@ -53,6 +53,22 @@ proc eco_slow_global_route {} {
   return 1
 }
 
+# The changed cells placed and the design routed globally again, written
+# back as 5_1_grt.odb. Returns 0 when no cell changed.
+proc eco_grt_commit { label masters error_id } {
+  set changed [eco_place_changed $label $masters]
+  if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+    utl::info FLW 947 "eco: no cell changed"
+    return 0
+  }
+  if { ![eco_slow_global_route] } {
+    utl::error FLW $error_id "eco: global routing after the $label repair failed; 5_1_grt.odb is left as it was"
+  }
+  write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  eco_update_arrivals
+  return 1
+}
+
 if { $stage eq "route" } {
   load_design 6_final.odb 1_synth.sdc
   eco_load_timing
@@ -173,16 +189,9 @@ if { $slew_only } {
   # The route after a repair moves other nets' parasitics too, so the repair
   # runs again on the new route while misses are left, twice at most.
   for {set round 1} {1} {incr round} {
-    set changed [eco_place_changed "slew round $round" $masters]
-    if { [llength $changed] == 0 && $::eco_swapped == 0 } {
-      utl::info FLW 947 "eco: no cell changed"
+    if { ![eco_grt_commit "slew round $round" $masters 1132] } {
       break
     }
-    if { ![eco_slow_global_route] } {
-      utl::error FLW 1132 "eco: global routing after the slew repair failed; 5_1_grt.odb is left as it was"
-    }
-    write_db $::env(RESULTS_DIR)/5_1_grt.odb
-    eco_update_arrivals
     eco_figures "after global routing again, round $round"
     if { $round >= 2 || [sta::max_slew_violation_count] == 0 } {
       break
@@ -208,23 +217,19 @@ if { $stage eq "route" && [info exists ::env(ECO_ROUTE_SETUP_SEQUENCE)] && $::en
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose {*}$sequence
 eco_figures "after repair_timing"
-set changed [eco_place_changed slow $masters]
-if { [llength $changed] == 0 && $::eco_swapped == 0 } {
-  utl::info FLW 947 "eco: no cell changed"
-  exit
-}
 if { $stage eq "route" } {
-  if { [eco_route_changed $changed] } {
+  set changed [eco_place_changed slow $masters]
+  if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+    utl::info FLW 947 "eco: no cell changed"
+  } elseif { [eco_route_changed $changed] } {
     eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
   }
   exit
 }
 # At global routing the changed cells' nets are routed with the rest, and
 # the guard is written from the new route's parasitics.
-if { ![eco_slow_global_route] } {
-  utl::error FLW 993 "eco: global routing after the repair failed; 5_1_grt.odb and the guard are left as they were"
+if { ![eco_grt_commit slow $masters 993] } {
+  exit
 }
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-eco_update_arrivals
 eco_figures "after global routing again"
 eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)
