@@ -928,6 +928,59 @@ it at 1.0 ns from its port to every synchronizer, so every synchronizer sees
 its rising edge within one ``core`` period. The top takes 0.55 ns of that for
 the trunk to the farthest partition pin and the partition 0.45 ns.
 
+Hold across the boundary
+------------------------
+
+Every minimum delay is 0, at both levels, so each level checks hold on its
+own side against the same reference. The two checks still miss the path
+that crosses the boundary. The top reads the partition through its Liberty
+view, which is written without derates, so the top's 5% spread between
+early and late delay covers the partition's arcs as a whole but not its
+own clock tree against the launch on the other side. Flat timing sees both
+trees. On top run 20 (carrier run 7) the gap was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 14 14
+
+   * - Path
+     - Corner
+     - Top alone (ps)
+     - Flat (ps)
+     - Gap (ps)
+   * - ``in3_data[37]`` into ``u_ingress/main_beat[37]`` of carrier 3
+     - FF
+     - +10.6
+     - -11.7
+     - 22.3
+   * - carrier 2's ``line_data[56]`` into the crossbar
+     - FF
+     - +9.3
+     - -1.1
+     - 10.4
+   * - carrier 2's ``line_data[56]`` into the crossbar
+     - SS
+     - +15.9
+     - -4.2 (worst of carrier 2's line outputs)
+     - about 20
+
+The ingress gap has two parts. The partition's ``d4`` tree behind its pin
+(about 240 ps at FF) takes 5% late derate in the flat run and none in the
+view's hold arc, about 12 ps, and the flat reference for the ports, the
+``d4`` register nearest the mean of all four partitions, sits about 5 ps
+earlier than the top's virtual ``d4``. The partition outputs lose the
+early half of the same spread on their clock-to-output arcs.
+
+The delay is cheaper at the top, which is routed again anyway and has the
+room in the strips between the ports and the partition pins, than in the
+partition, whose four copies would all carry it. The top's flow SDC
+(``sdc/snowbell.sdc``) therefore repairs to the gap: ``set_input_delay
+-min -25`` on the ingress ports (22.3 ps and some rounding), and twice the
+cell derate on the partition's early arcs (``set_timing_derate -early
+0.90``), as the SRAMs already carry for their single view. The sign-off
+modes keep the budgets at 0, and flat timing
+(``scripts/flat_timing.tcl``) judges the crossing paths.
+
 Scan and modes
 ==============
 
