@@ -53,22 +53,6 @@ proc eco_slow_global_route {} {
   return 1
 }
 
-# The changed cells placed and the design routed globally again, written
-# back as 5_1_grt.odb. Returns 0 when no cell changed.
-proc eco_grt_commit { label masters error_id } {
-  set changed [eco_place_changed $label $masters]
-  if { [llength $changed] == 0 && $::eco_swapped == 0 } {
-    utl::info FLW 947 "eco: no cell changed"
-    return 0
-  }
-  if { ![eco_slow_global_route] } {
-    utl::error FLW $error_id "eco: global routing after the $label repair failed; 5_1_grt.odb is left as it was"
-  }
-  write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  eco_update_arrivals
-  return 1
-}
-
 if { $stage eq "route" } {
   load_design 6_final.odb 1_synth.sdc
   eco_load_timing
@@ -182,21 +166,34 @@ set masters [eco_masters]
 # Slew first: top run 18's routed block read 186 slew misses at SS (worst
 # 469 ps against 320)
 set ::eco_split [eco_last_index eco_split_]
+if { $slew_only } {
+  global_route -start_incremental
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_split_slow_nets
 eco_figures "after the slew repair"
 if { $slew_only } {
-  # The route after a repair moves other nets' parasitics too, so the repair
-  # runs again on the new route while misses are left, twice at most.
+  # Only the nets that the repair touched are routed again, so that the
+  # others keep the route that the repair was judged on. Routed again as a
+  # whole, other nets moved: top run 21's two rounds each ended at 0 misses
+  # and read 12 and 23 after the route.
   for {set round 1} {1} {incr round} {
-    if { ![eco_grt_commit "slew round $round" $masters 1132] } {
+    set changed [eco_place_changed "slew round $round" $masters]
+    if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+      utl::info FLW 947 "eco: no cell changed"
       break
     }
-    eco_figures "after global routing again, round $round"
-    if { $round >= 2 || [sta::max_slew_violation_count] == 0 } {
+    source [file join $::eco_common_dir supply_connect.tcl]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
+    estimate_parasitics -global_routing
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    eco_update_arrivals
+    eco_figures "after global routing of the changed nets, round $round"
+    if { $round >= 3 || [sta::max_slew_violation_count] == 0 } {
       break
     }
     set masters [eco_masters]
+    global_route -start_incremental
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     eco_split_slow_nets
     eco_figures "after the slew repair, round [expr {$round + 1}]"
@@ -228,8 +225,15 @@ if { $stage eq "route" } {
 }
 # At global routing the changed cells' nets are routed with the rest, and
 # the guard is written from the new route's parasitics.
-if { ![eco_grt_commit slow $masters 993] } {
+set changed [eco_place_changed slow $masters]
+if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+  utl::info FLW 947 "eco: no cell changed"
   exit
 }
+if { ![eco_slow_global_route] } {
+  utl::error FLW 993 "eco: global routing after the repair failed; 5_1_grt.odb and the guard are left as they were"
+}
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+eco_update_arrivals
 eco_figures "after global routing again"
 eco_write_setup_guard $::env(ECO_SETUP_GUARD) $::env(ECO_SETUP_GUARD_RANGE)

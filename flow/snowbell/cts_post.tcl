@@ -234,7 +234,7 @@ proc pad_to {clock target} {
 
 proc report_means {round} {
   set means [dict create core [mean_arrival core] d2 [mean_arrival d2]]
-  utl::info FLW 955 [format "cts: round %s, mean register arrival core %.1f ps, d2 %.1f ps" \
+  utl::info FLW 955 [format "cts: round %d, mean register arrival core %.1f ps, d2 %.1f ps" \
     $round [dict get $means core] [dict get $means d2]]
   return $means
 }
@@ -331,66 +331,8 @@ set means [report_means 0]
 set partitions [expr {[partition_arrival] + $::env(CARRIER_CLOCK_INSERTION)}]
 set target [expr {max([dict get $means core], [dict get $means d2], $partitions)}]
 utl::info FLW 957 [format "cts: partition flops at about %.1f ps, target %.1f ps" $partitions $target]
-
-# Shared padding
-# The delay that both roots need goes in ahead of their split, on the
-# branch net that feeds them both, so that the core and d2 registers share
-# it and crossings between them keep its pessimism credit. On top run 20 the
-# two roots were padded apart (9 and 10 buffers), and the derates on those
-# chains alone took about 15 ps from every core-to-d2 crossing.
-proc branch_net {} {
-  global root_inputs
-  set pin [dict get $root_inputs core]
-  set inst [[ord::get_db_block] findInst [file dirname $pin]]
-  return [[$inst findITerm [file tail $pin]] getNet]
-}
-proc pad_branch {count} {
-  global root_inputs
-  set net [branch_net]
-  if { [llength [$net getITerms]] != 3 } {
-    utl::error FLW 1133 "cts: the roots' branch net [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, expected the two roots"
-  }
-  set root_inst [[ord::get_db_block] findInst [file dirname [dict get $root_inputs core]]]
-  set kept [$root_inst isDoNotTouch]
-  $root_inst setDoNotTouch 0
-  lassign [centre [$root_inst getBBox]] x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [get_nets [[branch_net] getName]] -buffer_cell BUFx12_ASAP7_75t_L \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_branch_pad -net_name clock_branch_pad_net
-  }
-  $root_inst setDoNotTouch $kept
-}
-set shared [expr {$target - max([dict get $means core], [dict get $means d2])}]
-set d2_target $target
-if { $shared > 10.0 } {
-  pad_branch 1
-  set after [report_means branch]
-  set step [expr {max(5.0, [dict get $after core] - [dict get $means core])}]
-  # d2 is generated behind the branch, and a generated clock can keep the
-  # latency to its source that the session first timed (see pad_root), so
-  # the clocks are declared again where d2 did not follow.
-  if { [dict get $after d2] - [dict get $means d2] < $step / 2 } {
-    delete_clock [all_clocks]
-    source $::env(LEVEL_SDC)
-    set_propagated_clock [get_clocks {core d2 pclk}]
-    set after [report_means branch]
-  }
-  set count 0
-  if { [dict get $after d2] - [dict get $means d2] >= $step / 2 } {
-    set count [expr {int(floor(($shared - $step) / $step))}]
-    if { $count > 0 } {
-      pad_branch $count
-    }
-  } else {
-    # d2 still reads the old latency, so its target takes the branch off
-    set d2_target [expr {$target - $step}]
-    utl::warn FLW 1135 "cts: d2 does not follow the roots' branch in this session; one branch buffer kept"
-  }
-  utl::info FLW 1134 [format "cts: %d buffers on the roots' shared branch, %.1f ps each" [expr {$count + 1}] $step]
-}
 pad_to core $target
-pad_to d2 $d2_target
+pad_to d2 $target
 report_means 1
 
 # Scan chains along the tree
