@@ -13,16 +13,18 @@ sees a single macro ``snowbell`` with one clock input for the datapath
 These notes are written for the team that places the block in the chip. The
 ports and their protocols are in ``interface.rst`` and the reasoning behind
 clocks, resets and budgets in ``plan.rst``. Every figure below names the run
-that produced it: top run 20 after its routed ECO and carrier run 7. The
-block is not signed off. Top run 20's whole sign-off reads SIGNOFF OPEN with
-slack, electrical and record open (``runs/snowbell/route-r20.rst``), and the
+that produced it: top run 20 after its routed ECO, signed off again with
+the constraints of commit a7c8f5d, and carrier run 8. The block is not
+signed off. The partition reads SIGNOFF PASS, and the top's whole sign-off
+reads SIGNOFF OPEN with slew and the reference record open
+(``runs/snowbell/route-r20.rst``, ``runs/snowbell/closure-hold.rst``). The
 open items are listed at the end.
 
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-databases of top run 20 and carrier run 7 and their results. It runs no
+databases of top run 20 and carrier run 8 and their results. It runs no
 flow stage. On the current build it took 5 min 29 s with 4 threads, most of
 it in the two flat timing sessions. ``build/handoff/MANIFEST.txt`` gives the
 size and sha256 of every file and the sha256 of both databases, which are
@@ -69,10 +71,9 @@ the divider's ICG instead, and ``write_timing_model`` then gave the ``eg_*``
 ports no arc at all (869 of 1,064 pins with arcs against 1,059, top run 20
 at SS).
 
-The mode constraints are those of commit 3ff098a, which top run 20's
-sign-off read. ``sdc/`` has changed since for the next run, and
-``make handoff`` checks each mode file against the sha256 that sign-off
-recorded. The files count their port budgets from the mean clock arrival
+The mode constraints are those of the checkout, which top run 20's latest
+sign-off read, and ``make handoff`` checks each mode file against the
+sha256 that sign-off recorded. The files count their port budgets from the mean clock arrival
 at the registers through ``at_mean_arrival``, which sign-off's
 ``/opt/signoff/sdc.tcl`` provides, and they apply the ingress clock's
 latency only with ``::clock_tree_built`` set to 1. The arrivals that
@@ -165,7 +166,7 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add:
 
 =========  ===========  ===========================  ===========================  ==================
-Rail       Shares (%)   Partition (carrier run 7)    Top (top run 20)             Total
+Rail       Shares (%)   Partition (carrier run 8)    Top (top run 20)             Total
 =========  ===========  ===========================  ===========================  ==================
 VDD        0.5 and 2.5  0.349% (2.44 mV)             1.935% (13.5 mV)             2.284% (15.94 mV)
 VSS        0.5 and 2.5  0.377% (2.64 mV)             1.591% (11.1 mV)             1.969% (13.74 mV)
@@ -175,7 +176,7 @@ The level figures are those of each level's sign-off ``ir`` check, and the
 totals come from ``scripts/ir_total.py`` on the two reports
 (``build/signoff/own20``). The top's worst drop is at the register files in
 the macro row (``u_window/g_file[1]`` on VDD, ``u_window/g_file[2]`` on
-VSS), and the partition's in the north-east corner of carrier run 7's
+VSS), and the partition's in the north-east corner of carrier run 8's
 layout. The SRAMs are counted at 1.8 mW per ``fakeram_256x64`` and 1.2 mW
 per ``fakeregfile_128x64``.
 
@@ -198,7 +199,7 @@ The figures below are the late arrival of the rising edge at register clock
 pins, counted from the ``clk_core`` port with the source latency at 0. They
 come from ``build/handoff/clock/crossing_skew.txt``, in which both levels
 were timed flat, once at SS and once at FF, with the sign-off derates (top
-run 20 with carrier run 7). The limits hold at the partition flops.
+run 20 with carrier run 8). The limits hold at the partition flops.
 
 ==================================  =================  =================  ======
 Clock pins                          SS min/mean/max    FF min/mean/max    Limit
@@ -233,14 +234,14 @@ Clock      SS (ps)   TT (ps)   FF (ps)
 the partitions. Its latency is the ``core`` arrival at the partitions'
 ``clk_core`` pins plus the partition's mean ``d4`` insertion behind that
 pin, which is 359.4 ps at SS, 271.5 ps at TT and 221.2 ps at FF (carrier
-run 7's views, ``sdc/snowbell_carrier_d4.sdc``).
+run 8's views, ``sdc/snowbell_carrier_d4.sdc``).
 
 Skew
 ----
 
 The skew limit is 100 ps within each domain and at every crossing among
 ``core``, ``d2`` and ``d4``, flat across both levels. The flat report of
-top run 20 with carrier run 7 reads:
+top run 20 with carrier run 8 reads:
 
 ======  ================  ================  ======
 Domain  Skew at SS (ps)   Skew at FF (ps)   Limit
@@ -374,7 +375,7 @@ sign-off modes, and "flow" marks the implementation SDC
 There is no ``set_disable_timing``, ``set_clock_groups`` or
 ``set_min_delay`` at either level. Sign-off's exceptions check finds a
 reason and a path for each (21 exceptions at the top in top run 20, 5 at
-the partition in carrier run 7).
+the partition in carrier run 8).
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,7 @@ the partition in carrier run 7).
        same reason.
      - Sign-off's crossings check (``reset`` scheme in
        ``signoff/snowbell.toml`` and ``signoff/carrier.toml``), passed in
-       top run 20 and carrier run 7. The partitions' ``rst_n`` pins are
+       top run 20 and carrier run 8. The partitions' ``rst_n`` pins are
        listed at the top with a reason and judged by the partition's run.
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``pclk``
        registers to ``core``, and from ``core`` registers to ``pclk``
@@ -429,8 +430,9 @@ the partition in carrier run 7).
        register reaches a ``d2`` register, but ``scan_en`` and
        ``test_mode`` carry a ``pclk`` budget, which the hold check towards
        ``d2`` timed against the ``d2`` registers' SE pins. The ``d2`` part
-       came with commit a7c8f5d, after top run 20, whose sign-off and
-       hand-off SDC (commit 3ff098a) drop hold towards ``core`` only.
+       came with commit a7c8f5d. With it, top run 20's sign-off passes hold
+       in shift at FF, where the ``pclk`` budget had failed three SE pins
+       by 1.2 ps.
      - As the row above. Sign-off's crossing list of top run 20 holds 46
        crossings from ``pclk`` registers in each mode, all into ``core``
        registers.
@@ -493,10 +495,10 @@ the chains.
 =====================  ======  ========  ===================================
 Chain (``scan_in``)    Clock   Flops     Run
 =====================  ======  ========  ===================================
-4k (carrier k)         d4      183       carrier run 7, each copy
-4k + 1                 core    2,418     carrier run 7, each copy
-4k + 2                 d2      458       carrier run 7, each copy
-4k + 3                 core    2,418     carrier run 7, each copy
+4k (carrier k)         d4      183       carrier run 8, each copy
+4k + 1                 core    2,418     carrier run 8, each copy
+4k + 2                 d2      458       carrier run 8, each copy
+4k + 3                 core    2,418     carrier run 8, each copy
 16                     d2      4,907     top run 20
 17                     d2      4,908     top run 20
 18                     core    3,987     top run 20
@@ -512,7 +514,7 @@ bypasses the dividers, so every ``core``, ``d2`` and ``d4`` chain shifts on
 ``clk_core``, and chain 19 shifts on ``pclk``. Both clocks run at 10 ns
 (100 MHz), and the ``shift`` budgets above apply. ``scripts/scan_shift.sh``
 shifts every chain in a four-state simulation of the routed netlists and
-passes at both levels: 4 chains and 5,477 flops on carrier run 7, and
+passes at both levels: 4 chains and 5,477 flops on carrier run 8, and
 20 chains and 35,794 flops on top run 20 (9,896 clocks,
 ``build/signoff/own20``).
 
@@ -522,7 +524,7 @@ Power
 Top run 20's sign-off puts the block at 88.0 mW on the bench's workload
 (``+test=workload``, seed 1, 25,970 ns) at TT in ``func``. It books 77.0 mW
 to macros, 5.3 mW to the clock network, 3.8 mW to registers and 2.0 mW to
-logic. Each partition is counted with the 6.10 mW of carrier run 7's own
+logic. Each partition is counted with the 6.10 mW of carrier run 8's own
 sign-off run, and the SRAMs with what their Liberty views state. The
 activity comes from a run without cell delays, so glitch power is left
 out.
@@ -539,9 +541,11 @@ binds first. A leg that runs further ahead stops its carriers' ingress
 expiry skips a hole, and PDUs of a skipped COUNT that arrive later are
 discarded and counted.
 
-The effect of review finding A2, where a bearer of small PDUs 32 COUNTs
-ahead of a busy egress parks and stops its carrier, is being measured, and
-its settled figure will be given here.
+A bearer of small PDUs can also park with no skew at all (review finding
+A2). With 16-byte PDUs on carrier 0 at full rate behind 1,500-byte PDUs on
+carriers 1 to 3, carrier 0 stalls for at most 35% of the beats it takes and
+at most 48 ``d4`` cycles (195 ns) in a row, and nothing is lost
+(``plan.rst``, Limits of the block; checked by ``+test=small_behind_busy``).
 
 Other limits: PDUs above 9,088 bytes are discarded and counted in
 ``OVERSIZE_COUNT``, a carrier holds at most four waiting or parked
@@ -559,33 +563,26 @@ Each of these stands in ``signoff/pending`` with its figure:
 
    * - Item
      - Figure
-   * - Hold at FF, ``shift``
-     - -1.2 ps on 3 of 44,164 endpoints, ``scan_en`` into the SE pins of
-       ``u_egress/eg_data[48]``, ``eg_data[42]`` and ``eg_count[27]`` (top
-       run 20 sign-off). Every other hold item passes at every corner in
-       both modes.
    * - Slew
      - 6 pins over 320 ps at SS, 1 at TT and 1 at FF in both modes (top run
        20 sign-off). The worst is the RESETN pin of
        ``u_regs/u_reset_pclk/stages[0]`` (335.5 ps at SS), whose tie cell
        the tree stage left 155 um away when it gathered the ``pclk``
-       registers (commit a7c8f5d).
+       registers. The others are a ``u_egress`` gate and four crossbar
+       pins (322.7 to 328.9 ps). Both causes are fixed in the flow, not yet
+       in a routed top (``runs/snowbell/closure-slew.rst``).
    * - Clock skew, flat
      - ``core`` skew 105.7 ps at SS against 100, and 244 crossings over
        100 ps at SS, up to 137.2 ps (this hand-off's crossing report, top run
-       20 with carrier run 7). At FF every skew limit is met.
+       20 with carrier run 8). At FF every skew limit is met.
    * - Flat timing
-     - Setup met in both modes at SS. Hold -4.2 ps at SS (``d2``, carrier
-       2's line outputs into the crossbar), and at FF -12.8 ps (``d2``,
-       ``scan_in[17]`` into ``u_alloc/shared_held[27]``) and -11.7 ps on
-       263 ingress endpoints (``d4``, ``in*_data`` into the partitions'
-       ``main_beat`` registers). Sign-off, which reads the partitions
-       through their Liberty views, fails none of these (top run 20 with
-       carrier run 7). The flat runs of this hand-off, whose top ports
-       count from the top's own registers as sign-off's do since commit
-       a7c8f5d, read hold at FF -1.1 ps on ``d2`` (3 endpoints) and
-       -11.7 ps on ``d4`` (263), and at SS -4.2 ps on ``d2`` (9), in
-       ``func`` (``build/handoff/clock/clock_*.log``).
+     - Setup met in both modes at SS. Hold misses only across the
+       partition boundary: at SS -4.2 ps on ``d2`` (9 endpoints, carrier
+       2's line outputs into the crossbar), at FF -1.1 ps on ``d2`` (3) and
+       -11.7 ps on ``d4`` (263 ingress endpoints). Sign-off, which reads the
+       partitions through their Liberty views, fails none of these. The
+       top's flow now repairs to that gap (``plan.rst``, Hold across the
+       boundary).
    * - Record
-     - The top has no reference row in ``runs/signoff.csv`` yet, since no
-       whole run of the top has passed.
+     - The top has no reference row in ``runs/signoff.csv`` yet. It is
+       written from the clean ``make signoff`` run, which has not run.

@@ -10,12 +10,11 @@ HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # The runs that built the two databases, named in every report, and the
-# commit whose sdc/ the top's sign-off read on them. sdc/ has moved on for
-# the next run since, so the mode constraints come from that commit; an
-# empty HANDOFF_SDC_REV takes the working tree.
+# commit whose sdc/ the top's sign-off read on them, where sdc/ has moved on
+# since; empty takes the working tree.
 HANDOFF_TOP_RUN ?= 20
-HANDOFF_CARRIER_RUN ?= 7
-HANDOFF_SDC_REV ?= 3ff098a
+HANDOFF_CARRIER_RUN ?= 8
+HANDOFF_SDC_REV ?=
 HANDOFF_LABEL = top run $(HANDOFF_TOP_RUN) and carrier run $(HANDOFF_CARRIER_RUN)
 
 # Paths from the project's root, as the sign-off reports name them

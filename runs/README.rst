@@ -74,6 +74,18 @@ snowbell run 18        snowbell  GDS, sign-off         -77.3      -2092     -8.1
                                                                                                                  rail shorts), slack, clocks,
                                                                                                                  electrical, constrained,
                                                                                                                  exceptions, record
+snowbell run 19        snowbell  GDS, sign-off         -24.0      n/a       -12.3      0         1    n/a        after the routed ECO; one
+(routed)                                                                                                         router violation in the link
+                                                                                                                 table; SIGNOFF OPEN
+snowbell run 20        snowbell  GDS, sign-off         +5.9       0         -1.2       0         0    58.4%      direct link-table gates;
+(routed)                                                                                                         SIGNOFF OPEN, 27 passed
+carrier run 8          carrier   GDS, sign-off         +50.9      0         +5.0       0         0    74.3%      routed ECO by Vt swaps;
+                                                                                                                 SIGNOFF PASS, 28 passed
+snowbell run 21        snowbell  GDS, sign-off         -6.9       -14       -12.1      0         0    58.8%      late d2 tree from the
+(routed)                                                                                                         shared branch; SIGNOFF FAIL
+snowbell run 20,       snowbell  sign-off              +5.9       0         +1.1       0         0    58.4%      pclk hold exception towards
+sdc a7c8f5d                                                                                                      d2; SIGNOFF OPEN, 28 passed
+                                                                                                                 (slew, record)
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -87,4 +99,4 @@ area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count.
+after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count, and so are those of the routed runs after it, recorded in ``snowbell/route-r19.rst``, ``snowbell/cts-r20.rst``, ``snowbell/route-r20.rst``, ``carrier/route-r8.rst`` and ``snowbell/route-r21.rst``. The causes behind the last runs are gathered by class in ``snowbell/closure-hold.rst``, ``snowbell/closure-slew.rst`` and ``snowbell/closure-skew.rst``.
