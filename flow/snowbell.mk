@@ -111,6 +111,18 @@ SNOWBELL_VT_ECO = RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl ECO_SETUP_GUARD=$(
 snowbell-final: snowbell-route
 	$(SNOWBELL_FLOW) finish
 	$(MAKE) snowbell-vt-eco
+	$(MAKE) snowbell-slew-eco
+
+# Slew at SS on the routed block (flow/common/slow_eco.tcl, ECO_STAGE=route):
+# tie cells far from their loads move next to them, repair_design buffers
+# and sizes the nets over the limit, and the changed nets and their
+# neighbours are routed again. A patch that does not route clean is not
+# kept. Top run 20's tie net and five nets over 320 ps were left to it.
+.PHONY: snowbell-slew-eco
+snowbell-slew-eco:
+	$(SNOWBELL_FLOW) CORNERS=slow ECO_STAGE=route ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=6_0_slow_eco run
+	$(SNOWBELL_FLOW) do-6_report do-gds
 
 .PHONY: snowbell-vt-eco
 snowbell-vt-eco:

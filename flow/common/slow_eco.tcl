@@ -163,6 +163,45 @@ if { $stage eq "route" } {
 set_dont_use $::env(DONT_USE_CELLS)
 keep_instances 1
 set masters [eco_masters]
+
+# Long tie nets
+# Repair does not buffer a tie net, so a tie cell far from its loads goes
+# next to them and counts as changed. On top run 20 the TIEHI on the pclk
+# reset synchronizer's RESETN stayed 155 um away (335.5 ps of slew at SS).
+if { $stage eq "route" } {
+  set span_limit [ord::microns_to_dbu 20]
+  set moved_ties 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match TIE* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set box [[$output getNet] getTermBBox]
+    if { [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] < $span_limit } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] == 0 } {
+      continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    dict unset masters [$inst getName]
+    incr moved_ties
+  }
+  utl::info FLW 1137 "eco: $moved_ties tie cells moved next to their loads"
+}
+
 # Slew first: top run 18's routed block read 186 slew misses at SS (worst
 # 469 ps against 320)
 set ::eco_split [eco_last_index eco_split_]
