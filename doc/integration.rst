@@ -13,12 +13,11 @@ sees a single macro ``snowbell`` with one clock input for the datapath
 These notes are written for the team that places the block in the chip. The
 ports and their protocols are in ``interface.rst`` and the reasoning behind
 clocks, resets and budgets in ``plan.rst``. Every figure below names the run
-that produced it: top run 20 after its routed ECO, signed off again with
-the constraints of commit a7c8f5d, and carrier run 8. The block is not
-signed off. The partition reads SIGNOFF PASS, and the top's whole sign-off
-reads SIGNOFF OPEN with slew and the reference record open
-(``runs/snowbell/route-r20.rst``, ``runs/snowbell/closure-hold.rst``). The
-open items are listed at the end.
+that produced it: top run 20 and carrier run 8. Where a figure depends on
+the top's last routed ECO, the routed slew ECO (``runs/snowbell/route-r20-slew.rst``),
+it says so. The block is not signed off. The partition reads SIGNOFF PASS,
+and the top's whole sign-off reads SIGNOFF OPEN with 29 checks passed and
+only the reference record open. The open items are listed at the end.
 
 Views
 =====
@@ -563,14 +562,6 @@ Each of these stands in ``signoff/pending`` with its figure:
 
    * - Item
      - Figure
-   * - Slew
-     - 6 pins over 320 ps at SS, 1 at TT and 1 at FF in both modes (top run
-       20 sign-off). The worst is the RESETN pin of
-       ``u_regs/u_reset_pclk/stages[0]`` (335.5 ps at SS), whose tie cell
-       the tree stage left 155 um away when it gathered the ``pclk``
-       registers. The others are a ``u_egress`` gate and four crossbar
-       pins (322.7 to 328.9 ps). Both causes are fixed in the flow, not yet
-       in a routed top (``runs/snowbell/closure-slew.rst``).
    * - Clock skew, flat
      - ``core`` skew 105.7 ps at SS against 100, and 244 crossings over
        100 ps at SS, up to 137.2 ps (this hand-off's crossing report, top run

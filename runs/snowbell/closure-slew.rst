@@ -39,19 +39,25 @@ only the nets that it changed (``global_route -start_incremental`` and
    * - Slew, sign-off
      - Run 20
      - Run 21
-     - Next run
+     - Run 20, routed slew ECO
    * - Pins over 320 ps, SS / TT / FF
      - 6 / 1 / 1
      - 9 / 4 / 4
-     - not yet routed
+     - 0 / 0 / 0
    * - Synchronizer RESETN (tie net)
      - 335.5 ps
      - under the limit
-     - fix kept
+     - under the limit (tie moved)
    * - Misses at SS before detailed routing
      - 35
      - 23
-     - 0 in the trial above
+     - (0 in the incremental trial above)
 
-Not checked: the incremental pass has not been followed by a detailed route
-yet, so the routed figure of the next run is still to come.
+On the routed block, a last stage now does the same for what is left:
+``make snowbell-slew-eco`` moves tie cells whose nets span 20 um or more
+next to their loads, repairs slew at SS and routes the changed nets again.
+On run 20 it moved 57 tie cells and put 109 buffers on 112 nets, and the
+sign-off then passed electrical at every corner
+(``runs/snowbell/route-r20-slew.rst``). Not checked: the incremental
+slew-only pass at global routing has not been followed by a detailed route
+yet.

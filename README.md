@@ -23,14 +23,14 @@ The design is **not signed off**, and release 1.0 has not been made.
 
 - The partition reads **SIGNOFF PASS** with 28 checks (carrier run 8,
   commit 0498b1c, `runs/carrier/route-r8.rst`).
-- The top's best routed database is run 20 (`runs/snowbell/route-r20.rst`).
-  Signed off again with the current `sdc/` (commit 552bff3), it reads
-  **SIGNOFF OPEN** with 28 checks passed: slack passes at every corner in
-  both modes, and slew (6 pins at SS, 1 at TT and FF) and the reference
-  record stay open.
-- The project's own checks miss clock skew (core 105.7 ps, 244 crossing
-  limits up to 137.2 ps) and flat hold across the partition boundary
-  (down to -11.7 ps at FF). Scan shift, SLVT and utilization and IR pass.
+- The top's best routed database is run 20 (`runs/snowbell/route-r20.rst`)
+  after its routed slew ECO (`runs/snowbell/route-r20-slew.rst`, commit
+  6e6bb0d). It reads **SIGNOFF OPEN** with 29 checks passed: slack, slew,
+  routing, DRC, LVS, IR and the rest pass, and only the reference record
+  is open.
+- The project's own checks miss clock skew (core 106.2 ps, 246 crossing
+  limits up to 137.4 ps) and flat hold across the partition boundary
+  (down to -11.6 ps at FF). Scan shift, SLVT and utilization and IR pass.
 - Top run 21 (`runs/snowbell/route-r21.rst`) carried the fixes for run 20's
   misses and was worse: its `d2` tree came out late. The causes and what
   changed for the next run are in `runs/snowbell/closure-hold.rst`,
@@ -58,17 +58,17 @@ netlists and SPEF.
 | Partition cells | about 23,000 | 22,729 logic cells, 24,983 in all | carrier synthesis | 7627689 |
 | Top cells | about 15,000 | 40,955 logic cells, 45,078 in all (miss: flip-flop storage, see Limits) | top synthesis of run 20, sign-off's figure | 552bff3 |
 | Partition setup and hold | 0 or better | setup +50.9 ps; hold +5.0 ps FF, +15.0 TT, +31.7 SS | carrier run 8, sign-off | 0498b1c |
-| Top setup and hold, sign-off | 0 or better | passes at SS, TT and FF in both modes (setup +5.9 ps at SS, hold +1.1 ps at FF) | top run 20, sign-off with the current `sdc/` | 552bff3 |
-| Slew, capacitance | Liberty's limits | partition passes; top: 6 pins over 320 ps at SS, 1 at TT and FF (miss) | carrier run 8; top run 20 | 0498b1c, 552bff3 |
-| Flat timing, both levels | 0 or better | setup met in both modes; hold -4.2 ps SS, -1.1 ps (`d2`) and -11.7 ps (`d4`, 263 ingress endpoints) at FF (miss) | flat, top run 20 with carrier run 8 | 552bff3 |
-| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 581.0, `d2` 593.3, `d4` 596.3 ps at the latest | flat, top run 20 | 552bff3 |
-| Skew within each domain and per crossing | at most 100 ps | core 105.7, `d2` 89.1, `d4` 25.2 ps; 244 crossing limits missed, up to 137.2 ps (miss) | flat, top run 20 | 552bff3 |
-| SLVT share | at most 28% | 12.6% of 30,449 cells (partition), 17.2% of 51,802 (top) | `scripts/vt_utilization.tcl`, carrier run 8, top run 20 | 0498b1c, 294ce45 |
+| Top setup and hold, sign-off | 0 or better | passes at SS, TT and FF in both modes (setup +7.1 ps at SS, hold +0.9 ps at FF) | top run 20 with the routed slew ECO | 6e6bb0d |
+| Slew, capacitance | Liberty's limits | pass at every corner at both levels (top run 20 before the ECO: 6 pins over at SS) | carrier run 8; top run 20 with the routed slew ECO | 0498b1c, 6e6bb0d |
+| Flat timing, both levels | 0 or better | setup met in both modes; hold -7.1 ps SS, -3.8 ps (`d2`) and -11.6 ps (`d4`, 263 ingress endpoints) at FF (miss) | flat, top run 20 with the slew ECO and carrier run 8 | 6e6bb0d |
+| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 581.6, `d2` 594.0 ps at the latest, `d4` within 714 | flat, top run 20 with the slew ECO | 6e6bb0d |
+| Skew within each domain and per crossing | at most 100 ps | core 106.2, `d2` 89.9 ps; 246 crossing limits missed at SS, up to 137.4 ps (miss); every limit met at FF | flat, top run 20 with the slew ECO; `make handoff` | 6e6bb0d |
+| SLVT share | at most 28% | 12.6% of 30,449 cells (partition), 17.2% of 51,911 (top) | `scripts/vt_utilization.tcl`, carrier run 8, top run 20 with the slew ECO | 0498b1c, 6e6bb0d |
 | Utilization at the floorplan | partitions 58%, top region 52% | 58.1% and 52.1% synthesized; 74.3% and 58.4% routed | carrier run 7, top runs 8 and 20 | ce791fd, 294ce45 |
-| Static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.935 / 1.591) | `scripts/ir_total.py`, carrier run 8, top run 20 | 552bff3 |
-| Scan shift, every chain | passes | partition 4 chains, top 20 chains with 35,794 flops, longest 4,908 | `scripts/scan_shift.sh`, top run 20 with carrier run 8 | 552bff3 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | carrier run 8, top run 20 | 0498b1c, 552bff3 |
-| Power | no target | 88.0 mW on the workload at TT | top run 20, sign-off | 552bff3 |
+| Static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.935 / 1.591) | `scripts/ir_total.py`, carrier run 8, top run 20 with the slew ECO | 6e6bb0d |
+| Scan shift, every chain | passes | partition 4 chains, top 20 chains with 35,794 flops, longest 4,908 | `scripts/scan_shift.sh`, top run 20 with the slew ECO and carrier run 8 | 6e6bb0d |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | carrier run 8, top run 20 with the slew ECO | 0498b1c, 6e6bb0d |
+| Power | no target | 88.0 mW on the workload at TT | top run 20 with the slew ECO, sign-off | 6e6bb0d |
 
 ## Closed and open
 
@@ -80,11 +80,11 @@ views, the top through routing, DRC, LVS, IR and timing at every corner,
 `make handoff` (views and crossing skew report, `doc/integration.rst`), and
 the project's own checks, each seen to fail on a bad input.
 
+Closed this round: top slack at every corner (the `pclk` hold exception
+now reaches `d2`) and top slew (the routed slew ECO).
+
 Open, each with its row in `signoff/pending`:
 
-- top slew over 320 ps on 6 pins (a tie net the tree stage left long, and
-  nets that the last global route moved after the slew repair; both fixed
-  in the flow, not yet in a routed top);
 - clock skew within `core` and on the core-to-`d2` crossings, after three
   attempts (`runs/snowbell/closure-skew.rst`);
 - flat hold across the partition boundary, which the top's flow now repairs
@@ -125,11 +125,11 @@ the Debian package rumur.
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with the routed ECO by threshold-voltage swaps
     make carrier-views      # its hand-off views in build/carrier/views
-    make snowbell-final     # the top to its final database and GDS: ECO stages at global routing, then the routed ECO by swaps
+    make snowbell-final     # the top to its final database and GDS: ECO stages at global routing, the routed ECO by swaps, then the routed slew ECO
     make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
     make handoff            # the hand-off views from the final databases into build/handoff
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on db56929 from a fresh clone, bare environment and
+it. CI (`.ci/run`) passed on 9494c35 from a fresh clone, bare environment and
 empty HOME. The run records are in `runs/`.
