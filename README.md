@@ -131,5 +131,5 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on 9494c35 from a fresh clone, bare environment and
-empty HOME. The run records are in `runs/`.
+it. CI (`.ci/run`) passed on 2873f73 from a fresh clone, bare environment and
+empty HOME; the commits after it add run records only. The run records are in `runs/`.
