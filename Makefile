@@ -4,9 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR ?= /tmp
 
-# Runs repeat exactly at a fixed thread count
+# Runs repeat exactly at a fixed thread count: the partition's at 8 (carrier
+# runs 4 to 8), the top's ORFS stages at 12 (top runs 15 to 21)
 NUM_CORES ?= 8
 export NUM_CORES
+SNOWBELL_NUM_CORES ?= 12
 # The scripts outside ORFS find the kit through it too
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -56,23 +58,31 @@ clean:
 # Sign-off
 # Every level from a clean checkout to GDS, the sign-off command at both
 # levels, then the project's own checks of the targets that the command does
-# not measure. It takes hours and runs outside CI. Run it as make -k
-# signoff, so that one failing check does not hide the others.
-.PHONY: signoff signoff-carrier signoff-snowbell own-checks
+# not measure. It takes hours and runs outside CI. Run it as make -k -j2
+# signoff, so that one failing check does not hide the others and the
+# partition's sign-off overlaps the top's flow.
+.PHONY: signoff carrier-done signoff-carrier signoff-snowbell own-checks
 
 SIGNOFF_OWN = build/signoff/own
 
 signoff: signoff-carrier signoff-snowbell own-checks
 
-signoff-carrier: carrier-final
+# The partition to its final database and views. The top's make is started
+# again after it, since flow/snowbell.mk chooses the partition views it reads
+# (the routed views, or the provisional abstract) when it is parsed.
+carrier-done: carrier-final
 	$(MAKE) carrier-views
-	signoff run signoff/carrier.toml --out build/signoff/carrier
 
-signoff-snowbell: signoff-carrier snowbell-final
+signoff-carrier: carrier-done
+	signoff run signoff/carrier.toml -j 2 --out build/signoff/carrier
+
+# With make -j2 the partition's sign-off runs beside the top's flow.
+signoff-snowbell: carrier-done
+	$(MAKE) snowbell-final
 	$(MAKE) snowbell-views
-	signoff run signoff/snowbell.toml --out build/signoff/snowbell
+	signoff run signoff/snowbell.toml -j $(SNOWBELL_NUM_CORES) --out build/signoff/snowbell
 
-own-checks: signoff-snowbell
+own-checks: signoff-carrier signoff-snowbell
 	mkdir -p $(SIGNOFF_OWN)
 	bash scripts/scan_shift.sh carrier 2>&1 | tee $(SIGNOFF_OWN)/scan_shift_carrier.txt
 	bash scripts/scan_shift.sh snowbell 2>&1 | tee $(SIGNOFF_OWN)/scan_shift_snowbell.txt

@@ -126,7 +126,7 @@ the Debian package rumur.
     make carrier-final      # the partition to its final database and GDS, with the routed ECO by threshold-voltage swaps
     make carrier-views      # its hand-off views in build/carrier/views
     make snowbell-final     # the top to its final database and GDS: ECO stages at global routing, the routed ECO by swaps, then the routed slew ECO
-    make -k signoff         # both levels from a clean checkout, sign-off at both, then the own checks (hours)
+    make -k -j2 signoff     # both levels from a clean checkout, sign-off at both, then the own checks (hours)
     make handoff            # the hand-off views from the final databases into build/handoff
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
