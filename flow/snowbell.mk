@@ -124,6 +124,20 @@ snowbell-slew-eco:
 	  RUN_SCRIPT=$(CURDIR)/flow/common/slow_eco.tcl RUN_LOG_NAME_STEM=6_0_slow_eco run
 	$(SNOWBELL_FLOW) do-6_report do-gds
 
+# Crossing skew at SS on the routed block (flow/snowbell/skew_eco.tcl): the
+# launch registers of the missed core/d2 crossings' worst pairs move up one
+# stage of their clock tree or behind a buffer on their clock pin, in up to
+# SKEW_ECO_ROUNDS rounds, and their nets are routed again. It is not part of
+# snowbell-final until a routed trial of it stands
+# (runs/snowbell/closure-skew.rst, attempt 4). SKEW_ECO_DRY=1 stops after
+# the moves, which are then timed but not routed or written.
+SKEW_ECO_ROUNDS ?= 4
+.PHONY: snowbell-skew-eco
+snowbell-skew-eco:
+	$(SNOWBELL_FLOW) CORNERS=slow SKEW_ECO_ROUNDS=$(SKEW_ECO_ROUNDS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/snowbell/skew_eco.tcl RUN_LOG_NAME_STEM=6_0_skew_eco run
+	$(SNOWBELL_FLOW) do-6_report do-gds
+
 .PHONY: snowbell-vt-eco
 snowbell-vt-eco:
 	$(SNOWBELL_FLOW) CORNERS=slow VT_ECO_MODE=setup $(SNOWBELL_VT_ECO) RUN_LOG_NAME_STEM=6_0_vt_setup run

@@ -73,9 +73,89 @@ Attempts
      - A BUFx12 step is 23 ps, larger than most gaps, and the early
        registers share leaves with later ones. Taken out again.
 
-The skew limits stay in ``signoff/pending`` with run 20's figures as the
-best. The next run keeps run 20's tree with the insertion target at
-360 ps, which takes the first part away. The other two need the trunk's
-taps balanced on routed or global-route parasitics and a tree at the top
-with a smaller spread than the builder's, with the roots next to each
-other so that the core and ``d2`` trees share their trunk.
+Where the worst pairs come from
+===============================
+
+``flow/snowbell/skew_estimate.tcl`` times the top alone (func mode, SS with
+the derates, the partition's slow Liberty view) on a tree database with
+placement parasitics, or on global-route ones, and lists the crossing
+groups over the limit and the launch registers in their worst pairs. It
+holds only the top's own registers; flat timing on the routed levels gives
+the hand-off figures. Its lines on run 20's tree database
+(``4_1_cts.odb``)::
+
+  core   3993  min  584.9  p5  590.9  mean  608.8  p95  634.7  max  642.2
+  d2     9817  min  575.5  p5  582.3  mean  596.5  p95  610.8  max  624.3
+  Crossings of the top's registers: 449 groups, 304 over 100 ps, worst 121.2 ps
+     266  late  u_clocks/u_sync_core/stages[1]$_DFF_PN1_/CLK   641.1  558.7
+
+266 of the 304 groups over the limit have one launch register in their
+worst pair: the last stage of the core reset synchronizer, the latest core
+register, which fans out to 2,434 ``d2`` registers with a synchronous
+reset. The rest are early ``u_crossbar/g_source[*].out_*`` registers
+(``d2``) against ``u_count`` captures. On the routed block (flat, run 20
+after its slew ECO) the worst pairs are ``u_count/free_busy`` (early)
+against late ``d2`` captures, and the synchronizer's stage against the
+``g_link`` entries.
+
+The estimate does not place the two trees where routing does: on run 20,
+``d2`` came 12 ps before ``core`` on the tree database's parasitics, 23 ps
+after it on global-route ones (both later overall: core mean 643.0 ps) and
+21.5 ps after it once routed and extracted. The tree stage's own session
+reads ``d2`` about 24 ps later than a session that reads the SDC afresh
+(run 20: 619.6 against 596.5 ps; the generated clock keeps a latency from
+before the padding), so its root balance leaves ``d2`` early on the same
+parasitics. With the insertion target at 360 ps, the tree database of the
+next top run (run 22, the same placement as run 20) reads core at a mean
+561.1 ps and ``d2`` at 524.8 ps, with 352 groups over the limit, worst
+137.5 ps, on placement parasitics.
+
+Attempt 4: the crossing trim on the routed block
+================================================
+
+``flow/snowbell/crossing_trim.tcl`` moves the launch register of each
+missed group's worst pair towards its balance point, (earliest early
+capture + latest late capture + its own late-early gap) / 2 over the other
+clock's registers that it reaches: up one stage of its own tree (its clock
+pin onto the net that feeds its leaf buffer, never past a clock gate), or
+behind a BUFx2 on its clock pin alone. A move is made only where its
+predicted arrival comes closer, in one direction per register, and only
+with 1.2 times its step of hold to spare at the corner loaded.
+``make snowbell-skew-eco`` (``flow/snowbell/skew_eco.tcl``) runs it on the
+routed block with its extracted parasitics and routes the changed nets
+again, as the other routed ECO stages do.
+
+On a copy of run 20 after its slew ECO (``build/snowbell_t25``,
+``SKEW_ECO_ROUNDS=4``, ``SKEW_ECO_DRY=1``: the moves timed on the
+extracted parasitics, a moved pin and a new net on their pin loads, not
+routed)::
+
+  crossing trim: round 0, 449 crossing groups, 245 over 100 ps, worst 137.4 ps, 45 launch registers named
+  crossing trim: round 1, 449 crossing groups, 219 over 100 ps, worst 137.3 ps, 29 launch registers named
+  crossing trim: round 2, 449 crossing groups, 203 over 100 ps, worst 137.6 ps, 34 launch registers named
+  crossing trim: round 3, 449 crossing groups, 181 over 100 ps, worst 137.7 ps, 32 launch registers named
+  crossing trim: round 4, 449 crossing groups, 99 over 100 ps, worst 132.3 ps, 23 launch registers named
+  skew eco: 147 moves on 126 registers
+
+The worst pairs left are early ``core`` launches that a later clock would
+take past their hold: ``u_count/free_busy`` stands at 599.7 ps against a
+balance point of 618.6 ps with 32.0 ps of hold at SS for a 30 ps step, and
+``u_count/slot_state``, ``free_length`` and ``u_release/queue[0]`` the same
+(17.7 to 35.1 ps of hold). The guard keeps them, since hold at FF has no
+margin to give (top run 20 after its slew ECO: +0.9 ps at FF).
+
+A routed trial of the first version (``build/snowbell_t24``, 168 moves on
+99 registers, three rounds; the version before the predicted step went
+back and forth between a stage up and a buffer) took 3,424 nets into the
+patch. Its first detailed route stopped on DRT-1231 at a scan enable pin
+after about 45 minutes, and the second was killed by the kernel for memory
+(28 GB) while the reference run's detailed routing (27 GB) ran beside it:
+two routings of the top do not fit in the machine's 47 GB. The trim is not
+in ``make snowbell-final``; it waits for a routed trial on its own.
+
+The skew limits stay in ``signoff/pending``. Attempt 4 takes the groups
+over the limit from 245 to 99 on the routed parasitics, not the worst
+crossing (132.3 ps), which the hold at FF bounds. Beyond it, the trunk's
+taps need balancing on routed or global-route parasitics, and the top
+needs a tree with a smaller spread than the builder's, with the roots next
+to each other so that the core and ``d2`` trees share their trunk.
