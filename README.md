@@ -35,8 +35,12 @@ The design is **not signed off**, and release 1.0 has not been made.
   misses and was worse: its `d2` tree came out late. The causes and what
   changed for the next run are in `runs/snowbell/closure-hold.rst`,
   `closure-slew.rst` and `closure-skew.rst`.
-- `make signoff` has not yet run end to end from a clean checkout, so
-  `runs/signoff.csv` has no reference row for the top.
+- Release 1.0 is commit bfc169a (CI passed on it). Its reference run,
+  `make -k -j2 signoff` from a clean checkout, rebuilt the partition as
+  carrier run 9, which reads **SIGNOFF PASS** with 27 checks
+  (`runs/release-1.0.rst`); the top's part of that run (top run 22) is
+  recorded there once its sign-off has ended. `runs/signoff.csv` has no
+  reference row for the top yet.
 
 Each open item has a row in `signoff/pending` with its figure and cause.
 
