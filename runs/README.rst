@@ -86,6 +86,11 @@ snowbell run 21        snowbell  GDS, sign-off         -6.9       -14       -12.
 snowbell run 20,       snowbell  sign-off              +5.9       0         +1.1       0         0    58.4%      pclk hold exception towards
 sdc a7c8f5d                                                                                                      d2; SIGNOFF OPEN, 28 passed
                                                                                                                  (slew, record)
+carrier run 9          carrier   GDS, sign-off         +34.6      0         +5.6       0         0    75.3%      release run at bfc169a;
+(release 1.0)                                                                                                    SIGNOFF PASS, 27 passed
+snowbell run 22        snowbell  GDS, sign-off         +11.0      0         -3.5       0         0    58.6%      release run; SIGNOFF FAIL
+(release 1.0)                                                                                                    (hold at FF, port windows);
+                                                                                                                 slew ECO not converged
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -99,4 +104,4 @@ area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count, and so are those of the routed runs after it, recorded in ``snowbell/route-r19.rst``, ``snowbell/cts-r20.rst``, ``snowbell/route-r20.rst``, ``carrier/route-r8.rst`` and ``snowbell/route-r21.rst``. The causes behind the last runs are gathered by class in ``snowbell/closure-hold.rst``, ``snowbell/closure-slew.rst`` and ``snowbell/closure-skew.rst``.
+after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count, and so are those of the routed runs after it, recorded in ``snowbell/route-r19.rst``, ``snowbell/cts-r20.rst``, ``snowbell/route-r20.rst``, ``carrier/route-r8.rst`` and ``snowbell/route-r21.rst``, and the release run's in ``release-1.0.rst``. The causes behind the last runs are gathered by class in ``snowbell/closure-hold.rst``, ``snowbell/closure-slew.rst`` and ``snowbell/closure-skew.rst``.

@@ -62,7 +62,14 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   # partitions, so the ingress windows missed its [0, 1.8 ns] by 17 ps).
   # Only setup at the ingress ports, which have over 1.7 ns to spare, gets
   # the later edge; hold keeps the partitions' earliest arrival.
-  set late_d4 [expr {max([tcl::mathfunc::max {*}$late] + $d4_insertion, [mean_clock_arrival core])}]
-  set_clock_latency -min [expr {[tcl::mathfunc::min {*}$early] + $d4_insertion}] [get_clocks d4]
+  # The early latency is at most that mean, for the same reason: with the
+  # top's registers brought to the partition flops' time (top run 22, the
+  # release run), the partitions' earliest d4 arrival came 15.1 ps after it
+  # at TT, so the ingress inputs' window began at +15.1 ps and in_ready's
+  # ended at 1.885 ns, outside [0, 1.8] and [0, 1.9] (sign-off's sdc check).
+  # Hold at the ingress ports then counts from the earlier of the two.
+  set mean_core [mean_clock_arrival core]
+  set late_d4 [expr {max([tcl::mathfunc::max {*}$late] + $d4_insertion, $mean_core)}]
+  set_clock_latency -min [expr {min([tcl::mathfunc::min {*}$early] + $d4_insertion, $mean_core)}] [get_clocks d4]
   set_clock_latency -max $late_d4 [get_clocks d4]
 }

@@ -73,6 +73,26 @@ Attempts
      - A BUFx12 step is 23 ps, larger than most gaps, and the early
        registers share leaves with later ones. Taken out again.
 
+Run 22, the release run
+=======================
+
+Top run 22 (``runs/release-1.0.rst``) built run 20's tree with the
+insertion target at 360 ps on carrier run 9's views. Flat at SS::
+
+  core   partition     19364    518.7    567.0    612.5      595  MISSED
+  core   other          3993    496.4    540.4    588.4        -
+  d2     partition      1840    558.6    594.0    626.4      714  ok
+  d2     other          9817    500.7    533.2    561.6        -
+  core      116.1      100  MISSED
+  d2        125.8      100  MISSED
+
+The partition flops came 12.6 ps later on the mean than run 20's (567.0
+against 554.4 ps), since carrier run 9's tree differs from run 8's, and
+the top's registers 47 ps (core) and 76 ps (``d2``) earlier than run 20's.
+The target taken from one partition run does not hold for the next: the
+insertion behind the partition pin has to come from the views that the top
+is built on, at the tree stage.
+
 Where the worst pairs come from
 ===============================
 

@@ -15,32 +15,37 @@ partitions, four payload banks of two `fakeram_256x64` each, four
 outline is 596.16 x 99.36 um, fixed at RTL freeze (commit 93c5c1d,
 `LOGICAL_CHANNELS` = 18), with partitions of 69.12 x 90.72 um.
 
-![Routed top, run 20: the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r20.png)
+![Routed top, run 22 (release 1.0 reference run): the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r22.png)
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not signed off**. Release 1.0 is commit bfc169a (CI
+passed on it); its reference run, `make -k -j2 signoff` from a clean
+checkout, is recorded in `runs/release-1.0.rst`.
 
-- The partition reads **SIGNOFF PASS** with 28 checks (carrier run 8,
-  commit 0498b1c, `runs/carrier/route-r8.rst`).
-- The top's best routed database is run 20 (`runs/snowbell/route-r20.rst`)
-  after its routed slew ECO (`runs/snowbell/route-r20-slew.rst`, commit
-  6e6bb0d). It reads **SIGNOFF OPEN** with 29 checks passed: slack, slew,
-  routing, DRC, LVS, IR and the rest pass, and only the reference record
-  is open.
-- The project's own checks miss clock skew (core 106.2 ps, 246 crossing
-  limits up to 137.4 ps) and flat hold across the partition boundary
-  (down to -11.6 ps at FF). Scan shift, SLVT and utilization and IR pass.
-- Top run 21 (`runs/snowbell/route-r21.rst`) carried the fixes for run 20's
-  misses and was worse: its `d2` tree came out late. The causes and what
-  changed for the next run are in `runs/snowbell/closure-hold.rst`,
-  `closure-slew.rst` and `closure-skew.rst`.
-- Release 1.0 is commit bfc169a (CI passed on it). Its reference run,
-  `make -k -j2 signoff` from a clean checkout, rebuilt the partition as
-  carrier run 9, which reads **SIGNOFF PASS** with 27 checks
-  (`runs/release-1.0.rst`); the top's part of that run (top run 22) is
-  recorded there once its sign-off has ended. `runs/signoff.csv` has no
-  reference row for the top yet.
+- The partition, rebuilt in that run as carrier run 9, reads
+  **SIGNOFF PASS** with 27 checks (lock N/A there, since the checkout had
+  no lock beside it).
+- The top, rebuilt as top run 22, reads **SIGNOFF FAIL** with 26 checks
+  passed: hold at FF misses by 3.5 ps on 19 crossbar endpoints (func; 21
+  in shift), and two port-budget windows of the ingress ports miss by
+  15.1 ps (`sdc`). Routing, DRC, LVS, IR, electrical, setup at every
+  corner and the rest pass. The routed slew ECO's patch did not converge
+  (DRT-1231 twice, then 2,836 violations for six passes) and was stopped;
+  the database before it was signed off.
+- The port windows have a fix in `sdc/snowbell_ingress_clock.sdc` (the
+  early `d4` latency is at most the mean core arrival), checked on run 22
+  with `--only sdc,slack` (see the record).
+- Own checks on run 22: scan shift, SLVT and utilization and IR pass;
+  flat setup is met in both modes; flat hold misses at FF (`d2` -3.5 ps,
+  the same endpoints; `d4` -9.8 ps on two `scan_in` paths); clock skew
+  misses (core 116.1, `d2` 125.8 ps) and the core insertion at the
+  partition flops reaches 612.5 ps against 595.
+- The best top before it is run 20 after its routed slew ECO (commit
+  6e6bb0d, flow of that commit), **SIGNOFF OPEN** with only the reference
+  record open (`runs/snowbell/route-r20-slew.rst`).
+- `runs/signoff.csv` has no reference row for the top, since no clean
+  run of the top has passed.
 
 Each open item has a row in `signoff/pending` with its figure and cause.
 
@@ -58,21 +63,21 @@ netlists and SPEF.
 | CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 865910c |
 | Coverage, lines and branches | 90% each | 100% and 100% at both levels | `--only coverage` | eafe1e3 |
 | Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `--only mutants` | eafe1e3 |
-| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | passes (carrier sign-off) | carrier run 8 | 0498b1c |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | passes (carrier sign-off) | carrier run 9 (release run) | bfc169a |
 | Partition cells | about 23,000 | 22,729 logic cells, 24,983 in all | carrier synthesis | 7627689 |
 | Top cells | about 15,000 | 40,955 logic cells, 45,078 in all (miss: flip-flop storage, see Limits) | top synthesis of run 20, sign-off's figure | 552bff3 |
-| Partition setup and hold | 0 or better | setup +50.9 ps; hold +5.0 ps FF, +15.0 TT, +31.7 SS | carrier run 8, sign-off | 0498b1c |
-| Top setup and hold, sign-off | 0 or better | passes at SS, TT and FF in both modes (setup +7.1 ps at SS, hold +0.9 ps at FF) | top run 20 with the routed slew ECO | 6e6bb0d |
-| Slew, capacitance | Liberty's limits | pass at every corner at both levels (top run 20 before the ECO: 6 pins over at SS) | carrier run 8; top run 20 with the routed slew ECO | 0498b1c, 6e6bb0d |
-| Flat timing, both levels | 0 or better | setup met in both modes; hold -7.1 ps SS, -3.8 ps (`d2`) and -11.6 ps (`d4`, 263 ingress endpoints) at FF (miss) | flat, top run 20 with the slew ECO and carrier run 8 | 6e6bb0d |
-| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 581.6, `d2` 594.0 ps at the latest, `d4` within 714 | flat, top run 20 with the slew ECO | 6e6bb0d |
-| Skew within each domain and per crossing | at most 100 ps | core 106.2, `d2` 89.9 ps; 246 crossing limits missed at SS, up to 137.4 ps (miss); every limit met at FF | flat, top run 20 with the slew ECO; `make handoff` | 6e6bb0d |
-| SLVT share | at most 28% | 12.6% of 30,449 cells (partition), 17.2% of 51,911 (top) | `scripts/vt_utilization.tcl`, carrier run 8, top run 20 with the slew ECO | 0498b1c, 6e6bb0d |
+| Partition setup and hold | 0 or better | setup +34.6 ps; hold +5.6 ps FF, +16.1 TT, +30.0 SS | carrier run 9 (release run), sign-off | bfc169a |
+| Top setup and hold, sign-off | 0 or better | setup +11.0 ps at SS; hold -3.5 ps at FF on 19 endpoints in func, 21 in shift (miss), +14.5 TT, +26.7 SS; run 20 with its slew ECO passed (+7.1 setup, +0.9 hold at FF) | top run 22 (release run); run 20 | bfc169a; 6e6bb0d |
+| Slew, capacitance | Liberty's limits | pass at every corner at both levels | carrier run 9, top run 22 (release run) | bfc169a |
+| Flat timing, both levels | 0 or better | setup met in both modes; hold met at SS; at FF `d2` -3.5 ps (19 endpoints, as sign-off) and `d4` -9.8 ps (2 `scan_in` paths into carrier 3) (miss) | flat, top run 22 and carrier run 9 (release run) | bfc169a |
+| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 612.5 ps at the latest (miss), `d2` 626.4, `d4` 624.6 | flat, top run 22 (release run) | bfc169a |
+| Skew within each domain and per crossing | at most 100 ps | core 116.1, `d2` 125.8 ps; 299 limits missed at SS in all (miss); run 20 with its slew ECO: core 106.2, 246 crossings up to 137.4 ps | flat, top run 22 (release run); run 20 | bfc169a; 6e6bb0d |
+| SLVT share | at most 28% | 12.4% of 31,252 cells (partition), 17.2% of 53,083 (top) | `scripts/vt_utilization.tcl`, carrier run 9 and top run 22 (release run) | bfc169a |
 | Utilization at the floorplan | partitions 58%, top region 52% | 58.1% and 52.1% synthesized; 74.3% and 58.4% routed | carrier run 7, top runs 8 and 20 | ce791fd, 294ce45 |
-| Static IR drop per rail | at most 3% | VDD 2.284%, VSS 1.969% (partition 0.349 / 0.377, top 1.935 / 1.591) | `scripts/ir_total.py`, carrier run 8, top run 20 with the slew ECO | 6e6bb0d |
-| Scan shift, every chain | passes | partition 4 chains, top 20 chains with 35,794 flops, longest 4,908 | `scripts/scan_shift.sh`, top run 20 with the slew ECO and carrier run 8 | 6e6bb0d |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | carrier run 8, top run 20 with the slew ECO | 0498b1c, 6e6bb0d |
-| Power | no target | 88.0 mW on the workload at TT | top run 20 with the slew ECO, sign-off | 6e6bb0d |
+| Static IR drop per rail | at most 3% | VDD 2.201%, VSS 1.896% (partition 0.265 / 0.304, top 1.936 / 1.591) | `scripts/ir_total.py`, carrier run 9 and top run 22 (release run) | bfc169a |
+| Scan shift, every chain | passes | passes at both levels | `scripts/scan_shift.sh`, carrier run 9 and top run 22 (release run) | bfc169a |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | carrier run 9, top run 22 (release run) | bfc169a |
+| Power | no target | 88.3 mW on the workload at TT (partition 6.1 mW alone) | top run 22 (release run), sign-off | bfc169a |
 
 ## Closed and open
 
@@ -84,18 +89,28 @@ views, the top through routing, DRC, LVS, IR and timing at every corner,
 `make handoff` (views and crossing skew report, `doc/integration.rst`), and
 the project's own checks, each seen to fail on a bad input.
 
-Closed this round: top slack at every corner (the `pclk` hold exception
-now reaches `d2`) and top slew (the routed slew ECO).
+Closed this round: `make signoff` from a clean checkout at one commit
+(release 1.0, bfc169a), which rebuilt both levels to GDS; the partition
+signs off from it. Flat hold across the partition boundary at the ingress
+(run 20: -11.6 ps on 263 endpoints) is met in that run, apart from two
+`scan_in` paths.
 
 Open, each with its row in `signoff/pending`:
 
-- clock skew within `core` and on the core-to-`d2` crossings, after three
-  attempts (`runs/snowbell/closure-skew.rst`);
-- flat hold across the partition boundary, which the top's flow now repairs
-  with the measured gap as margin (doc/plan.rst, Hold across the boundary);
-- the reference rows of `runs/signoff.csv`, the clean `make signoff`, and
-  release 1.0;
+- top hold at FF, -3.5 ps on 19 crossbar endpoints behind the entry clock
+  gates (run 22);
+- clock skew within `core` and `d2`, on the crossings, and the core
+  insertion at the partition flops, after four attempts
+  (`runs/snowbell/closure-skew.rst`; run 22 made it worse than run 20);
+- flat hold at FF (the same crossbar endpoints, and two `scan_in` paths);
+- the reference rows of `runs/signoff.csv`, which wait for a clean run of
+  the top that passes;
 - the top's cell count, 2.7 times the estimate.
+
+The routed slew ECO's patch on run 22 did not route (DRT-1231 at crossbar
+pins next to moved tie cells), and the reference run's make stopped there;
+the rest of its steps ran by hand with the Makefile's commands
+(`runs/release-1.0.rst`).
 
 ## Limits of the block
 
@@ -135,5 +150,6 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on 2873f73 from a fresh clone, bare environment and
-empty HOME; the commits after it add run records only. The run records are in `runs/`.
+it. CI (`.ci/run`) passed on bfc169a (release 1.0) and f421d01 from a fresh
+clone, bare environment and empty HOME; the commits after f421d01 add run
+records, the pending rows and the ingress latency fix in `sdc/`. The run records are in `runs/`.
