@@ -195,8 +195,7 @@ Own checks
     d2 top registers     500.7 / 533.2 / 561.6
     skew core 116.1, d2 125.8, d4 57.9 ps (limit 100)
 
-The flat run in shift mode at FF had not ended when this record was
-written. The top's registers came out 27 ps (core) and 61 ps (``d2``)
+The top's registers came out 27 ps (core) and 61 ps (``d2``)
 before the partition flops on the mean, where the tree stage had put them
 at the partition flops' time (``partition flops at about 556.9 ps``):
 carrier run 9's own tree reaches its flops later than run 8's did, and the
@@ -215,4 +214,10 @@ in the same checkout with only that file changed::
   signoff run signoff/snowbell.toml --only sdc,slack -j 10 --out build/signoff/snowbell_sdcfix
 
 ``slack`` reads the same two hold failures at FF as the release run, and no
-other (40 of 42 items).
+other (40 of 42 items); ``sdc`` passes::
+
+  PASS  sdc          23 of 23 items passed, 1358 s
+
+The flat run in shift mode at FF, which ended after the record's first
+lines were written, reads as func does: ``d2`` hold -3.5 ps (21 endpoints)
+and ``d4`` -9.8 ps (2), setup met.

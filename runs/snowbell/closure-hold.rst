@@ -121,3 +121,23 @@ partition by threshold-voltage swaps instead and reads +5.0 ps
    * - Partition alone, FF
      - +1.9 ps (carrier run 7)
      - +5.0 ps (carrier run 8)
+
+Release run (top run 22)
+========================
+
+Top run 22, the release run at bfc169a (``runs/release-1.0.rst``):
+
+* Flat hold across the partition boundary at the ingress, -11.6 ps on 263
+  endpoints in run 20, is met with the flow SDC's boundary margin; two
+  ``scan_in`` paths into the partitions' first scan flop
+  (``u_ingress/skid_beat[44]/SI``) read -9.8 and -5.4 ps flat at FF.
+* A new class at the top: hold at FF -3.5 ps on 19 endpoints in func (21
+  in shift), crossbar ``in_word`` registers on a free ``d2`` leaf (271.8 ps
+  at FF) into ``g_entry`` word registers behind the entry's clock gate and
+  its own three-buffer tree (349.5 ps). The path's hold buffer and inverter
+  cover 75 of the 78 ps. The routed Vt ECO's hold pass read the same
+  endpoints and left them (``vt eco: 3 cells made slower; 21 endpoints
+  still miss hold``): Vt swaps alone cannot add the delay. Run 20 passed by
+  0.9 ps on the same structure. It stays in ``signoff/pending``; the fix to
+  try is a routed hold ECO with delay cells on these endpoints, or the
+  entry gates driven directly like the link table's.

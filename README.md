@@ -34,8 +34,9 @@ checkout, is recorded in `runs/release-1.0.rst`.
   (DRT-1231 twice, then 2,836 violations for six passes) and was stopped;
   the database before it was signed off.
 - The port windows have a fix in `sdc/snowbell_ingress_clock.sdc` (the
-  early `d4` latency is at most the mean core arrival), checked on run 22
-  with `--only sdc,slack` (see the record).
+  early `d4` latency is at most the mean core arrival): on run 22,
+  `--only sdc,slack` reads `sdc` 23 of 23 passed and the same two hold
+  rows as before (commit 2d0e451, `runs/release-1.0.rst`).
 - Own checks on run 22: scan shift, SLVT and utilization and IR pass;
   flat setup is met in both modes; flat hold misses at FF (`d2` -3.5 ps,
   the same endpoints; `d4` -9.8 ps on two `scan_in` paths); clock skew
@@ -152,4 +153,5 @@ Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
 it. CI (`.ci/run`) passed on bfc169a (release 1.0) and f421d01 from a fresh
 clone, bare environment and empty HOME; the commits after f421d01 add run
-records, the pending rows and the ingress latency fix in `sdc/`. The run records are in `runs/`.
+records, the pending rows and the ingress latency fix in `sdc/`; CI passed
+again on 2d0e451, which holds that fix. The run records are in `runs/`.
