@@ -221,3 +221,33 @@ other (40 of 42 items); ``sdc`` passes::
 The flat run in shift mode at FF, which ended after the record's first
 lines were written, reads as func does: ``d2`` hold -3.5 ps (21 endpoints)
 and ``d4`` -9.8 ps (2), setup met.
+
+Hand-off views
+--------------
+
+In the same checkout, with ``sdc/`` as at bfc169a::
+
+  make handoff HANDOFF_TOP_RUN=22 HANDOFF_CARRIER_RUN=9     # 08:24 to 08:31
+
+  crossing report: 665 crossings, 295 missed at SS, 0 at FF, 299 limits missed in all
+  manifest: 38 files, 34 views checked, written to build/handoff/MANIFEST.txt
+
+Excerpt of ``build/handoff/clock/crossing_skew.txt``, written by
+``scripts/handoff/crossing_report.py`` from ``scripts/handoff/clock_corner.tcl``
+at SS and FF::
+
+  crossings (capture register or bus by clock pair)  665, 28880 pairs at SS
+  crossings missed at SS                             295
+  crossings missed at FF                             0
+  domain skews missed                                core at SS, d2 at SS, d2 at FF
+  insertion limits missed at partition flops         core at SS
+  launch capture capture register or bus      pairs  skew SS  skew FF  limit  result  worst pair
+  core   d2      u_alloc/chain_last             128    105.1     74.9    100  MISSED  u_clocks/u_sync_core/stages[1]$_DFF_PN1_/CLK -> u_alloc/chain_last[13]$_DFFE_PP_/D (launch later)
+  core   d2      u_alloc/g_link[100].next        40    110.4     79.9    100  MISSED  u_clocks/u_sync_core/stages[1]$_DFF_PN1_/CLK -> u_alloc/g_link[100].next[6]$_DFF_P_/D (launch later)
+
+As on run 20's tree database, the core reset synchronizer's last stage is
+the late launch register of the worst pairs, the register that the crossing
+trim moves up one stage (``runs/snowbell/closure-skew.rst``, attempt 4).
+
+Not done in this run: ``signoff run --release`` (items are open, so it
+would fail by design), and ``--record`` (no clean top run passes).

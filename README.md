@@ -45,6 +45,9 @@ checkout, is recorded in `runs/release-1.0.rst`.
 - The best top before it is run 20 after its routed slew ECO (commit
   6e6bb0d, flow of that commit), **SIGNOFF OPEN** with only the reference
   record open (`runs/snowbell/route-r20-slew.rst`).
+- `make handoff` on the release run's databases wrote 38 files and checked
+  34 views; its crossing report reads 295 crossings missed at SS and none
+  at FF (`runs/release-1.0.rst`).
 - `runs/signoff.csv` has no reference row for the top, since no clean
   run of the top has passed.
 
