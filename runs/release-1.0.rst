@@ -109,7 +109,7 @@ Its detailed routing did not converge::
 It was stopped at 07:27, two hours in, since it was not converging; the
 flow keeps the routed block as it was for a patch that does not route
 clean, and ``make`` stopped there (``snowbell-final``, Error 2). The rest
-of ``signoff-snowbell`` and ``own-checks`` then ran by hand on that
+of ``signoff-snowbell`` and ``own-checks`` then ran one at a time on that
 database, with the commands of the Makefile::
 
   make snowbell-views

@@ -34,7 +34,7 @@ if { ![file isfile $::env(ODB_FILE)] } {
 }
 read_db $::env(ODB_FILE)
 # The tree is built: the SDC then takes the partition pins' arrivals for the
-# ingress clock, with sign-off's helpers for the port references.
+# ingress clock, with sign-off's SDC procedures for the port references.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc sdc/snowbell_func.sdc

@@ -113,7 +113,7 @@ Open, each with its row in `signoff/pending`:
 
 The routed slew ECO's patch on run 22 did not route (DRT-1231 at crossbar
 pins next to moved tie cells), and the reference run's make stopped there;
-the rest of its steps ran by hand with the Makefile's commands
+the rest of its steps were run one at a time with the Makefile's commands
 (`runs/release-1.0.rst`).
 
 ## Limits of the block
