@@ -182,8 +182,10 @@ LCID                         Handling
                              with RLC mode 0, 1 or 2 (see RLC and PDCP). With
                              L = 0 it is skipped and counted nowhere
 0 to 32 otherwise            skipped by its L field, ``UNKNOWN_COUNT`` + 1
-33, 34                       skipped by its eLCID bytes (two for 33, one for
-                             34) and L field, ``UNKNOWN_COUNT`` + 1
+33                           skipped by its two eLCID bytes and L field,
+                             ``UNKNOWN_COUNT`` + 1
+34                           decoded by its eLCID byte (see below),
+                             ``UNKNOWN_COUNT`` + 1
 35 to 46 (reserved)          the rest of the TB is ignored,
                              ``UNKNOWN_COUNT`` + 1
 47 to 56                     skipped, by fixed size (47, 48, 51, 52: 2 bytes,
@@ -192,6 +194,24 @@ LCID                         Handling
 62                           skipped (6 bytes)
 63                           padding, the rest of the TB is ignored
 ===========================  ================================================
+
+The one-octet eLCID after LCID 34 follows Table 6.2.1-1b of TS 38.321,
+Release 16. None of its MAC CEs is extracted, so the subPDU is skipped:
+
+===========================  ================================================
+eLCID                        Skipped by
+===========================  ================================================
+0 to 244 (reserved)          nothing: the rest of the TB is ignored
+245, 248, 249, 250, 253      L field
+246, 247                     fixed size, 3 bytes
+251                          fixed size, 1 byte
+252, 255                     fixed size, 2 bytes
+254                          fixed size, 5 bytes
+===========================  ================================================
+
+For example, ``0x22 0xFC`` followed by two bytes is an Absolute Timing
+Advance Command of four bytes in all, and the subheader after it starts on
+the fifth byte.
 
 A subPDU cut off by the end of its TB is handled as far as it goes. A
 cut-off subheader produces no output. ``UNKNOWN_COUNT`` is counted from the

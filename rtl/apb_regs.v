@@ -79,8 +79,27 @@ module apb_regs (
     .q     (core_in_reset)
   );
 
+  // The APB side's copy of the core reset is cleared with presetn, so it
+  // tells the core's state only once it has sampled the core reset through
+  // both of its stages. Until then a transfer waits: it neither starts nor is
+  // refused. A transfer just after presetn alone then completes normally,
+  // and one while rst_n still holds the core ends with apb_pslverr.
+  reg [1:0] core_known_stages;
+
+  always @(posedge pclk) begin
+    if (rst_pclk)
+      core_known_stages <= 2'b00;
+    else
+      core_known_stages <= {core_known_stages[0], 1'b1};
+  end
+
+  wire core_known = core_known_stages[1];
+
   // A new request waits until the acknowledge of the previous one has fallen.
-  wire transfer = apb_psel & ~pready_q;
+  // The acknowledge's copy may be cleared by presetn while the core still
+  // holds it only for the time it takes the core to see the request fall,
+  // which presetn's minimum length covers.
+  wire transfer = apb_psel & ~pready_q & core_known;
   wire start    = transfer & ~request & ~ack_seen & ~core_in_reset;
   wire refuse   = transfer & apb_penable & core_in_reset;
   wire finish   = request & (ack_seen | core_in_reset);

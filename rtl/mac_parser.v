@@ -5,6 +5,11 @@
 // bytes of any role, including a subheader that starts on byte 1, fit in one
 // cycle. The third stage looks up the LCID, keeps the subPDU context and
 // splits body bytes into the SDU stream and the CE stream.
+// A one-octet eLCID (LCID 34) is decoded as in TS 38.321 Release 16,
+// Table 6.2.1-1b: a fixed-size CE is skipped by its size with no L field, a
+// variable-size one by its L field, and a reserved code ends the TB like LCIDs
+// 35 to 46. A two-octet eLCID (LCID 33) is a logical channel and keeps its L
+// field.
 module mac_parser #(
   parameter LOGICAL_CHANNELS = 18
 ) (
@@ -89,6 +94,30 @@ module mac_parser #(
     end
   endfunction
 
+  // One-octet eLCID codes for the DL-SCH (TS 38.321 Release 16, Table
+  // 6.2.1-1b): 0 variable size (L field), 1 fixed size, 2 reserved; sizes in
+  // bits 5:3
+  localparam EVAR = 0;
+  localparam EFIX = 1;
+  localparam ERSV = 2;
+
+  function [5:0] eclassify;
+    input [7:0] code;
+    begin
+      case (code)
+        8'd245, 8'd248, 8'd249, 8'd250, 8'd253:
+                 eclassify = {3'd0, 3'b001};
+        8'd246:  eclassify = {3'd3, 3'b010};
+        8'd247:  eclassify = {3'd3, 3'b010};
+        8'd251:  eclassify = {3'd1, 3'b010};
+        8'd252:  eclassify = {3'd2, 3'b010};
+        8'd254:  eclassify = {3'd5, 3'b010};
+        8'd255:  eclassify = {3'd2, 3'b010};
+        default: eclassify = {3'd0, 3'b100};
+      endcase
+    end
+  endfunction
+
   // Stage 1, every possible role of both bytes
   wire [7:0] in_byte0 = word_data[7:0];
   wire [7:0] in_byte1 = word_data[15:8];
@@ -113,6 +142,8 @@ module mac_parser #(
   reg [7:0]  p1_byte1;
   reg [9:0]  p1_class0;
   reg [9:0]  p1_class1;
+  reg [5:0]  p1_eclass0;
+  reg [5:0]  p1_eclass1;
   reg [3:0]  p1_small0;
   reg [2:0]  p1_small1;
   reg [7:0]  p1_byte0_less;
@@ -138,6 +169,8 @@ module mac_parser #(
       p1_byte1       <= in_byte1;
       p1_class0      <= classify(in_byte0[5:0]);
       p1_class1      <= classify(in_byte1[5:0]);
+      p1_eclass0     <= eclassify(in_byte0);
+      p1_eclass1     <= eclassify(in_byte1);
       p1_small0      <= {in_byte0 == 8'd3, in_byte0 == 8'd2, in_byte0 == 8'd1, in_byte0 == 8'd0};
       p1_small1      <= {in_byte1 == 8'd2, in_byte1 == 8'd1, in_byte1 == 8'd0};
       p1_byte0_less  <= in_byte0 - 8'd1;
@@ -149,10 +182,11 @@ module mac_parser #(
   end
 
   // Stage 2, byte roles
-  // One-hot role of the next byte: subheader, eLCID (two or one left), first
-  // or second L byte, body, padding
+  // One-hot role of the next byte: subheader, first or second byte of a
+  // two-octet eLCID, one-octet eLCID, first or second L byte, body, padding
   reg        state_h;
   reg        state_e2;
+  reg        state_e2l;
   reg        state_e1;
   reg        state_l1;
   reg        state_l2;
@@ -178,15 +212,26 @@ module mac_parser #(
   wire c1_zero = p1_class1[ZERO];
   wire c1_stop = p1_class1[PAD] | p1_class1[RSV];
   wire [2:0] size1 = p1_class1[9:7];
+  wire e0_var = p1_eclass0[EVAR];
+  wire e0_fix = p1_eclass0[EFIX];
+  wire e0_rsv = p1_eclass0[ERSV];
+  wire [2:0] esize0 = p1_eclass0[5:3];
+  wire e1_var = p1_eclass1[EVAR];
+  wire e1_fix = p1_eclass1[EFIX];
+  wire e1_rsv = p1_eclass1[ERSV];
+  wire [2:0] esize1 = p1_eclass1[5:3];
   wire f0 = p1_byte0[6];
   wire f1 = p1_byte1[6];
 
+  // Byte 1 is a one-octet eLCID after a subheader on byte 0
+  wire r1_e1 = state_h & c0_el1;
+
   // Role of byte 1, which is the state after byte 0
   wire r1_h  = (state_b & remain_one) | (state_h & c0_zero) | (state_l1 & ~long_l & p1_small0[0]) | (state_l2 & p1_small_a[0]);
-  wire r1_l1 = state_e1 | (state_h & c0_var);
+  wire r1_l1 = state_e2l | (state_e1 & e0_var) | (state_h & c0_var);
   wire r1_l2 = state_l1 & long_l;
-  wire r1_b  = (state_b & ~remain_one) | (state_h & c0_fix) | (state_l1 & ~long_l & ~p1_small0[0]) | (state_l2 & ~p1_small_a[0]);
-  wire r1_p  = state_p | (state_h & c0_stop);
+  wire r1_b  = (state_b & ~remain_one) | (state_h & c0_fix) | (state_e1 & e0_fix) | (state_l1 & ~long_l & ~p1_small0[0]) | (state_l2 & ~p1_small_a[0]);
+  wire r1_p  = state_p | (state_h & c0_stop) | (state_e1 & e0_rsv);
 
   // F bit for an L field that starts on byte 1
   wire long_1 = state_h ? f0 : long_l;
@@ -194,50 +239,61 @@ module mac_parser #(
   // Byte 1 is the last byte of a body
   wire end_1 = (state_b & remain_two) |
                (state_h & c0_fix & (size0 == 3'd1)) |
+               (state_e1 & e0_fix & (esize0 == 3'd1)) |
                (state_l1 & ~long_l & p1_small0[1]) |
                (state_l2 & p1_small_a[1]);
 
   // State after byte 1
   wire n_h  = (r1_h & c1_zero) | (r1_l1 & ~long_1 & p1_small1[0]) | (r1_l2 & p1_small_b[0]) | (r1_b & end_1);
-  wire n_e2 = r1_h & c1_el2;
-  wire n_e1 = (r1_h & c1_el1) | (state_h & c0_el2);
-  wire n_l1 = (r1_h & c1_var) | (state_h & c0_el1) | state_e2;
-  wire n_l2 = r1_l1 & long_1;
-  wire n_p  = (r1_h & c1_stop) | r1_p;
+  wire n_e2  = r1_h & c1_el2;
+  wire n_e2l = state_h & c0_el2;
+  wire n_e1  = r1_h & c1_el1;
+  wire n_l1  = (r1_h & c1_var) | (r1_e1 & e1_var) | state_e2;
+  wire n_l2  = r1_l1 & long_1;
+  wire n_p   = (r1_h & c1_stop) | (r1_e1 & e1_rsv) | r1_p;
 
   // Body length selection, one-hot
   wire load_fix1  = r1_h & c1_fix;
+  wire load_efix1 = r1_e1 & e1_fix;
   wire load_l8_1  = r1_l1 & ~long_1 & ~p1_small1[0];
   wire load_l16_b = r1_l2 & ~p1_small_b[0];
   wire cont_b     = r1_b & ~end_1 & state_b;
   wire cont_fix0  = r1_b & ~end_1 & state_h;
+  wire cont_efix0 = r1_b & ~end_1 & state_e1;
   wire cont_l8_0  = r1_b & ~end_1 & state_l1;
   wire cont_l16_a = r1_b & ~end_1 & state_l2;
-  wire n_b        = load_fix1 | load_l8_1 | load_l16_b | cont_b | cont_fix0 | cont_l8_0 | cont_l16_a;
+  wire n_b        = load_fix1 | load_efix1 | load_l8_1 | load_l16_b | cont_b | cont_fix0 | cont_efix0 |
+                    cont_l8_0 | cont_l16_a;
 
   wire [15:0] remain_less = remain - 16'd2;
 
   wire [15:0] remain_next = ({16{load_fix1}}  & {13'd0, size1}) |
+                            ({16{load_efix1}} & {13'd0, esize1}) |
                             ({16{load_l8_1}}  & {8'd0, p1_byte1}) |
                             ({16{load_l16_b}} & {p1_byte0, p1_byte1}) |
                             ({16{cont_b}}     & remain_less) |
                             ({16{cont_fix0}}  & {13'd0, size0 - 3'd1}) |
+                            ({16{cont_efix0}} & {13'd0, esize0 - 3'd1}) |
                             ({16{cont_l8_0}}  & {8'd0, p1_byte0_less}) |
                             ({16{cont_l16_a}} & p1_pair_a_less);
 
   wire remain_one_next = (load_fix1 & (size1 == 3'd1)) |
+                         (load_efix1 & (esize1 == 3'd1)) |
                          (load_l8_1 & p1_small1[1]) |
                          (load_l16_b & p1_small_b[1]) |
                          (cont_b & (remain == 16'd3)) |
                          (cont_fix0 & (size0 == 3'd2)) |
+                         (cont_efix0 & (esize0 == 3'd2)) |
                          (cont_l8_0 & p1_small0[2]) |
                          (cont_l16_a & p1_small_a[2]);
 
   wire remain_two_next = (load_fix1 & (size1 == 3'd2)) |
+                         (load_efix1 & (esize1 == 3'd2)) |
                          (load_l8_1 & p1_small1[2]) |
                          (load_l16_b & p1_small_b[2]) |
                          (cont_b & (remain == 16'd4)) |
                          (cont_fix0 & (size0 == 3'd3)) |
+                         (cont_efix0 & (esize0 == 3'd3)) |
                          (cont_l8_0 & p1_small0[3]) |
                          (cont_l16_a & p1_small_a[3]);
 
@@ -248,23 +304,25 @@ module mac_parser #(
 
   always @(posedge clk) begin
     if (reset) begin
-      state_h  <= 1'b1;
-      state_e2 <= 1'b0;
-      state_e1 <= 1'b0;
-      state_l1 <= 1'b0;
-      state_l2 <= 1'b0;
-      state_b  <= 1'b0;
-      state_p  <= 1'b0;
-      fresh    <= 1'b0;
+      state_h   <= 1'b1;
+      state_e2  <= 1'b0;
+      state_e2l <= 1'b0;
+      state_e1  <= 1'b0;
+      state_l1  <= 1'b0;
+      state_l2  <= 1'b0;
+      state_b   <= 1'b0;
+      state_p   <= 1'b0;
+      fresh     <= 1'b0;
     end else if (step) begin
-      state_h  <= word_end | n_h;
-      state_e2 <= ~word_end & n_e2;
-      state_e1 <= ~word_end & n_e1;
-      state_l1 <= ~word_end & n_l1;
-      state_l2 <= ~word_end & n_l2;
-      state_b  <= ~word_end & n_b;
-      state_p  <= ~word_end & n_p;
-      fresh    <= ~word_end & n_b & ~r1_b;
+      state_h   <= word_end | n_h;
+      state_e2  <= ~word_end & n_e2;
+      state_e2l <= ~word_end & n_e2l;
+      state_e1  <= ~word_end & n_e1;
+      state_l1  <= ~word_end & n_l1;
+      state_l2  <= ~word_end & n_l2;
+      state_b   <= ~word_end & n_b;
+      state_p   <= ~word_end & n_p;
+      fresh     <= ~word_end & n_b & ~r1_b;
     end
   end
 

@@ -211,11 +211,16 @@ package snowbell_stimulus_pkg;
       queue_skipped(lcid, length, long_length);
     endfunction
 
-    // eLCID 33 (two eLCID bytes) or 34 (one), counted as unknown
+    // eLCID 33 (two eLCID bytes) or 34 (one, a variable-size code of TS
+    // 38.321 Table 6.2.1-1b) with an L field, counted as unknown
     function void queue_extended(int lcid, int size, bit long_length);
       octets_t bytes;
+      bit [7:0] variable_codes [5] = '{245, 248, 249, 250, 253};
       bytes.push_back({1'b0, long_length, 6'(lcid)});
-      rng.append(bytes, lcid == 33 ? 2 : 1);
+      if (lcid == 33)
+        rng.append(bytes, 2);
+      else
+        bytes.push_back(variable_codes[rng.range(0, 4)]);
       if (long_length)
         bytes.push_back(8'(size >> 8));
       bytes.push_back(8'(size));

@@ -370,6 +370,22 @@ package snowbell_reference_pkg;
           break;
         end
 
+        // a one-octet eLCID: a reserved code ends the TB, a fixed-size CE is
+        // skipped by its size, a variable-size one by its L field below
+        if (lcid == 34 && position + 1 < tb.size()) begin
+          int code_size;
+          code_size = elcid_size(tb[position + 1]);
+          if (code_size == ELCID_RESERVED) begin
+            unknown_count[carrier]++;
+            break;
+          end
+          if (code_size != ELCID_VARIABLE) begin
+            unknown_count[carrier]++;
+            position += 2 + code_size;
+            continue;
+          end
+        end
+
         // fixed sizes: CEs, and codes that are skipped
         size = fixed_size(lcid);
         if (size >= 0) begin
@@ -426,6 +442,22 @@ package snowbell_reference_pkg;
           end
         end
       end
+    endfunction
+
+    // One-octet eLCID codes of the DL-SCH, TS 38.321 Release 16, Table
+    // 6.2.1-1b: bytes after the eLCID of a fixed-size CE, or one of these
+    static const int ELCID_VARIABLE = -1;
+    static const int ELCID_RESERVED = -2;
+
+    static function int elcid_size(bit [7:0] code);
+      case (code)
+        245, 248, 249, 250, 253: return ELCID_VARIABLE;
+        246, 247: return 3;
+        251: return 1;
+        252, 255: return 2;
+        254: return 5;
+        default: return ELCID_RESERVED;
+      endcase
     endfunction
 
     // Bytes after the subheader of a code without an L field, -1 otherwise
