@@ -111,7 +111,20 @@ SNOWBELL_VT_ECO = RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl ECO_SETUP_GUARD=$(
 snowbell-final: snowbell-route
 	$(SNOWBELL_FLOW) finish
 	$(MAKE) snowbell-vt-eco
+	$(MAKE) snowbell-hold-eco
 	$(MAKE) snowbell-slew-eco
+
+# Hold at FF that the Vt swaps leave (flow/common/fast_eco.tcl, ECO_STAGE=
+# route, ECO_HOLD_ONLY=1): delay cells at the endpoints and a routed patch of
+# their nets and neighbours. Top run 22's Vt pass left 19 crossbar endpoints
+# at -3.5 ps. A stage that finds nothing to repair changes nothing, and a
+# patch that does not route clean is dropped, so a failure here leaves the
+# Vt-repaired block and the flow goes on.
+.PHONY: snowbell-hold-eco
+snowbell-hold-eco:
+	-$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_HOLD_ONLY=1 ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
+	$(SNOWBELL_FLOW) do-6_report
 
 # Slew at SS on the routed block (flow/common/slow_eco.tcl, ECO_STAGE=route):
 # tie cells far from their loads move next to them, repair_design buffers

@@ -460,9 +460,16 @@ proc eco_route_patch { block changed unwired } {
   # file is written through a pipe and did not yet hold the message when the
   # router stopped (carrier run 7's first routed ECO stopped on DRT-1231 with
   # no pin found).
+  # ECO_DRT_END_ITER bounds the router's passes: top run 22's routed slew
+  # patch stood at 2,836 violations for six passes and was stopped after two
+  # hours. A patch still not clean at the bound is dropped below.
+  set passes {}
+  if { [info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne "" } {
+    set passes [list -droute_end_iter $::env(ECO_DRT_END_ITER)]
+  }
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message]
+    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$passes } message]
     set output [utl::teeStringEnd]
     if { !$failed } {
       break

@@ -56,8 +56,12 @@ report_checks -path_delay min -group_path_count 5 -format end
 # resized cells only. Returns the changed instances.
 proc eco_round { label } {
   set masters [eco_masters]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  eco_split_slow_nets
+  # ECO_HOLD_ONLY = 1 leaves slew to the slow-corner stage, so that a routed
+  # patch holds the hold cells and their neighbours only
+  if { ![info exists ::env(ECO_HOLD_ONLY)] || $::env(ECO_HOLD_ONLY) != 1 } {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    eco_split_slow_nets
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Endpoints that the repair leaves

@@ -157,6 +157,16 @@ proc eco_relieve_hold_cells { cells } {
   utl::info FLW 989 "eco: $swapped hold cells made faster in front of $endpoints endpoints"
 }
 
+# Nothing to repair on the routed block
+# Top run 22's routed stage found no slew miss and met setup, yet moved 56
+# tie cells and routed 2,523 nets again, and the patch never came clean
+# (DRT-1231 twice, then 2,836 violations). The flow's block stands as it is.
+if { $stage eq "route" && [sta::max_slew_violation_count] == 0 &&
+     [sta::max_capacitance_violation_count] == 0 && [sta::worst_slack -max] >= 0 } {
+  utl::info FLW 1147 "eco: no slew or capacitance miss and setup met at SS, so the routed block stays as it is"
+  exit
+}
+
 if { $stage eq "route" } {
   remove_fillers
 }
@@ -168,8 +178,11 @@ set masters [eco_masters]
 # Repair does not buffer a tie net, so a tie cell far from its loads goes
 # next to them and counts as changed. On top run 20 the TIEHI on the pclk
 # reset synchronizer's RESETN stayed 155 um away (335.5 ps of slew at SS).
+# Only nets that span 100 um or more move: top run 22 moved 56 ties over
+# 20 um, some next to the crossbar's registers, where the router then found
+# pins without access.
 if { $stage eq "route" } {
-  set span_limit [ord::microns_to_dbu 20]
+  set span_limit [ord::microns_to_dbu 100]
   set moved_ties 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match TIE* [[$inst getMaster] getName]] } {

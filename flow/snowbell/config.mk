@@ -170,6 +170,12 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # than the partition flops on the mean (587.4 ps), and core skew across
 # both levels was 105.7 ps.
 export CARRIER_CLOCK_INSERTION = 360
+# On the partition's routed views the tree stage takes the insertion from
+# them instead (carrier_slow_core.tcl, written by make carrier-views), times
+# the late derate of sdc/snowbell_environment.sdc. Top run 22 with 360 ps
+# on carrier run 9 left the top's core registers 27 ps before the partition
+# flops.
+export CARRIER_INSERTION_DERATE = 1.05
 # Clock gates whose tree holds at most CTS_DIRECT_MAX_SINKS registers
 # drive them directly, as CTS_DIRECT_GATE_CELL (flow/common/gate_direct.tcl,
 # from flow/snowbell/cts_post.tcl). On top run 19 the 256 link-table gates
@@ -232,6 +238,9 @@ export ECO_GRT_ROUNDS = 2
 # splits a net whose loads miss slew there
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_SPLIT_CELL = BUFx4_ASAP7_75t_R
+# Passes of the router on a routed patch, after which a patch that is not
+# clean is dropped (flow/common/eco_common.tcl)
+export ECO_DRT_END_ITER = 12
 
 # Slow-corner ECO on the routed block
 # flow/common/slow_eco.tcl repairs setup at SS on the routed block's
