@@ -332,9 +332,9 @@ adds one credit (``rtl/egress.v``). The cipher engine's receive side shares
 return its buffer depth as one pulse per ``d2`` cycle, and after that one
 pulse per line it consumes. It must never return more than its depth, which
 must not exceed 255. The wait covers the release difference between the
-two sides, so no credit reaches a counter still in reset. A pulse sampled at
-one ``d2`` edge can pay for a line presented four edges later at the
-earliest. The testbench uses a depth of 16.
+two sides, so no credit reaches a counter still in reset. The earliest line
+that a pulse can pay for is given in ``interface.rst`` (Credits). The
+testbench uses a depth of 16.
 
 Port budgets
 ============

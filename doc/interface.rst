@@ -12,13 +12,16 @@ Conventions
 Byte 0 of every stream is in bits [7:0] of its bus, byte *i* in bits
 [8*i+7:8*i]. A short beat or line holds its bytes from byte 0 up, and the
 ``*_bytes`` field gives the number of valid bytes minus one. The unused bytes
-of a line, a segment beat or a CE are 0.
+of a line, a segment beat or a CE are 0. Ingress bytes above ``in{k}_bytes``
+are ignored.
 
 Every port is synchronous to one clock, named in the tables. ``d2`` and
 ``d4`` rise on ``clk_core`` rising edges in the phase set by ``div_sync``, so
 a neighbour clocked from the same PLL and ``div_sync`` sees the same edges. A
 transfer happens at a rising edge of the port's clock. While the domain behind
-a port is in reset, its valid and ready outputs are held low.
+a port is in reset, its valid, ready, acknowledge and credit outputs are held
+low. After ``rst_n`` falls they are low from the next ``clk_core`` rising edge
+on, in the ``d2`` and ``d4`` domains as well.
 
 Top-level ports
 ===============
@@ -218,11 +221,14 @@ cut-off subheader produces no output. ``UNKNOWN_COUNT`` is counted from the
 LCID byte alone, so a cut-off subheader of an LCID that the count covers
 (LCID 0, an LCID that is disabled, above ``LOGICAL_CHANNELS`` or in RLC mode
 3, and eLCIDs 33 and 34) adds one, as a whole one would. A cut-off CE is
-neither sent nor counted. A cut-off MAC SDU bound for the line port is completed with zero
-bytes up to the length in its L field, so the top still gets the lines that
-its length promised. One bound for the segment port, or cut off before its
-first PDCP byte, leaves on the segment port and ends with the TB's last byte.
-Counters treat a cut-off SDU like a whole one.
+neither sent nor counted. A cut-off MAC SDU bound for the line port is
+completed with zero bytes up to the length in its L field, so the top still
+gets the lines that its length promised. Whether it holds the PDCP header is
+judged from its L field, so a data PDU cut inside its PDCP header stays on the
+line port, and the header bits that are missing are 0. One bound for the
+segment port, or cut off before its first PDCP byte, leaves on the segment
+port and ends with the TB's last byte. Counters treat a cut-off SDU like a
+whole one. An SDU of which no byte is in the TB is neither sent nor counted.
 
 CE port
 =======
@@ -304,13 +310,13 @@ Credits
 
 Snowbell keeps a credit counter that resets to 0 with ``rst_n``. Each cycle
 with ``eg_credit`` high adds one credit and each line sent takes one, and no
-line is sent without a credit. A pulse sampled at one ``d2`` edge can pay
-for a line presented four edges later at the earliest. The cipher engine's
-receive side shares ``rst_n``. After its own reset release it must wait 16
-``d2`` cycles, then return its buffer depth as one pulse per ``d2`` cycle,
-and after that one pulse per line it consumes. It must never return more than
-its depth, which must not exceed 255 (the counter has 8 bits). The testbench
-uses a depth of 16.
+line is sent without a credit. A pulse sampled at one ``d2`` edge can pay, at
+the earliest, for a line launched at the fourth ``d2`` edge after it. The
+cipher engine's receive side shares ``rst_n``. After its own reset release it
+must wait 16 ``d2`` cycles, then return its buffer depth as one pulse per
+``d2`` cycle, and after that one pulse per line it consumes. It must never
+return more than its depth, which must not exceed 255 (the counter has 8
+bits). The testbench uses a depth of 16.
 
 APB and registers
 =================
@@ -400,17 +406,25 @@ When it is carried out, the release and the COUNT derivation pause for a few
 ``core`` cycles.
 
 When a bearer is disabled, its timer stops, the PDUs in its window are
-released in COUNT order and its holes are stepped over without counting.
-PDUs that reach the window while it is disabled, parked ones included, are
-discarded and counted, except forwarded descriptors.
+released in COUNT order and its holes are stepped over without counting. PDUs
+that reach the window while it is disabled, parked ones included, are
+discarded and counted, except forwarded descriptors. The flush leaves RX_DELIV
+one above the highest COUNT that the window held (11 after a flush of COUNTs 1
+to 10), or where it was if the window was empty. An enable without an RX_DELIV
+write keeps RX_DELIV and RX_NEXT as the disable left them, and if RX_DELIV is
+below RX_NEXT, t-Reordering starts as if RX_DELIV had just fallen below
+RX_NEXT. RX_NEXT can include a parked PDU that the disable discarded, and the
+expiry then skips its COUNT.
 
-``T_REORDERING`` applies to timers started after the write. A stopped timer
-starts within 16 ``core`` cycles of RX_DELIV falling below RX_NEXT, and 16
-later when an RX_NEXT update of another bearer with a start due falls in that
-cycle. A timer expires between (T - 1) x 256 and T x 256 ``core`` cycles
-after it starts, plus up to 16 cycles until its expiry is seen and a few
-cycles of pipeline. RX_REORD is always the RX_NEXT of the event that started
-the timer, so PDUs that arrive before the start is seen do not move it.
+``T_REORDERING`` applies to timers started after the write's ``apb_pready``,
+and a timer that starts while the write is in flight may take either value. A
+stopped timer starts within 16 ``core`` cycles of RX_DELIV falling below
+RX_NEXT, and 16 later when an RX_NEXT update of another bearer with a start
+due falls in that cycle. A timer expires between (T - 1) x 256 and T x 256
+``core`` cycles after it starts, plus up to 16 cycles until its expiry is seen
+and a few cycles of pipeline. RX_REORD is always the RX_NEXT of the event that
+started the timer, so PDUs that arrive before the start is seen do not move
+it.
 
 Partition ports
 ===============
@@ -675,11 +689,13 @@ Configuration port
 ``apb_regs`` reaches each partition's LCID table and counters through its
 configuration port, on ``core``. A request is a one-cycle ``cfg_valid`` with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is a one-cycle
-pulse exactly 3 ``core`` cycles later, with ``cfg_rdata``. Only one request
-is outstanding at a time. ``cfg_rdata`` is 0 for writes, for addresses that
-map to no word and for entries at or above ``LOGICAL_CHANNELS``, and bits
-[31:9] of ``LCH_CFG`` read 0. Writes to any word but ``LCH_CFG`` are
-ignored.
+pulse exactly 3 ``core`` cycles later, with ``cfg_rdata``. A write to
+``LCH_CFG`` changes the entry before its ``cfg_ack``, so every subheader whose
+LCID byte arrives in a beat taken after ``cfg_ack`` uses the new entry. Only
+one request is outstanding at a time. ``cfg_rdata`` is 0 for writes, for
+addresses that map to no word and for entries at or above
+``LOGICAL_CHANNELS``, and bits [31:9] of ``LCH_CFG`` read 0. Writes to any
+word but ``LCH_CFG`` are ignored.
 
 ==============  ======================================================
 ``cfg_addr``    Word

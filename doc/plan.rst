@@ -398,7 +398,10 @@ COUNT and window
 ----------------
 
 ``count_derive`` forms RCVD_COUNT from the SN and the bearer's RX_DELIV as in
-TS 38.323, section 5.2.2.1. The SN length comes from bit 8 of the LCID's
+TS 38.323, section 5.2.2.1. COUNTs are compared and advanced modulo 2^32.
+At HFN 0 an SN that the section places in HFN - 1 is therefore below RX_DELIV,
+and a bearer whose RX_DELIV was written near the top releases its COUNTs in
+order from 2^32 - 1 on to 0. The SN length comes from bit 8 of the LCID's
 ``LCH_CFG``, so every LCID of one bearer must be configured with the same SN
 length. Each bearer has a window of 32 COUNTs, [RX_DELIV, RX_DELIV + 31], and
 stores the descriptor of COUNT *n* in row (*b* mod 4) x 32 + (*n* mod 32) of
