@@ -91,7 +91,6 @@ carrier-views:
 	  CARRIER_DB=$(CARRIER_RESULTS)/6_final.odb CARRIER_SPEF=$(CARRIER_RESULTS)/6_final.spef \
 	    CORNER_NAME=$${corner%:*} CORNER_LIBS="$$libs" LIB_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}.lib \
 	    INSERTION_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}_d4.tcl \
-	    CORE_INSERTION_FILE=$(CARRIER_VIEWS)/carrier_$${corner%:*}_core.tcl \
 	    openroad -no_init -exit flow/carrier/views.tcl || exit 1; \
 	done
 	python3 flow/carrier/insertion_table.py $(CARRIER_VIEWS) sdc/snowbell_carrier_d4.sdc

@@ -29,15 +29,3 @@ set channel [open $::env(INSERTION_FILE) w]
 puts $channel [format "set carrier_d4_insertion(carrier_%s) %.1f" $::env(CORNER_NAME) $d4_insertion]
 close $channel
 puts [format "views: d4 insertion at the %s corner %.1f ps" $::env(CORNER_NAME) $d4_insertion]
-
-# Mean core arrival at the partition's registers, from clk_core, which the
-# top's tree stage balances its own registers against
-# (flow/snowbell/cts_post.tcl, Root balance)
-set core_insertion [mean_clock_arrival core]
-if { ![string is double -strict $core_insertion] || $core_insertion <= 0 } {
-  error "views: no core arrival at the partition's registers ($core_insertion)"
-}
-set channel [open $::env(CORE_INSERTION_FILE) w]
-puts $channel [format "set carrier_core_insertion(carrier_%s) %.1f" $::env(CORNER_NAME) $core_insertion]
-close $channel
-puts [format "views: core insertion at the %s corner %.1f ps" $::env(CORNER_NAME) $core_insertion]

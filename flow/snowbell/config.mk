@@ -163,19 +163,16 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # Mean core insertion behind the partition's clock pin at SS with derates,
 # in place at the top. The top's roots are padded to the partition flops'
 # arrival, so that each domain stays within its skew limit across both
-# levels. The partition's own report gives 394 ps (carrier run 7,
-# scripts/clock_report.tcl), but flat timing of top run 20 read the
-# partition flops at a mean 554.4 ps with their pins at a mean 194.3 ps, so
-# 360 ps behind the pin. At 410 the top's registers came out 33 ps later
-# than the partition flops on the mean (587.4 ps), and core skew across
-# both levels was 105.7 ps.
-export CARRIER_CLOCK_INSERTION = 360
-# On the partition's routed views the tree stage takes the insertion from
-# them instead (carrier_slow_core.tcl, written by make carrier-views), times
-# the late derate of sdc/snowbell_environment.sdc. Top run 22 with 360 ps
-# on carrier run 9 left the top's core registers 27 ps before the partition
-# flops.
-export CARRIER_INSERTION_DERATE = 1.05
+# levels. Flat timing reads it, not the partition alone: carrier run 7's
+# own report gave 394 ps, flat timing of top run 20 read 360 ps behind the
+# pins. With 360, top run 22 on carrier run 9 left the top's core registers
+# 27 ps before the partition flops (flat clock report, release run), so the
+# partition's tree sits about 387 ps behind its pin there. Carrier run 10's
+# d4 insertion is 3.4 ps later than run 9's by their views (361.7 and
+# 358.3 ps at the slow corner), hence 390. The partition's views give 330 ps
+# for core at the slow corner without derates or the trunk's slew at the
+# pin, too early to stand in for the flat figure.
+export CARRIER_CLOCK_INSERTION = 390
 # Clock gates whose tree holds at most CTS_DIRECT_MAX_SINKS registers
 # drive them directly, as CTS_DIRECT_GATE_CELL (flow/common/gate_direct.tcl,
 # from flow/snowbell/cts_post.tcl). On top run 19 the 256 link-table gates

@@ -327,19 +327,8 @@ if { [llength $direct_gates] } {
     [llength $gated] [llength $direct_gates] $gate_clock $first $padded [llength $heads] $gap]
 }
 
-# The partition's own insertion comes from its routed views where the top
-# is built on them, with the late derate that the top's timing applies, and
-# from CARRIER_CLOCK_INSERTION on the provisional abstract.
-set insertion $::env(CARRIER_CLOCK_INSERTION)
-set insertion_file [file join $::env(PARTITION_VIEWS) carrier_slow_core.tcl]
-if { [file exists $insertion_file] } {
-  source $insertion_file
-  set insertion [expr {$carrier_core_insertion(carrier_slow) * $::env(CARRIER_INSERTION_DERATE)}]
-  utl::info FLW 1146 [format "cts: partition core insertion %.1f ps from %s, %.1f ps derated" \
-    $carrier_core_insertion(carrier_slow) $insertion_file $insertion]
-}
 set means [report_means 0]
-set partitions [expr {[partition_arrival] + $insertion}]
+set partitions [expr {[partition_arrival] + $::env(CARRIER_CLOCK_INSERTION)}]
 set target [expr {max([dict get $means core], [dict get $means d2], $partitions)}]
 utl::info FLW 957 [format "cts: partition flops at about %.1f ps, target %.1f ps" $partitions $target]
 pad_to core $target
