@@ -29,7 +29,7 @@ model = ["sim/fakeregfile_128x64.v"]
 top = "carrier_tb"
 files = ["model/reference/snowbell_reference_pkg.sv", "tb/snowbell_stimulus_pkg.sv", "tb/carrier_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=lines +seed=1", "+test=lines +seed=2"]
+plusargs = ["+test=lines +seed=1", "+test=lines +seed=2", "+test=elcid +seed=3"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -440,6 +440,46 @@ module carrier_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Outputs as they left, for tests that check them by value
+
+  control_element recorded_ces [$];
+  line_pdu recorded_lines [$];
+  line_pdu line_recording;
+  int recorded_segments = 0;
+
+  task automatic record_edge();
+    if (!rst_n) begin
+      line_recording = null;
+      return;
+    end
+    if (s_ce_valid) begin
+      control_element ce = new();
+      ce.kind = s_ce_type;
+      ce.data = s_ce_data;
+      ce.slot = s_ce_slot;
+      recorded_ces.push_back(ce);
+    end
+    if (s_seg_valid && s_seg_last)
+      recorded_segments++;
+    if (!s_line_valid)
+      return;
+    if (s_line_first || line_recording == null) begin
+      line_recording = new();
+      line_recording.forwarded = s_line_forwarded;
+      line_recording.bearer = s_line_bearer;
+      line_recording.sn = s_line_sn;
+      line_recording.sn18 = s_line_sn18;
+    end
+    if (!s_line_forwarded)
+      for (int i = 0; i < (s_line_last ? s_line_bytes + 1 : 16); i++)
+        line_recording.bytes.push_back(s_line_data[8 * i +: 8]);
+    if (s_line_last) begin
+      recorded_lines.push_back(line_recording);
+      line_recording = null;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Relay: the farther partition's buses, registered once each way
   //
   // The bench drives after an edge and samples before the next, so a value
@@ -544,6 +584,7 @@ module carrier_tb;
       credit_return_edge(s_line_valid, "line_valid", LINE_FIFO_DEPTH, 16, 70);
       line_edge();
       ce_segment_edge();
+      record_edge();
       relay_line_edge();
     end
     if (d4_edge_now)
@@ -758,11 +799,75 @@ module carrier_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // A fixed-size CE behind a one-octet eLCID, which has no L field. Its two
+  // payload bytes would pass for an L field of 10 and take the SDU and the
+  // DRX command behind it.
+
+  task automatic test_elcid();
+    transport_block block;
+    octets_t pdcp;
+    bit [31:0] number;
+    int length;
+
+    power_on();
+    set_channel(4, 3, MODE_UM, 0, 0);
+
+    // 9 bytes besides the SDU, and a TB that ends in a short beat
+    length = rng.range(20, 60);
+    if ((length + 9) % 8 == 0)
+      length++;
+    pdcp = bearer_source_of[3].take(length - 1, number);
+
+    block = source.build_all();
+    block.bytes = {8'h3D, 8'h17, 8'h22, 8'hFC, 8'h0A, 8'h5B};
+    carrier_source::mac_subheader(block.bytes, 4, length, 0);
+    block.bytes = {block.bytes, source.complete_header(4), pdcp, 8'h3C};
+    send_tb(block);
+    wait_drained(20000);
+
+    // timing advance, then the DRX command, both with the TB's slot
+    if (recorded_ces.size() != 2) begin
+      fail($sformatf("%0d CEs came out, expected the timing advance and the DRX command", recorded_ces.size()));
+    end else begin
+      if (recorded_ces[0].kind != 0 || recorded_ces[0].data != 32'h17 || recorded_ces[0].slot != block.slot)
+        fail($sformatf("first CE type %0d data %08x slot %0d, expected type 0 data 00000017 slot %0d",
+                       recorded_ces[0].kind, recorded_ces[0].data, recorded_ces[0].slot, block.slot));
+      if (recorded_ces[1].kind != 1 || recorded_ces[1].data != 0 || recorded_ces[1].slot != block.slot)
+        fail($sformatf("second CE type %0d data %08x slot %0d, expected type 1 data 00000000 slot %0d",
+                       recorded_ces[1].kind, recorded_ces[1].data, recorded_ces[1].slot, block.slot));
+    end
+
+    // the PDCP PDU on the line port, bearer 3 and its 12-bit SN
+    if (recorded_lines.size() != 1) begin
+      fail($sformatf("%0d PDUs came out on the line port, expected 1", recorded_lines.size()));
+    end else begin
+      line_pdu line = recorded_lines[0];
+      if (line.forwarded || line.bearer != 3 || line.sn != 18'(number[11:0]) || line.sn18)
+        fail($sformatf("line descriptor forwarded %b bearer %0d SN %0d sn18 %b, expected a PDU of bearer 3 SN %0d",
+                       line.forwarded, line.bearer, line.sn, line.sn18, number[11:0]));
+      if (!octets_equal(line.bytes, pdcp))
+        fail($sformatf("line port PDU of %0d bytes differs from the %0d-byte PDCP PDU sent", line.bytes.size(),
+                       pdcp.size()));
+    end
+    if (recorded_segments != 0)
+      fail($sformatf("%0d segment PDUs came out, expected none", recorded_segments));
+
+    // one unknown subPDU, two CEs, one SDU of LCID 4
+    cfg_expect(8'd129, 1, "UNKNOWN_COUNT");
+    cfg_expect(8'd130, 2, "CE_COUNT");
+    cfg_expect(8'(4 * 3 + 1), 1, "LCH_SDUS[3]");
+    cfg_expect(8'(4 * 3 + 2), length - 1, "LCH_BYTES[3]");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     #(0.01);
     if (test_name == "lines")
       test_lines();
+    else if (test_name == "elcid")
+      test_elcid();
     else
       fail($sformatf("unknown test %s", test_name));
     end_run("");

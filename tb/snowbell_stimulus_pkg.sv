@@ -228,6 +228,29 @@ package snowbell_stimulus_pkg;
       queue_bytes(bytes);
     endfunction
 
+    // LCID 34 with the given one-octet eLCID code. A variable-size code gets
+    // an L field of `length`, a fixed-size one its size in bytes, and a
+    // reserved one nothing, since the parser ignores the rest of the TB.
+    function void queue_elcid(bit [7:0] code, int length, bit long_length);
+      octets_t bytes;
+      int size = snowbell_reference::elcid_size(code);
+      if (size == snowbell_reference::ELCID_VARIABLE) begin
+        size = length;
+        bytes.push_back({1'b0, long_length, 6'd34});
+        bytes.push_back(code);
+        if (long_length)
+          bytes.push_back(8'(size >> 8));
+        bytes.push_back(8'(size));
+      end else begin
+        bytes.push_back(8'd34);
+        bytes.push_back(code);
+        if (size < 0)
+          size = 0;
+      end
+      rng.append(bytes, size);
+      queue_bytes(bytes);
+    endfunction
+
     function void queue_random_extended();
       int lcid = rng.range(33, 34);
       int size = rng.range(0, 40);

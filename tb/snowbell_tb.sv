@@ -1248,8 +1248,16 @@ module snowbell_tb;
 
   initial begin
     wait (started);
+    if (test_name == "apb_reset_order") begin
+      test_apb_reset_order();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     #1;
-    if (!finished && !(test_name inside {"workload", "ce_latency", "duplicates", "large", "skew", "mixed", "reset_traffic", "reset_min", "apb_reset", "divider", "review", "murphi", "small_behind_busy"}))
+    if (!finished && !(test_name inside {"workload", "ce_latency", "duplicates", "large", "skew", "mixed", "reset_traffic", "reset_min", "apb_reset", "divider", "review", "murphi", "small_behind_busy", "apb_reset_order"}))
       begin
         fail($sformatf("unknown test %s", test_name));
         finished = 1;

@@ -720,6 +720,130 @@
         end
   endtask
 
+  // LCID 34 with one-octet eLCIDs on every carrier, each starting on either
+  // byte of a word: codes 245 to 255 with a CE and a PDU behind them,
+  // reserved codes, which end their TB, and fixed-size CEs cut off by the end
+  // of their TB. The carriers run together, and the counters are read while
+  // nothing is in flight.
+  task automatic send_elcid_forms(int lcid, int bearers [4]);
+    bit [7:0] reserved [3] = '{8'd0, 8'd244, 8'(rng.range(1, 243))};
+    bit [31:0] unknown_expected [4];
+    bit [31:0] ces_expected [4];
+    longint ces_out_before;
+    longint pdus_out_before;
+    longint segments_out_before;
+    int sent;
+    int ces_sent;
+
+    wait_drained(50000);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(carrier_address(k, 1), unknown_expected[k]);
+      reg_read(carrier_address(k, 2), ces_expected[k]);
+    end
+
+    // Fixed sizes have no L field. LCID 34 in send_skipped_forms already
+    // takes every L form with a random variable code, so here each variable
+    // code takes one L value, in both L field sizes.
+    pdus_out_before = pdus_out;
+    sent = 0;
+    for (int k = 0; k < 4; k++)
+      for (int code = 245; code <= 255; code++)
+        for (int form = 0; form < 2; form++)
+          for (int shift = 0; shift < 2; shift++) begin
+            bit [31:0] number;
+            if (snowbell_reference::elcid_size(8'(code)) >= 0 && form != 0)
+              continue;
+            if (shift == 1)
+              source[k].queue_random_ce(60);
+            source[k].queue_elcid(8'(code), code % 4, form);
+            source[k].queue_random_ce(58);
+            source[k].queue_pdu(lcid, bearer_source_of[bearers[k]].take(rng.range(5, 40), number), number);
+            send_tb(k, source[k].build_all());
+            sent++;
+            unknown_expected[k]++;
+            ces_expected[k] += 1 + shift;
+          end
+    expect_parser_counts(unknown_expected, ces_expected, "one-octet eLCIDs");
+    if (pdus_out != pdus_out_before + sent)
+      fail($sformatf("%0d PDUs left behind %0d one-octet eLCIDs", pdus_out - pdus_out_before, sent));
+
+    // A reserved eLCID ends its TB. The DRX command ahead of it comes out,
+    // and nothing behind it. A parser that reads an L field of 0 there, or
+    // skips one to five bytes, lands on a DRX command of the trap. The PDU
+    // takes no COUNT, so one that is delivered was never sent.
+    ces_out_before = ces_out;
+    pdus_out_before = pdus_out;
+    segments_out_before = segments_out;
+    ces_sent = 0;
+    for (int k = 0; k < 4; k++)
+      foreach (reserved[i])
+        for (int shift = 0; shift < 2; shift++) begin
+          octets_t trap = '{8'h00, 8'h3C, 8'h3C, 8'h3C, 8'h3C, 8'h3C};
+          octets_t pdu;
+          pdu = bearer_source_of[bearers[k]].data_pdu(bearer_source_of[bearers[k]].next_count, rng.range(5, 40));
+          if (shift == 1)
+            source[k].queue_random_ce(60);
+          source[k].queue_elcid(reserved[i], 0, 0);
+          source[k].queue_bytes(trap);
+          source[k].queue_random_ce(58);
+          source[k].queue_pdu(lcid, pdu, 0);
+          send_tb(k, source[k].build_all());
+          unknown_expected[k]++;
+          ces_expected[k] += shift;
+          ces_sent += shift;
+        end
+    expect_parser_counts(unknown_expected, ces_expected,
+                         $sformatf("reserved eLCIDs %0d, %0d and %0d", reserved[0], reserved[1], reserved[2]));
+    if (ces_out != ces_out_before + ces_sent || pdus_out != pdus_out_before || segments_out != segments_out_before)
+      fail($sformatf("reserved eLCIDs let %0d CEs, %0d PDUs and %0d segment PDUs out, expected %0d CEs",
+                     ces_out - ces_out_before, pdus_out - pdus_out_before, segments_out - segments_out_before,
+                     ces_sent));
+
+    // A fixed-size CE cut off after `keep` of its bytes, with the TB ending
+    // on either byte of a word, and once right after its LCID byte (keep -1)
+    pdus_out_before = pdus_out;
+    sent = 0;
+    for (int k = 0; k < 4; k++)
+      for (int code = 246; code <= 255; code++) begin
+        int size = snowbell_reference::elcid_size(8'(code));
+        if (size < 0)
+          continue;
+        for (int keep = code == 246 ? -1 : 0; keep < size; keep++)
+          for (int ending = 0; ending < 2; ending++) begin
+            transport_block block;
+            bit [31:0] number;
+            source[k].queue_random_ce(58);
+            source[k].queue_pdu(lcid, bearer_source_of[bearers[k]].take(rng.range(5, 40), number), number);
+            ces_expected[k]++;
+            block = source[k].build_all();
+            block.bytes.push_back(8'd34);
+            if (keep >= 0)
+              block.bytes.push_back(8'(code));
+            for (int i = 0; i < keep; i++)
+              block.bytes.push_back(8'(rng.next()));
+            // a one-byte DRX command in front sets the parity of the end
+            if (block.bytes.size() % 2 != ending) begin
+              block.bytes.push_front(8'd60);
+              ces_expected[k]++;
+            end
+            send_tb(k, block);
+            sent++;
+            unknown_expected[k]++;
+          end
+      end
+    expect_parser_counts(unknown_expected, ces_expected, "cut-off eLCID CEs");
+    if (pdus_out != pdus_out_before + sent)
+      fail($sformatf("%0d PDUs left ahead of %0d cut-off eLCID CEs", pdus_out - pdus_out_before, sent));
+  endtask
+
+  task automatic expect_parser_counts(bit [31:0] unknown [4], bit [31:0] ces [4], string what);
+    wait_drained(50000);
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(carrier_address(k, 1), unknown[k], $sformatf("UNKNOWN_COUNT[%0d] after %s", k, what));
+      reg_expect(carrier_address(k, 2), ces[k], $sformatf("CE_COUNT[%0d] after %s", k, what));
+    end
+  endtask
+
   // PDCP data PDUs no longer than their header, and one byte shorter: two
   // bytes are a whole header with a 12-bit SN but too short for an 18-bit
   // SN, so they leave on the line port or the segment port by the SN length
@@ -1144,12 +1268,14 @@
     for (int round = 0; round < 4; round++)
       send_tiny_segments(1, 2, 40);
 
-    // skipped codes and one-byte bodies on both bytes of a word, and PDUs
-    // no longer than their PDCP header, on the LCID 1 channel of each carrier
+    // skipped codes, one-octet eLCIDs and one-byte bodies on both bytes of a
+    // word, and PDUs no longer than their PDCP header, on the LCID 1 channel
+    // of each carrier
     begin
       int first_bearer [4] = '{0, 1, 3, 4};
       for (int k = 0; k < 4; k++)
         send_skipped_forms(k, 1, first_bearer[k]);
+      send_elcid_forms(1, first_bearer);
       for (int k = 0; k < 4; k++)
         send_short_pdus(k, 1, first_bearer[k]);
       send_short_pdus(0, 2, 1);
@@ -1533,6 +1659,9 @@
     write_rx_deliv_stalled(0, 1, 0, 1);
     check_free_chunks("after the stalled RX_DELIV writes");
     check_registers();
+
+    // a write just after presetn, with rst_n released around it
+    reset_order_sweep();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1947,4 +2076,152 @@
     power_on(rng.range(0, 3), rng.range(0, 12));
     small_behind_busy(1, 0);
     check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // presetn released before rst_n, both at their minimum lengths, and a
+  // write set up in the first pclk cycle after presetn
+
+  localparam int ORDER_FIRST_CYCLES = 64;
+  localparam int ORDER_LAST_CYCLES = 140;
+  localparam int ORDER_PHASES = 4;
+
+  task automatic pick_order_target(int index, output bit [11:0] address, output bit [31:0] value,
+                                   output bit [31:0] reset_value, output string name);
+    int k = rng.range(0, 3);
+    int lcid = rng.range(1, LOGICAL_CHANNELS);
+    int b = rng.range(0, BEARERS - 1);
+    reset_value = 0;
+    case (index % 4)
+      0: begin
+        address = ADDR_T_REORDERING;
+        value = 32'h1234;
+        reset_value = 32'(T_REORDERING_RESET);
+        name = "T_REORDERING";
+      end
+      1: begin
+        address = channel_address(k, lcid, 0);
+        value = channel_word(1, rng.range(0, BEARERS - 1), rng.range(MODE_TM, MODE_AM), rng.next() & 1, rng.next() & 1);
+        name = $sformatf("LCH_CFG[%0d][%0d]", k, lcid - 1);
+      end
+      2: begin
+        address = bearer_cfg_address(b);
+        value = 1;
+        name = $sformatf("BEARER_CFG[%0d]", b);
+      end
+      default: begin
+        address = rx_deliv_address(b);
+        value = (rng.next() & 32'h0FFF_FFFF) | 32'd1;
+        name = $sformatf("RX_DELIV[%0d]", b);
+      end
+    endcase
+  endtask
+
+  // Each phase starts the resets at a core edge that falls in its own
+  // quarter of a core period after a pclk edge, so the one-cycle steps of
+  // rst_n meet pclk at four times the resolution. The sweep alone runs for
+  // about 110 us, so it extends the watchdog by 120 us.
+  task automatic reset_order_sweep();
+    int normal_ends = 0;
+    int refusals = 0;
+    int index = 0;
+    watchdog_us = watchdog_us + 120.0;
+    forget_configuration();
+
+    for (int phase = 0; phase < ORDER_PHASES; phase++) begin
+      int last_normal = 0;
+      int first_refusal = 0;
+      real normal_lead = 0.0;
+      real normal_end = 0.0;
+      real refusal_lead = 0.0;
+
+      for (int cycles = ORDER_FIRST_CYCLES; cycles <= ORDER_LAST_CYCLES; cycles++) begin
+        bit [11:0] address;
+        bit [31:0] value;
+        bit [31:0] reset_value;
+        bit [31:0] expected;
+        bit [31:0] rdata;
+        bit [31:0] first_read;
+        bit slverr;
+        bit completed;
+        string name;
+        real gap;
+        real presetn_rise;
+        real rst_n_rise;
+        real write_end;
+        pick_order_target(index, address, value, reset_value, name);
+        index++;
+
+        // core edge in this phase
+        do begin
+          @(posedge pclk);
+          gap = $realtime;
+          @(posedge clk_core);
+          gap = $realtime - gap;
+        end while (gap < phase * period_ns / ORDER_PHASES || gap >= (phase + 1) * period_ns / ORDER_PHASES);
+
+        // both resets fall together
+        #(period_ns * 0.4);
+        rst_n = 0;
+        presetn = 0;
+        sync_countdown = 0;
+
+        fork
+          begin
+            repeat (4) @(posedge pclk);
+            #3.0;
+            presetn = 1;
+            presetn_rise = $realtime;
+            apb_transfer(1, address, value, rdata, slverr, completed);
+            write_end = $realtime;
+          end
+          begin
+            core_cycles(cycles);
+            #(period_ns * 0.6);
+            rst_n = 1;
+            rst_n_rise = $realtime;
+          end
+        join
+
+        if (!completed) begin
+          fail($sformatf("write of %s set up just after presetn, rst_n after %0d core cycles: never completed", name, cycles));
+          continue;
+        end
+        if (slverr) begin
+          refusals++;
+          expected = reset_value;
+          if (first_refusal == 0) begin
+            first_refusal = cycles;
+            refusal_lead = rst_n_rise - presetn_rise;
+          end
+        end else begin
+          normal_ends++;
+          expected = value;
+          last_normal = cycles;
+          normal_lead = rst_n_rise - presetn_rise;
+          normal_end = write_end - presetn_rise;
+        end
+
+        // outcome, then no late effect
+        repeat (4) @(posedge pclk);
+        reg_read(address, first_read);
+        if (first_read != expected)
+          fail($sformatf("rst_n %0.2f ns after presetn (%0d core cycles, phase %0d): write of %08x to %s ended %s, then reads %08x",
+                         rst_n_rise - presetn_rise, cycles, phase, value, name, slverr ? "with pslverr" : "normally", first_read));
+        repeat (4) @(posedge pclk);
+        reg_expect(address, first_read, $sformatf("%s a little after a write at reset release", name));
+      end
+
+      $display("phase %0d: normal end up to rst_n at %0d core cycles (%0.2f ns after presetn, write done at %0.1f ns), pslverr from %0d (%0.2f ns)",
+               phase, last_normal, normal_lead, normal_end, first_refusal, refusal_lead);
+    end
+
+    $display("reset order sweep: %0d writes ended normally, %0d with pslverr", normal_ends, refusals);
+    if (normal_ends == 0 || refusals == 0)
+      fail("the rst_n sweep never crossed from a normal end to pslverr");
+  endtask
+
+  task automatic test_apb_reset_order();
+    power_on(rng.range(0, 3), rng.range(0, 12));
+    reset_order_sweep();
   endtask
