@@ -764,6 +764,6 @@ resource, or says that the order is free.
    * - ``rst_n`` during an APB access
      - The access ends normally or with ``apb_pslverr``, and once ``rst_n`` has risen every register holds its reset value. An access that ``rst_n`` cuts off never takes effect. An access that starts while the APB side still sees the reset (up to about 33 ns after ``rst_n`` rises) ends with ``apb_pslverr`` and has no effect.
    * - Access just after ``presetn``
-     - An access whose setup phase falls in the first ``pclk`` cycles after ``presetn`` rises is held with ``apb_pready`` low and then completes normally.
+     - An access whose setup phase falls in the first ``pclk`` cycles after ``presetn`` rises waits with ``apb_pready`` low until four ``pclk`` edges after ``presetn`` rose, when the APB side has left reset and sampled the core's reset. It then completes normally, or with ``apb_pslverr`` and no effect if ``rst_n`` still holds the core.
    * - Credit pulse while the counter is empty
      - The credit is counted. No credit is lost, and no line leaves before the credit that pays for it.

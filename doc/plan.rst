@@ -239,7 +239,13 @@ in reset.
 (``apb_pready`` stays low while the domain is in reset) and the master must
 start it again. The configuration and all traffic are untouched. A write cut
 off by ``presetn`` may or may not take effect. If it does, it writes exactly
-the address and data of that transfer, and nothing else changes.
+the address and data of that transfer, and nothing else changes. The APB
+side's copy of the core reset is cleared with the rest of the domain, so it
+tells the core's state only once it has sampled the core reset through both
+of its stages, two ``pclk`` edges after the domain leaves reset. Until then
+no transfer starts or is refused. This matters when ``presetn`` rises before
+``rst_n``, as it does with both at their minimum lengths: an access set up
+then must not reach a core that is about to leave reset.
 
 Minimum lengths
 ---------------
