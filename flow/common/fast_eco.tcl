@@ -160,10 +160,35 @@ if { $stage eq "grt" } {
   exit
 }
 
-if { [llength $changed] == 0 && $::eco_swapped == 0 } {
+# Nets that the flow's detailed route left with violations
+# (5_route_drc.rpt) lose their wires, so that the patch routes them again.
+# Top run 23's route ended with two M6 shorts of one net at a partition pin.
+set drc_nets [dict create]
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    # The router prints the name as the database keeps it, brackets escaped
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 1148 "eco: net $name of $drc_report is not in the design"
+    }
+    dict set drc_nets [$net getName] $net
+  }
+}
+if { [llength $changed] == 0 && $::eco_swapped == 0 && [dict size $drc_nets] == 0 } {
   # Nothing to route again: the flow's 6_1_fill.odb stands.
   utl::info FLW 947 "eco: no cell changed"
   exit
+}
+if { [dict size $drc_nets] > 0 } {
+  utl::info FLW 1149 "eco: [dict size $drc_nets] nets with violations of the flow's detailed route are routed again: [dict keys $drc_nets]"
+  eco_destroy_wires $drc_nets
 }
 
 eco_route_changed $changed
