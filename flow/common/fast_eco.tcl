@@ -20,6 +20,7 @@ if { $stage eq "route" } {
   # On the routed block the margin covers only what flat timing at the top
   # reads worse than the block alone (4 to 6 ps).
   set ::env(ECO_HOLD_MARGIN) $::env(ECO_ROUTE_HOLD_MARGIN)
+  set ::env(ECO_LEFT_HOLD_MARGIN) $::env(ECO_ROUTE_HOLD_MARGIN)
 } else {
   load_design 5_1_grt.odb 1_synth.sdc
 }
