@@ -15,41 +15,45 @@ partitions, four payload banks of two `fakeram_256x64` each, four
 outline is 596.16 x 99.36 um, fixed at RTL freeze (commit 93c5c1d,
 `LOGICAL_CHANNELS` = 18), with partitions of 69.12 x 90.72 um.
 
-![Routed top, run 22 (release 1.0 reference run): the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r22.png)
+![Routed top, run 23: the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r23.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit bfc169a (CI
-passed on it); its reference run, `make -k -j2 signoff` from a clean
-checkout, is recorded in `runs/release-1.0.rst`.
+The design is **not signed off**. The figures below come from carrier
+run 10 (RTL and flow of 5b51785) and top run 23 (flow of 5b7ab25, on the
+same RTL), each row naming its run and commit. The RTL of 5b51785 holds two repairs
+made after freeze: the partition's parser decodes the one-octet eLCID after
+LCID 34 (TS 38.321 Release 16, Table 6.2.1-1b), and the APB side takes no
+transfer until its copy of the core reset is valid, so a write set up just
+after `presetn` while `rst_n` still holds the core is refused and has no
+effect. Both levels were laid out again for it, from empty build folders.
 
-- The partition, rebuilt in that run as carrier run 9, reads
-  **SIGNOFF PASS** with 27 checks (lock N/A there, since the checkout had
-  no lock beside it).
-- The top, rebuilt as top run 22, reads **SIGNOFF FAIL** with 26 checks
-  passed: hold at FF misses by 3.5 ps on 19 crossbar endpoints (func; 21
-  in shift), and two port-budget windows of the ingress ports miss by
-  15.1 ps (`sdc`). Routing, DRC, LVS, IR, electrical, setup at every
-  corner and the rest pass. The routed slew ECO's patch did not converge
-  (DRT-1231 twice, then 2,836 violations for six passes) and was stopped;
-  the database before it was signed off.
-- The port windows have a fix in `sdc/snowbell_ingress_clock.sdc` (the
-  early `d4` latency is at most the mean core arrival): on run 22,
-  `--only sdc,slack` reads `sdc` 23 of 23 passed and the same two hold
-  rows as before (commit 2d0e451, `runs/release-1.0.rst`).
-- Own checks on run 22: scan shift, SLVT and utilization and IR pass;
-  flat setup is met in both modes; flat hold misses at FF (`d2` -3.5 ps,
-  the same endpoints; `d4` -9.8 ps on two `scan_in` paths); clock skew
-  misses (core 116.1, `d2` 125.8 ps) and the core insertion at the
-  partition flops reaches 612.5 ps against 595.
-- The best top before it is run 20 after its routed slew ECO (commit
-  6e6bb0d, flow of that commit), **SIGNOFF OPEN** with only the reference
-  record open (`runs/snowbell/route-r20-slew.rst`).
-- `make handoff` on the release run's databases wrote 38 files and checked
-  34 views; its crossing report reads 295 crossings missed at SS and none
-  at FF (`runs/release-1.0.rst`).
-- `runs/signoff.csv` has no reference row for the top, since no clean
-  run of the top has passed.
+- The partition, carrier run 10, reads **SIGNOFF PASS** with 27 checks;
+  its rows of `runs/signoff.csv` were written from it
+  (`runs/carrier/route-r10.rst`).
+- The top, run 23 on carrier run 10, reads **SIGNOFF FAIL** with 27 checks passed
+  (`runs/snowbell/route-r23.rst`). Routing fails on two M6 shorts of
+  one net against a partition's edge, hold at FF misses by 11.5 ps on 43
+  endpoints (42 crossbar entry registers, one SRAM data pin), and the
+  record has no top rows. The ingress port windows, setup at every corner
+  (+3.6 ps at SS), DRC, LVS, IR, electrical and the rest pass. The routed
+  hold stage that puts delay cells on those endpoints (and routes the
+  shorted net again) ran out of time: its patch took about 18 minutes a
+  router pass over the whole die after a DRT-1231 retry, and it was
+  stopped before it wrote anything.
+- Own checks on run 23: scan shift, SLVT, utilization and IR pass; flat
+  setup is met; flat hold at FF misses on the same 43 endpoints, while the
+  two `scan_in` paths of run 22 now meet it; the flat clock report meets
+  the core skew (93.6 ps) and the core insertion at the partition flops
+  (593.8 ps), and misses `d2` skew by 0.5 ps and 252 core/`d2` crossing
+  groups (up to 150.0 ps).
+- Release 1.0 (bfc169a) and its reference run, `make -k -j2 signoff` from
+  a clean checkout, are recorded in `runs/release-1.0.rst`: carrier run 9
+  SIGNOFF PASS, top run 22 SIGNOFF FAIL (hold at FF -3.5 ps, port windows).
+- Run 23 was built with the Makefile's commands one level at a time
+  (`make carrier-done`, `make snowbell-final`, the views, sign-off and own
+  checks), not by one `make signoff`; its routed hold stage was stopped
+  unfinished (see the record).
 
 Each open item has a row in `signoff/pending` with its figure and cause.
 
@@ -62,26 +66,26 @@ netlists and SPEF.
 
 | Target (specification) | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Ingress stall beats, workload | 0 | 0 | bench `+test=workload` | 865910c |
-| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload` | 865910c |
-| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency` | 865910c |
-| Coverage, lines and branches | 90% each | 100% and 100% at both levels | `--only coverage` | eafe1e3 |
-| Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `--only mutants` | eafe1e3 |
-| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | passes (carrier sign-off) | carrier run 9 (release run) | bfc169a |
-| Partition cells | about 23,000 | 22,729 logic cells, 24,983 in all | carrier synthesis | 7627689 |
-| Top cells | about 15,000 | 40,955 logic cells, 45,078 in all (miss: flip-flop storage, see Limits) | top synthesis of run 20, sign-off's figure | 552bff3 |
-| Partition setup and hold | 0 or better | setup +34.6 ps; hold +5.6 ps FF, +16.1 TT, +30.0 SS | carrier run 9 (release run), sign-off | bfc169a |
-| Top setup and hold, sign-off | 0 or better | setup +11.0 ps at SS; hold -3.5 ps at FF on 19 endpoints in func, 21 in shift (miss), +14.5 TT, +26.7 SS; run 20 with its slew ECO passed (+7.1 setup, +0.9 hold at FF) | top run 22 (release run); run 20 | bfc169a; 6e6bb0d |
-| Slew, capacitance | Liberty's limits | pass at every corner at both levels | carrier run 9, top run 22 (release run) | bfc169a |
-| Flat timing, both levels | 0 or better | setup met in both modes; hold met at SS; at FF `d2` -3.5 ps (19 endpoints, as sign-off) and `d4` -9.8 ps (2 `scan_in` paths into carrier 3) (miss) | flat, top run 22 and carrier run 9 (release run) | bfc169a |
-| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 612.5 ps at the latest (miss), `d2` 626.4, `d4` 624.6 | flat, top run 22 (release run) | bfc169a |
-| Skew within each domain and per crossing | at most 100 ps | core 116.1, `d2` 125.8 ps; 299 limits missed at SS in all (miss); run 20 with its slew ECO: core 106.2, 246 crossings up to 137.4 ps | flat, top run 22 (release run); run 20 | bfc169a; 6e6bb0d |
-| SLVT share | at most 28% | 12.4% of 31,252 cells (partition), 17.2% of 53,083 (top) | `scripts/vt_utilization.tcl`, carrier run 9 and top run 22 (release run) | bfc169a |
+| Ingress stall beats, workload | 0 | 0 | bench `+test=workload`, top run 23's sign-off | bf2e628 |
+| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload`, top run 23's sign-off | bf2e628 |
+| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency`, top run 23's sign-off | bf2e628 |
+| Coverage, lines and branches | 90% each | 100% and 100% at both levels | sign-off of carrier run 10 and top run 23 | bf2e628 |
+| Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | top run 23's sign-off | bf2e628 |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 100%, and 100% in control | carrier run 10's sign-off | bf2e628 |
+| Partition cells | about 23,000 | 22,754 logic cells, 25,011 in all | carrier run 10, sign-off's figure | 5b51785 |
+| Top cells | about 15,000 | 40,959 logic cells, 45,096 in all (miss: flip-flop storage, see Limits) | top run 23, sign-off's figure | 5b7ab25 |
+| Partition setup and hold | 0 or better | setup +27.0 ps; hold +5.0 ps FF, +14.9 TT, +30.4 SS | carrier run 10, sign-off | 5b51785 |
+| Top setup and hold, sign-off | 0 or better | setup +3.6 ps at SS; hold -11.5 ps at FF on 43 endpoints in func and shift (miss), +7.2 TT, +27.1 SS | top run 23, sign-off | 5b7ab25 |
+| Slew, capacitance | Liberty's limits | pass at every corner at both levels | carrier run 10, top run 23, sign-off | 5b7ab25 |
+| Flat timing, both levels | 0 or better | setup met in both modes; hold met at SS; at FF `d2` -11.5 ps on 43 endpoints in both modes, as sign-off (miss); `d4` +8.7, core +4.6 | flat, top run 23 and carrier run 10 | 5b7ab25 |
+| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 593.8 ps at the latest, `d2` 597.1, `d4` 607.1 | flat, top run 23 and carrier run 10 | 5b7ab25 |
+| Skew within each domain and per crossing | at most 100 ps | core 93.6, `d2` 100.5 ps (miss), `d4` 21.4; 252 crossing groups over 100 ps at SS, up to 150.0 ps (miss); 253 limits missed in all | flat, top run 23 and carrier run 10 | 5b7ab25 |
+| SLVT share | at most 28% | 14.0% of 31,137 cells (partition), 16.6% of 52,409 (top) | `scripts/vt_utilization.tcl`, carrier run 10 and top run 23 | 5b7ab25 |
 | Utilization at the floorplan | partitions 58%, top region 52% | 58.1% and 52.1% synthesized; 74.3% and 58.4% routed | carrier run 7, top runs 8 and 20 | ce791fd, 294ce45 |
-| Static IR drop per rail | at most 3% | VDD 2.201%, VSS 1.896% (partition 0.265 / 0.304, top 1.936 / 1.591) | `scripts/ir_total.py`, carrier run 9 and top run 22 (release run) | bfc169a |
-| Scan shift, every chain | passes | passes at both levels | `scripts/scan_shift.sh`, carrier run 9 and top run 22 (release run) | bfc169a |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | carrier run 9, top run 22 (release run) | bfc169a |
-| Power | no target | 88.3 mW on the workload at TT (partition 6.1 mW alone) | top run 22 (release run), sign-off | bfc169a |
+| Static IR drop per rail | at most 3% | VDD 2.248%, VSS 1.871% (partition 0.313 / 0.279, top 1.935 / 1.592) | `scripts/ir_total.py`, carrier run 10 and top run 23 | 5b7ab25 |
+| Scan shift, every chain | passes | passes at both levels | `scripts/scan_shift.sh`, carrier run 10 and top run 23 | 5b7ab25 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: DRC and LVS pass, routing fails on two M6 shorts of one net at a partition edge (miss) | carrier run 10, top run 23, sign-off | 5b7ab25 |
+| Power | no target | 88.1 mW on the workload at TT (partition 6.1 mW alone) | top run 23, sign-off | 5b7ab25 |
 
 ## Closed and open
 
@@ -93,28 +97,36 @@ views, the top through routing, DRC, LVS, IR and timing at every corner,
 `make handoff` (views and crossing skew report, `doc/integration.rst`), and
 the project's own checks, each seen to fail on a bad input.
 
-Closed this round: `make signoff` from a clean checkout at one commit
-(release 1.0, bfc169a), which rebuilt both levels to GDS; the partition
-signs off from it. Flat hold across the partition boundary at the ingress
-(run 20: -11.6 ps on 263 endpoints) is met in that run, apart from two
-`scan_in` paths.
+Closed this round: the parser's one-octet eLCID decode and the APB
+side's wait for a valid copy of the core reset, each with a bench case that
+fails on the RTL before the repair (`+test=elcid` on the partition bench,
+the eLCID forms in `+test=mixed`, and `+test=apb_reset_order`, also run
+inside `+test=apb_reset`); ten cases of the specification that a reader
+had to guess, now written in `doc/interface.rst` and `doc/plan.rst`; the
+partition's layout and sign-off for the new RTL (carrier run 10) with its
+record rows.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where sign-off or an own
+check reads it:
 
-- top hold at FF, -3.5 ps on 19 crossbar endpoints behind the entry clock
-  gates (run 22);
-- clock skew within `core` and `d2`, on the crossings, and the core
-  insertion at the partition flops, after four attempts
-  (`runs/snowbell/closure-skew.rst`; run 22 made it worse than run 20);
-- flat hold at FF (the same crossbar endpoints, and two `scan_in` paths);
-- the reference rows of `runs/signoff.csv`, which wait for a clean run of
-  the top that passes;
+- top routing, two M6 shorts of `line_length[4]` at `u_carrier1`'s edge
+  (run 23);
+- top hold at FF, -11.5 ps on 43 endpoints (run 23), which the routed hold
+  stage is written to mend but did not finish;
+- clock skew: `d2` within its domain by 0.5 ps and the core/`d2`
+  crossings, after five attempts (`runs/snowbell/closure-skew.rst`, run
+  23 in its record);
+- flat hold at FF (the same endpoints);
+- the reference rows of the top in `runs/signoff.csv`, which wait for a
+  clean run of the top that passes;
+- one `make signoff` from a clean checkout at the current commit;
 - the top's cell count, 2.7 times the estimate.
 
-The routed slew ECO's patch on run 22 did not route (DRT-1231 at crossbar
-pins next to moved tie cells), and the reference run's make stopped there;
-the rest of its steps were run one at a time with the Makefile's commands
-(`runs/release-1.0.rst`).
+Scripts outside the build and CI: `make snowbell-skew-eco`
+(`flow/snowbell/skew_eco.tcl` with `flow/snowbell/crossing_trim.tcl`) and
+`flow/snowbell/skew_estimate.tcl`, the fourth skew attempt, which no run
+of `make signoff` calls. They were run at eb01170 on top run 20's routed
+database (`runs/snowbell/closure-skew.rst`), and not on run 23.
 
 ## Limits of the block
 
@@ -148,13 +160,12 @@ the Debian package rumur.
     make model              # the Murphi models (outside CI)
     make carrier-final      # the partition to its final database and GDS, with the routed ECO by threshold-voltage swaps
     make carrier-views      # its hand-off views in build/carrier/views
-    make snowbell-final     # the top to its final database and GDS: ECO stages at global routing, the routed ECO by swaps, then the routed slew ECO
+    make snowbell-final     # the top to its final database and GDS: ECO stages at global routing, the routed ECO by swaps, the routed hold stage, then the routed slew ECO
     make -k -j2 signoff     # both levels from a clean checkout, sign-off at both, then the own checks (hours)
     make handoff            # the hand-off views from the final databases into build/handoff
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on bfc169a (release 1.0) and f421d01 from a fresh
-clone, bare environment and empty HOME; the commits after f421d01 add run
-records, the pending rows and the ingress latency fix in `sdc/`; CI passed
-again on 2d0e451, which holds that fix. The run records are in `runs/`.
+it. CI (`.ci/run`) passed on bf2e628 from a fresh clone, bare environment
+and empty HOME; the commits after it change the top's routed ECO stages,
+documents and run records. The run records are in `runs/`.
