@@ -18,6 +18,10 @@ the top's last routed ECO, the routed slew ECO (``runs/snowbell/route-r20-slew.r
 it says so. The block is not signed off. The partition reads SIGNOFF PASS,
 and the top's whole sign-off reads SIGNOFF OPEN with 29 checks passed and
 only the reference record open. The open items are listed at the end.
+These runs predate two RTL repairs (the parser's one-octet eLCID and the
+APB side's reset copy). The layouts of the repaired RTL, carrier run 10
+and top run 23, have not been through ``make handoff``, and top run 23
+does not yet pass sign-off (``runs/snowbell/route-r23.rst``).
 
 Views
 =====

@@ -93,9 +93,11 @@ Closed: the specification and review table, the Murphi models, the RTL at
 freeze, the self-checking bench with its reference model (review finding A2
 included as a case), coverage, the four-state run, constraints by mode with
 a written reason for every exception, the partition through sign-off and its
-views, the top through routing, DRC, LVS, IR and timing at every corner,
-`make handoff` (views and crossing skew report, `doc/integration.rst`), and
-the project's own checks, each seen to fail on a bad input.
+views, the top through DRC, LVS, IR and setup at every corner (routing
+and hold at FF were clean in earlier runs, run 20 with its slew ECO, and
+are open in run 23), `make handoff` (views and crossing skew report,
+`doc/integration.rst`; last run on the release run's databases), and the
+project's own checks, each seen to fail on a bad input.
 
 Closed this round: the parser's one-octet eLCID decode and the APB
 side's wait for a valid copy of the core reset, each with a bench case that
