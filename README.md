@@ -168,6 +168,6 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on bf2e628 from a fresh clone, bare environment
-and empty HOME; the commits after it change the top's routed ECO stages,
-documents and run records. The run records are in `runs/`.
+it. CI (`.ci/run`) passed on 11cd447 from a fresh clone, bare environment
+and empty HOME, as it did on bf2e628; the commits after 11cd447 change
+documents only. The run records are in `runs/`.
