@@ -209,7 +209,7 @@ eLCID                        Skipped by
 246, 247                     fixed size, 3 bytes
 251                          fixed size, 1 byte
 252, 255                     fixed size, 2 bytes
-254                          fixed size, 5 bytes
+254                          fixed size, 4 bytes
 ===========================  ================================================
 
 For example, ``0x22 0xFC`` followed by two bytes is an Absolute Timing

@@ -111,7 +111,7 @@ module mac_parser #(
         8'd247:  eclassify = {3'd3, 3'b010};
         8'd251:  eclassify = {3'd1, 3'b010};
         8'd252:  eclassify = {3'd2, 3'b010};
-        8'd254:  eclassify = {3'd5, 3'b010};
+        8'd254:  eclassify = {3'd4, 3'b010};
         8'd255:  eclassify = {3'd2, 3'b010};
         default: eclassify = {3'd0, 3'b100};
       endcase

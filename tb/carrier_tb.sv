@@ -799,64 +799,107 @@ module carrier_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // A fixed-size CE behind a one-octet eLCID, which has no L field. Its two
-  // payload bytes would pass for an L field of 10 and take the SDU and the
-  // DRX command behind it.
+  // Fixed-size CEs behind a one-octet eLCID, which have no L field. Each
+  // TB holds a timing advance command, LCID 34 with the eLCID and its
+  // payload, an SDU of LCID 4 bound for the line port and a DRX command. A
+  // wrong size takes the SDU's subheader or L field for CE payload, or CE
+  // payload for a subheader, and loses the SDU and the DRX command. The
+  // sizes are written here from TS 38.321 Release 16 (Table 6.2.1-1b and
+  // the clauses of the CEs), not taken from the reference model.
 
-  task automatic test_elcid();
+  int elcid_sdus = 0;
+  int elcid_bytes = 0;
+
+  // code: the eLCID; size: its payload bytes; guard_case: the Provided Guard
+  // Symbols TB written out byte for byte, with a 29-byte PDCP PDU of SN 5
+  task automatic elcid_case(bit [7:0] code, int size, bit guard_case);
     transport_block block;
     octets_t pdcp;
     bit [31:0] number;
     int length;
+    int ces_before = recorded_ces.size();
+    int lines_before = recorded_lines.size();
 
-    power_on();
-    set_channel(4, 3, MODE_UM, 0, 0);
-
-    // 9 bytes besides the SDU, and a TB that ends in a short beat
-    length = rng.range(20, 60);
-    if ((length + 9) % 8 == 0)
-      length++;
-    pdcp = bearer_source_of[3].take(length - 1, number);
-
-    block = source.build_all();
-    block.bytes = {8'h3D, 8'h17, 8'h22, 8'hFC, 8'h0A, 8'h5B};
-    carrier_source::mac_subheader(block.bytes, 4, length, 0);
-    block.bytes = {block.bytes, source.complete_header(4), pdcp, 8'h3C};
+    if (guard_case) begin
+      pdcp = {8'h80, 8'h05};
+      repeat (27)
+        pdcp.push_back(8'h3F);
+      number = 5;
+      block = source.build_all();
+      block.bytes = {8'h3D, 8'h17, 8'h22, 8'hFE, 8'h01, 8'h02, 8'h03, 8'h04, 8'h04, 8'h1E, 8'h00, pdcp, 8'h3C};
+    end else begin
+      // a TB that ends in a short beat
+      length = rng.range(20, 60);
+      if ((length + 7 + size) % 8 == 0)
+        length++;
+      pdcp = bearer_source_of[3].take(length - 1, number);
+      block = source.build_all();
+      block.bytes = {8'h3D, 8'h17, 8'h22, code};
+      // payload bytes that would pass for an L field or a subheader
+      repeat (size)
+        block.bytes.push_back(8'(rng.range(1, 63)));
+      carrier_source::mac_subheader(block.bytes, 4, length, 0);
+      block.bytes = {block.bytes, source.complete_header(4), pdcp, 8'h3C};
+    end
     send_tb(block);
     wait_drained(20000);
 
     // timing advance, then the DRX command, both with the TB's slot
-    if (recorded_ces.size() != 2) begin
-      fail($sformatf("%0d CEs came out, expected the timing advance and the DRX command", recorded_ces.size()));
+    if (recorded_ces.size() - ces_before != 2) begin
+      fail($sformatf("eLCID %0d: %0d CEs came out, expected the timing advance and the DRX command", code,
+                     recorded_ces.size() - ces_before));
     end else begin
-      if (recorded_ces[0].kind != 0 || recorded_ces[0].data != 32'h17 || recorded_ces[0].slot != block.slot)
-        fail($sformatf("first CE type %0d data %08x slot %0d, expected type 0 data 00000017 slot %0d",
-                       recorded_ces[0].kind, recorded_ces[0].data, recorded_ces[0].slot, block.slot));
-      if (recorded_ces[1].kind != 1 || recorded_ces[1].data != 0 || recorded_ces[1].slot != block.slot)
-        fail($sformatf("second CE type %0d data %08x slot %0d, expected type 1 data 00000000 slot %0d",
-                       recorded_ces[1].kind, recorded_ces[1].data, recorded_ces[1].slot, block.slot));
+      control_element first = recorded_ces[ces_before];
+      control_element second = recorded_ces[ces_before + 1];
+      if (first.kind != 0 || first.data != 32'h17 || first.slot != block.slot)
+        fail($sformatf("eLCID %0d: first CE type %0d data %08x slot %0d, expected type 0 data 00000017 slot %0d",
+                       code, first.kind, first.data, first.slot, block.slot));
+      if (second.kind != 1 || second.data != 0 || second.slot != block.slot)
+        fail($sformatf("eLCID %0d: second CE type %0d data %08x slot %0d, expected type 1 data 00000000 slot %0d",
+                       code, second.kind, second.data, second.slot, block.slot));
     end
 
     // the PDCP PDU on the line port, bearer 3 and its 12-bit SN
-    if (recorded_lines.size() != 1) begin
-      fail($sformatf("%0d PDUs came out on the line port, expected 1", recorded_lines.size()));
+    if (recorded_lines.size() - lines_before != 1) begin
+      fail($sformatf("eLCID %0d: %0d PDUs came out on the line port, expected 1", code,
+                     recorded_lines.size() - lines_before));
     end else begin
-      line_pdu line = recorded_lines[0];
+      line_pdu line = recorded_lines[lines_before];
       if (line.forwarded || line.bearer != 3 || line.sn != 18'(number[11:0]) || line.sn18)
-        fail($sformatf("line descriptor forwarded %b bearer %0d SN %0d sn18 %b, expected a PDU of bearer 3 SN %0d",
-                       line.forwarded, line.bearer, line.sn, line.sn18, number[11:0]));
+        fail($sformatf("eLCID %0d: line descriptor forwarded %b bearer %0d SN %0d sn18 %b, expected a PDU of bearer 3 SN %0d",
+                       code, line.forwarded, line.bearer, line.sn, line.sn18, number[11:0]));
       if (!octets_equal(line.bytes, pdcp))
-        fail($sformatf("line port PDU of %0d bytes differs from the %0d-byte PDCP PDU sent", line.bytes.size(),
-                       pdcp.size()));
+        fail($sformatf("eLCID %0d: line port PDU of %0d bytes differs from the %0d-byte PDCP PDU sent", code,
+                       line.bytes.size(), pdcp.size()));
     end
+    elcid_sdus++;
+    elcid_bytes += pdcp.size();
+  endtask
+
+  task automatic test_elcid();
+    int count;
+    power_on();
+    set_channel(4, 3, MODE_UM, 0, 0);
+
+    // Absolute Timing Advance Command (two bytes), then the Provided Guard
+    // Symbols TB, then every fixed-size code
+    elcid_case(8'd252, 2, 0);
+    elcid_case(8'd254, 4, 1);
+    elcid_case(8'd246, 3, 0);
+    elcid_case(8'd247, 3, 0);
+    elcid_case(8'd251, 1, 0);
+    elcid_case(8'd252, 2, 0);
+    elcid_case(8'd254, 4, 0);
+    elcid_case(8'd255, 2, 0);
+    count = elcid_sdus;
     if (recorded_segments != 0)
       fail($sformatf("%0d segment PDUs came out, expected none", recorded_segments));
 
-    // one unknown subPDU, two CEs, one SDU of LCID 4
-    cfg_expect(8'd129, 1, "UNKNOWN_COUNT");
-    cfg_expect(8'd130, 2, "CE_COUNT");
-    cfg_expect(8'(4 * 3 + 1), 1, "LCH_SDUS[3]");
-    cfg_expect(8'(4 * 3 + 2), length - 1, "LCH_BYTES[3]");
+    // one unknown subPDU and two CEs a TB, one SDU of LCID 4
+    cfg_expect(8'd129, count, "UNKNOWN_COUNT");
+    cfg_expect(8'd130, 2 * count, "CE_COUNT");
+    cfg_expect(8'(4 * 3 + 1), elcid_sdus, "LCH_SDUS[3]");
+    cfg_expect(8'(4 * 3 + 2), elcid_bytes, "LCH_BYTES[3]");
     check_counters();
   endtask
 

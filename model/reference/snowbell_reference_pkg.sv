@@ -455,7 +455,7 @@ package snowbell_reference_pkg;
         246, 247: return 3;
         251: return 1;
         252, 255: return 2;
-        254: return 5;
+        254: return 4;
         default: return ELCID_RESERVED;
       endcase
     endfunction
