@@ -116,16 +116,15 @@ snowbell-final: snowbell-route
 
 # Hold at FF that the Vt swaps leave (flow/common/fast_eco.tcl, ECO_STAGE=
 # route, ECO_HOLD_ONLY=1): delay cells at the endpoints and a routed patch of
-# their nets and neighbours. Top run 22's Vt pass left 19 crossbar endpoints
-# at -3.5 ps. A stage that finds nothing to repair changes nothing, and a
-# patch that does not route clean is dropped, so a failure here leaves the
-# Vt-repaired block and the flow goes on. The margin is 2 ps: these are the
-# top's own paths, on which flat timing and sign-off read what the flow
-# reads (run 22: -3.5 ps in all three), and top run 23's Vt pass left 94
-# endpoints under 2 ps against 199 under 5.
+# their nets and those of the cells that abut them, with the nets that the
+# flow's detailed route left with violations. A stage that finds nothing to
+# repair changes nothing, and a patch that does not route clean is dropped,
+# so a failure here leaves the Vt-repaired block and the flow goes on. The
+# margin is 2 ps: these are the top's own paths, on which flat timing and
+# sign-off read what the flow reads (run 22: -3.5 ps in all three).
 .PHONY: snowbell-hold-eco
 snowbell-hold-eco:
-	-$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_HOLD_ONLY=1 ECO_ROUTE_HOLD_MARGIN=2 \
+	-$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_HOLD_ONLY=1 ECO_ROUTE_HOLD_MARGIN=2 ECO_PATCH_NEIGHBOURS=abutting \
 	  ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
 	$(SNOWBELL_FLOW) do-6_report

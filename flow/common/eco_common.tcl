@@ -425,7 +425,12 @@ proc eco_route_patch { block changed unwired } {
   set changed_nets [dict size $nets]
   # Neighbours: cells within a bin of 1 um beside, above or below a changed
   # one (bins of 2 um made carrier run 5's second ECO route 12,864 nets again
-  # for 378 changed cells, 1 h 35 min at 6 threads)
+  # for 378 changed cells, 1 h 35 min at 6 threads). With
+  # ECO_PATCH_NEIGHBOURS = abutting, only the cells that touch a changed one
+  # in its row, whose pins the new cell may cover: top run 23's routed hold
+  # patch held 932 nets for 24 delay cells, 882 of them the bins'
+  # neighbours', and took about 18 minutes a router pass.
+  set abutting [expr { [info exists ::env(ECO_PATCH_NEIGHBOURS)] && $::env(ECO_PATCH_NEIGHBOURS) eq "abutting" }]
   set bin [expr { 1 * [$block getDbUnitsPerMicron] }]
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -442,10 +447,20 @@ proc eco_route_patch { block changed unwired } {
     foreach dx {-1 0 1} {
       foreach dy {-1 0 1} {
         set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-        if { [dict exists $bins $key] } {
-          foreach other [dict get $bins $key] {
-            set nets [eco_add_nets $nets $other]
+        if { ![dict exists $bins $key] } {
+          continue
+        }
+        foreach other [dict get $bins $key] {
+          if { $abutting } {
+            set near [$other getBBox]
+            if { [$near yMin] != [$box yMin] || [$near xMin] > [$box xMax] || [$near xMax] < [$box xMin] } {
+              continue
+            }
+            if { [[$other getMaster] isFiller] } {
+              continue
+            }
           }
+          set nets [eco_add_nets $nets $other]
         }
       }
     }

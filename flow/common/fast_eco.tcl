@@ -42,6 +42,25 @@ if { $stage eq "route" } {
 }
 eco_read_constraints
 
+# Endpoints that lose hold between global and detailed routing get a larger
+# hold margin before detailed routing: ECO_GRT_HOLD_PINS lists items
+# PATTERN=PS, and the capture clock pins that PATTERN matches take a hold
+# uncertainty of PS in place of the clock's, at this stage only. The stage
+# writes no SDC, so later stages and sign-off keep the level's constraints.
+if { $stage eq "grt" && [info exists ::env(ECO_GRT_HOLD_PINS)] } {
+  foreach item $::env(ECO_GRT_HOLD_PINS) {
+    if { ![regexp {^(.+)=([0-9.]+)$} $item -> pattern uncertainty] } {
+      utl::error FLW 1152 "eco: ECO_GRT_HOLD_PINS item $item is not PATTERN=PS"
+    }
+    set hold_pins [get_pins -quiet $pattern]
+    if { [llength $hold_pins] == 0 } {
+      utl::error FLW 1150 "eco: no pin matches $pattern of ECO_GRT_HOLD_PINS"
+    }
+    set_clock_uncertainty -hold $uncertainty $hold_pins
+    utl::info FLW 1151 "eco: hold uncertainty $uncertainty ps on [llength $hold_pins] clock pins of $pattern"
+  }
+}
+
 eco_figures before
 # The slow corner's setup slack, where the slow-corner stage wrote it
 # (flow/common/eco_common.tcl, eco_apply_setup_guard). Setup figures from
@@ -180,6 +199,47 @@ if { [file exists $drc_report] } {
       utl::error FLW 1148 "eco: net $name of $drc_report is not in the design"
     }
     dict set drc_nets [$net getName] $net
+  }
+  # A violation against a partition or macro lies in the field of its pins,
+  # whose nets the flow's router could not rearrange in its last passes (top
+  # run 23: two M6 shorts of line_length[4] against u_carrier1's edge, the
+  # same two for 40 passes). The nets on that block's pins within
+  # ECO_DRC_PIN_REACH um of the violation are routed again with it.
+  set reach [expr { [info exists ::env(ECO_DRC_PIN_REACH)] ? $::env(ECO_DRC_PIN_REACH) : 0 }]
+  set units [$block getDbUnitsPerMicron]
+  set near 0
+  foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    if { $reach <= 0 } {
+      break
+    }
+    set bx1 [expr {($x1 - $reach) * $units}]
+    set by1 [expr {($y1 - $reach) * $units}]
+    set bx2 [expr {($x2 + $reach) * $units}]
+    set by2 [expr {($y2 + $reach) * $units}]
+    foreach {m name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if { [$pin xMax] < $bx1 || [$pin xMin] > $bx2 || [$pin yMax] < $by1 || [$pin yMin] > $by2 } {
+          continue
+        }
+        if { ![dict exists $drc_nets [$net getName]] } {
+          dict set drc_nets [$net getName] $net
+          incr near
+        }
+      }
+    }
+  }
+  if { $near > 0 } {
+    utl::info FLW 1153 "eco: $near nets on block pins within $reach um of the route's violations are routed again with them"
   }
 }
 if { [llength $changed] == 0 && $::eco_swapped == 0 && [dict size $drc_nets] == 0 } {

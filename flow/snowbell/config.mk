@@ -231,10 +231,22 @@ export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Rounds of repair on global-route parasitics after the first (grt stage)
 export ECO_GRT_ROUNDS = 2
+# Capture clock pins whose hold the grt stage repairs with a hold
+# uncertainty of its own (ps, in place of the clock's 8), for what they lose
+# between global and detailed routing. On top run 23 at FF, from the grt
+# stage's database to the routed one, the crossbar entry registers of
+# source 2 lost 14 to 17 ps (their gated clock came 10 ps later, the data 5
+# ps sooner), and an SRAM data pin 15.4 ps (its launch flop and inverter 16
+# ps faster); they ended at -5.5 and -11.5 ps.
+export ECO_GRT_HOLD_PINS = u_crossbar/g_source*.g_entry*.word*/CLK=28 g_bank*.u_bank/u_*/u_ram/clk=23
 # Hold margin of the last round on the routed block, and the buffer that
 # splits a net whose loads miss slew there
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_SPLIT_CELL = BUFx4_ASAP7_75t_R
+# Nets on a partition's or SRAM's pins within this reach (um) of a
+# violation that the flow's detailed route leaves are routed again with the
+# violating net (flow/common/fast_eco.tcl, routed stage)
+export ECO_DRC_PIN_REACH = 2
 # Passes of the router on a routed patch, after which a patch that is not
 # clean is dropped (flow/common/eco_common.tcl)
 export ECO_DRT_END_ITER = 12
