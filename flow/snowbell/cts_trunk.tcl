@@ -3,7 +3,12 @@
 # and the post hook share is declared global first.
 global trunk_cell trunk_y tap_y entry_x repeater_span sram_clock_pins root_inputs
 set block [ord::get_db_block]
-set trunk_cell BUFx16f_ASAP7_75t_L
+
+# The trunk's buffers are SLVT. On top run 23 at SS the far partitions'
+# pins came 206 ps after clk_core, 88 ps of it on one 100 um hop that
+# routing bent round the north edge's pins, and core reached the latest
+# partition flop at 593.8 ps against the limit of 595.
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set repeater_span 100.0
 
 # Clock entry
