@@ -2,6 +2,6 @@
 # flow/carrier/insertion_table.py) from the partition's routed database
 # and its SPEF; do not edit. Mean arrival of the partition's d4 at its
 # registers, counted from its clk_core pin, for each Liberty view (ps).
-set carrier_d4_insertion(carrier_slow) 361.7
-set carrier_d4_insertion(carrier_fast) 223.3
-set carrier_d4_insertion(carrier_typical) 273.5
+set carrier_d4_insertion(carrier_slow) 366.6
+set carrier_d4_insertion(carrier_fast) 225.6
+set carrier_d4_insertion(carrier_typical) 277.0
