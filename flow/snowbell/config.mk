@@ -169,10 +169,13 @@ export POST_CTS_TCL = $(SNOWBELL_ROOT)/flow/snowbell/cts_post.tcl
 # 27 ps before the partition flops (flat clock report, release run), so the
 # partition's tree sits about 387 ps behind its pin there. Carrier run 10's
 # d4 insertion is 3.4 ps later than run 9's by their views (361.7 and
-# 358.3 ps at the slow corner), hence 390. The partition's views give 330 ps
-# for core at the slow corner without derates or the trunk's slew at the
-# pin, too early to stand in for the flat figure.
-export CARRIER_CLOCK_INSERTION = 390
+# 358.3 ps at the slow corner), hence 390 for top run 23, which brought the
+# top's registers to the partition flops. Carrier run 11's core mean is 7.8
+# ps later than run 10's by its own clock report (403.0 against 395.2 ps),
+# hence 398. The partition's views give 330 ps for core at the slow corner
+# without derates or the trunk's slew at the pin, too early to stand in for
+# the flat figure.
+export CARRIER_CLOCK_INSERTION = 398
 # Clock gates whose tree holds at most CTS_DIRECT_MAX_SINKS registers
 # drive them directly, as CTS_DIRECT_GATE_CELL (flow/common/gate_direct.tcl,
 # from flow/snowbell/cts_post.tcl). On top run 19 the 256 link-table gates
