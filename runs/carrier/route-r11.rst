@@ -5,9 +5,11 @@ Carrier run 11: eLCID 254 skipped by its four octets
 Run 11 rebuilds the partition for the RTL of commit d6f3575, in which
 ``mac_parser`` skips the Provided Guard Symbols MAC CE (one-octet eLCID
 254) by four bytes instead of five (TS 38.321 Release 16, clause 6.1.3.22).
-The partition's flow is that of carrier run 10. The build folder held run
-10's results, and every stage ran again from synthesis, since the RTL had
-changed.
+``make carrier-done`` ran on d6f3575 with the ``flow/common`` changes of
+0ef2563 already in the tree. They add stage options that only the top's
+configuration sets, so the partition's flow is that of carrier run 10. The
+build folder held run 10's results, and every stage ran again from
+synthesis, since the RTL had changed. Sign-off ran on a9e3d27.
 
 Run
 ===
@@ -86,7 +88,7 @@ Record rows
 ===========
 
 A second sign-off of the same database wrote the partition's rows of
-``runs/signoff.csv`` (05:43 to 06:55 UTC, at b87ee95)::
+``runs/signoff.csv`` (05:41 to 06:50 UTC, on the tree of b87ee95)::
 
   signoff run signoff/carrier.toml -j 2 --record --out build/signoff/carrier_record
   N/A   record       16 figures were written to runs/signoff.csv, not compared
