@@ -102,8 +102,13 @@ proc eco_round { label } {
   }
   set room [expr { [info exists ::env(ECO_HOLD_CELL_SETUP)] ? $::env(ECO_HOLD_CELL_SETUP) : 0 }]
   foreach pin $pins {
+    # A scan input shifts only in shift mode, at 10 ns, where sign-off times
+    # its setup; its room here is its register's, set by the D input's path
+    # and the setup guard on the shared clock pin. Top run 24's routed hold
+    # stage left u_count/slot_length[7][9] SI at -3.5 ps of hold for that.
+    set scan_input [expr { [get_property $pin lib_pin_name] eq "SI" }]
     for {set count 0} {$count < 6 && [get_property $pin slack_min] < $margin} {incr count} {
-      if { [eco_setup_room $pin] < $room } {
+      if { !$scan_input && [eco_setup_room $pin] < $room } {
         utl::info FLW 987 [format "eco: %s keeps %.1f ps of setup, so no more hold cells" \
           [get_full_name $pin] [eco_setup_room $pin]]
         break
