@@ -12,22 +12,22 @@ sees a single macro ``snowbell`` with one clock input for the datapath
 
 These notes are written for the team that places the block in the chip. The
 ports and their protocols are in ``interface.rst`` and the reasoning behind
-clocks, resets and budgets in ``plan.rst``. Every figure below names the run
-that produced it: top run 20 and carrier run 8. Where a figure depends on
-the top's last routed ECO, the routed slew ECO (``runs/snowbell/route-r20-slew.rst``),
-it says so. The block is not signed off. The partition reads SIGNOFF PASS,
-and the top's whole sign-off reads SIGNOFF OPEN with 29 checks passed and
-only the reference record open. The open items are listed at the end.
-These runs predate two RTL repairs (the parser's one-octet eLCID and the
-APB side's reset copy). The layouts of the repaired RTL, carrier run 10
-and top run 23, have not been through ``make handoff``, and top run 23
-does not yet pass sign-off (``runs/snowbell/route-r23.rst``).
+clocks, resets and budgets in ``plan.rst``. ``make handoff`` was last run on
+top run 24 and carrier run 11 (``runs/snowbell/route-r24.rst``), whose
+views and crossing skew report are those of the current RTL. The figures
+in the sections below name the run that produced them, mostly top run 20
+and carrier run 8, whose RTL came before the parser's eLCID decode and the
+APB side's reset copy; where a figure depends on the top's last routed ECO
+of run 20, the routed slew ECO (``runs/snowbell/route-r20-slew.rst``), it
+says so. The block is not signed off: the partition reads SIGNOFF PASS,
+and the top misses hold at FF by 3.5 ps on 7 endpoints (``README.md``).
+The open items are listed at the end.
 
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-databases of top run 20 and carrier run 8 and their results. It runs no
+databases of both levels and their results. It runs no
 flow stage. On the current build it took 5 min 29 s with 4 threads, most of
 it in the two flat timing sessions. ``build/handoff/MANIFEST.txt`` gives the
 size and sha256 of every file and the sha256 of both databases, which are
@@ -566,18 +566,19 @@ Each of these stands in ``signoff/pending`` with its figure:
 
    * - Item
      - Figure
+   * - Hold at FF, top
+     - -3.5 ps on 7 endpoints in both modes (one scan input,
+       ``u_count/slot_length[7][9]`` SI, and six crossbar entry registers
+       of source 2), sign-off of top run 24.
    * - Clock skew, flat
-     - ``core`` skew 105.7 ps at SS against 100, and 244 crossings over
-       100 ps at SS, up to 137.2 ps (this hand-off's crossing report, top run
-       20 with carrier run 8). At FF every skew limit is met.
+     - ``core`` skew 102.1 ps at SS against 100, and 214 crossing groups
+       over 100 ps at SS, up to 127.6 ps (flat clock report, top run 24
+       with carrier run 11). The partition alone misses 7 crossing limits
+       by up to 2.9 ps (carrier run 11).
    * - Flat timing
-     - Setup met in both modes at SS. Hold misses only across the
-       partition boundary: at SS -4.2 ps on ``d2`` (9 endpoints, carrier
-       2's line outputs into the crossbar), at FF -1.1 ps on ``d2`` (3) and
-       -11.7 ps on ``d4`` (263 ingress endpoints). Sign-off, which reads the
-       partitions through their Liberty views, fails none of these. The
-       top's flow now repairs to that gap (``plan.rst``, Hold across the
-       boundary).
+     - Setup met in both modes at SS, hold met at SS. At FF hold misses on
+       the 7 endpoints that sign-off reads (core -3.7 ps, ``d2`` -2.0 ps),
+       top run 24 with carrier run 11.
    * - Record
      - The top has no reference row in ``runs/signoff.csv`` yet. It is
-       written from the clean ``make signoff`` run, which has not run.
+       written from the first run of the top that passes.

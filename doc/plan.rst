@@ -736,7 +736,7 @@ Clock tree
 ==========
 
 ``clk_core`` enters at the middle of the north edge. One ``core`` trunk runs
-east and west in the north strip, on M6 with repeaters, to a tap above the
+east and west in the north strip, on M6 with SLVT repeaters, to a tap above the
 middle of each partition's north edge, and a fifth branch feeds the top's own
 root cells. The taps of carriers 0 and 3 are about 235 um from the entry and
 those of carriers 1 and 2 about 150 um (on the outline after trial
@@ -762,17 +762,20 @@ limit, ``d2`` and ``d4``                  714
 This leaves 70 ps on ``core``. The trunk figure is an estimate from the kit's
 buffers and is checked against a routed trunk before the outline is frozen.
 
-The first clock trees on the frozen outline did not meet this budget. The
-partition's tree takes 413 ps at the mean ``core`` register (carrier run 4,
-slow corner with derates, placement parasitics), because the stock builder
-puts two levels under each of the 54 clock gates and then delays the free
+The partition's tree takes 388 to 420 ps from its clock pin to its ``core``
+registers (mean 403 ps; carrier run 11, slow corner with derates, extracted
+parasitics), over the 220 ps of the budget, because the stock builder puts
+two levels under each of the 54 clock gates and then delays the free
 registers to match. ``d2`` and ``d4`` get BUFx12 stages at their roots to
-the same mean (411 ps), so the three roots of a partition agree and a
-crossing stays within the skew limit. The top's trunk reaches the four
-partition pins at 246 to 257 ps (top run 8), so the ``core`` insertion at
-partition flops comes to about 660 ps, over the 595 ps limit. ``d2`` and
-``d4`` stay under 714 ps. The miss stands in ``signoff/pending`` until a
-shallower partition tree is built.
+the same mean, so the three roots of a partition agree. The trunk makes up
+for it. With SLVT repeaters it reaches the four partition pins at 173 to
+176 ps (top run 24, tree stage, placement parasitics), against the 280 ps
+of the budget. The
+top's own roots are padded towards the partition flops' arrival, which the
+tree stage takes as the pin's arrival plus ``CARRIER_CLOCK_INSERTION`` (in
+``flow/snowbell/config.mk``). Flat timing of top run 24 reads ``core`` at the
+latest partition flop at 580.2 ps against the 595 ps limit, and ``d2`` and
+``d4`` at 610.6 and 613.1 ps against 714 ps.
 
 The top's allocator holds a link table of 256 entries, each a clock gate
 with 8 registers, and each entry's registers lie spread over the whole

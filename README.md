@@ -15,45 +15,38 @@ partitions, four payload banks of two `fakeram_256x64` each, four
 outline is 596.16 x 99.36 um, fixed at RTL freeze (commit 93c5c1d,
 `LOGICAL_CHANNELS` = 18), with partitions of 69.12 x 90.72 um.
 
-![Routed top, run 23: the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r23.png)
+![Routed top, run 24: the four partitions (grey), the SRAMs (blue), the pin channels (beige) and the top's cells (green)](runs/snowbell/route-r24.png)
 
 ## Status
 
 The design is **not signed off**. The figures below come from carrier
-run 10 (RTL and flow of 5b51785) and top run 23 (flow of 5b7ab25, on the
-same RTL), each row naming its run and commit. The RTL of 5b51785 holds two repairs
-made after freeze: the partition's parser decodes the one-octet eLCID after
-LCID 34 (TS 38.321 Release 16, Table 6.2.1-1b), and the APB side takes no
-transfer until its copy of the core reset is valid, so a write set up just
-after `presetn` while `rst_n` still holds the core is refused and has no
-effect. Both levels were laid out again for it, from empty build folders.
+run 11 (RTL of d6f3575) and top run 24 (flow of a9e3d27, on carrier run
+11's views), each row naming its run and commit.
 
-- The partition, carrier run 10, reads **SIGNOFF PASS** with 27 checks;
+- The partition, carrier run 11, reads **SIGNOFF PASS** with 27 checks;
   its rows of `runs/signoff.csv` were written from it
-  (`runs/carrier/route-r10.rst`).
-- The top, run 23 on carrier run 10, reads **SIGNOFF FAIL** with 27 checks passed
-  (`runs/snowbell/route-r23.rst`). Routing fails on two M6 shorts of
-  one net against a partition's edge, hold at FF misses by 11.5 ps on 43
-  endpoints (42 crossbar entry registers, one SRAM data pin), and the
-  record has no top rows. The ingress port windows, setup at every corner
-  (+3.6 ps at SS), DRC, LVS, IR, electrical and the rest pass. The routed
-  hold stage that puts delay cells on those endpoints (and routes the
-  shorted net again) ran out of time: its patch took about 18 minutes a
-  router pass over the whole die after a DRT-1231 retry, and it was
-  stopped before it wrote anything.
-- Own checks on run 23: scan shift, SLVT, utilization and IR pass; flat
-  setup is met; flat hold at FF misses on the same 43 endpoints, while the
-  two `scan_in` paths of run 22 now meet it; the flat clock report meets
-  the core skew (93.6 ps) and the core insertion at the partition flops
-  (593.8 ps), and misses `d2` skew by 0.5 ps and 252 core/`d2` crossing
-  groups (up to 150.0 ps).
+  (`runs/carrier/route-r11.rst`).
+- The top, run 24, reads **SIGNOFF FAIL** with 27 checks passed
+  (`runs/snowbell/route-r24.rst`). Hold at FF misses by 3.5 ps on 7
+  endpoints in both modes (one scan input and six crossbar entry
+  registers). Routing, DRC, LVS, setup at every corner (+6.5 ps at SS),
+  the port windows, IR, electrical and the rest pass. The routing check
+  failed only on a pending row that no longer matched anything, which is
+  taken out, and the record has no top rows.
+- Own checks on run 24: scan shift, SLVT, utilization and IR pass; flat
+  setup is met, and flat hold at FF misses on the same 7 endpoints; the
+  flat clock report meets the core insertion at the partition flops
+  (580.2 ps) and the `d2` skew (91.9 ps), and misses the core skew by
+  2.1 ps and 214 core/`d2` crossing groups (up to 127.6 ps). The
+  partition's own clock report misses 7 crossing limits by up to 2.9 ps.
 - Release 1.0 (bfc169a) and its reference run, `make -k -j2 signoff` from
   a clean checkout, are recorded in `runs/release-1.0.rst`: carrier run 9
-  SIGNOFF PASS, top run 22 SIGNOFF FAIL (hold at FF -3.5 ps, port windows).
-- Run 23 was built with the Makefile's commands one level at a time
-  (`make carrier-done`, `make snowbell-final`, the views, sign-off and own
-  checks), not by one `make signoff`; its routed hold stage was stopped
-  unfinished (see the record).
+  SIGNOFF PASS, top run 22 SIGNOFF FAIL (hold at FF -3.5 ps on 19
+  endpoints, port windows).
+- Carrier run 11 and top run 24 were built with the Makefile's commands
+  one level at a time, not by one `make signoff`. Top run 24's routed hold
+  stage was stopped unfinished for time, and its routed slew stage had
+  nothing to do (see the record).
 
 Each open item has a row in `signoff/pending` with its figure and cause.
 
@@ -66,61 +59,52 @@ netlists and SPEF.
 
 | Target (specification) | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| Ingress stall beats, workload | 0 | 0 | bench `+test=workload`, top run 23's sign-off | bf2e628 |
-| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload`, top run 23's sign-off | bf2e628 |
-| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency`, top run 23's sign-off | bf2e628 |
-| Coverage, lines and branches | 90% each | 100% and 100% at both levels | sign-off of carrier run 10 and top run 23 | bf2e628 |
-| Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | top run 23's sign-off | bf2e628 |
-| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 100%, and 100% in control | carrier run 10's sign-off | bf2e628 |
-| Partition cells | about 23,000 | 22,754 logic cells, 25,011 in all | carrier run 10, sign-off's figure | 5b51785 |
-| Top cells | about 15,000 | 40,959 logic cells, 45,096 in all (miss: flip-flop storage, see Limits) | top run 23, sign-off's figure | 5b7ab25 |
-| Partition setup and hold | 0 or better | setup +27.0 ps; hold +5.0 ps FF, +14.9 TT, +30.4 SS | carrier run 10, sign-off | 5b51785 |
-| Top setup and hold, sign-off | 0 or better | setup +3.6 ps at SS; hold -11.5 ps at FF on 43 endpoints in func and shift (miss), +7.2 TT, +27.1 SS | top run 23, sign-off | 5b7ab25 |
-| Slew, capacitance | Liberty's limits | pass at every corner at both levels | carrier run 10, top run 23, sign-off | 5b7ab25 |
-| Flat timing, both levels | 0 or better | setup met in both modes; hold met at SS; at FF `d2` -11.5 ps on 43 endpoints in both modes, as sign-off (miss); `d4` +8.7, core +4.6 | flat, top run 23 and carrier run 10 | 5b7ab25 |
-| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 593.8 ps at the latest, `d2` 597.1, `d4` 607.1 | flat, top run 23 and carrier run 10 | 5b7ab25 |
-| Skew within each domain and per crossing | at most 100 ps | core 93.6, `d2` 100.5 ps (miss), `d4` 21.4; 252 crossing groups over 100 ps at SS, up to 150.0 ps (miss); 253 limits missed in all | flat, top run 23 and carrier run 10 | 5b7ab25 |
-| SLVT share | at most 28% | 14.0% of 31,137 cells (partition), 16.6% of 52,409 (top) | `scripts/vt_utilization.tcl`, carrier run 10 and top run 23 | 5b7ab25 |
-| Utilization at the floorplan | partitions 58%, top region 52% | 58.1% and 52.1% synthesized; 74.3% and 58.4% routed | carrier run 7, top runs 8 and 20 | ce791fd, 294ce45 |
-| Static IR drop per rail | at most 3% | VDD 2.248%, VSS 1.871% (partition 0.313 / 0.279, top 1.935 / 1.592) | `scripts/ir_total.py`, carrier run 10 and top run 23 | 5b7ab25 |
-| Scan shift, every chain | passes | passes at both levels | `scripts/scan_shift.sh`, carrier run 10 and top run 23 | 5b7ab25 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: DRC and LVS pass, routing fails on two M6 shorts of one net at a partition edge (miss) | carrier run 10, top run 23, sign-off | 5b7ab25 |
-| Power | no target | 88.1 mW on the workload at TT (partition 6.1 mW alone) | top run 23, sign-off | 5b7ab25 |
+| Ingress stall beats, workload | 0 | 0 | bench `+test=workload`, top run 24's sign-off | d6f3575 |
+| Lowest accepted ingress rate | at least 15.7 Gb/s | 15.729 Gb/s | bench `+test=workload`, top run 24's sign-off | d6f3575 |
+| CE latency, uncontended | at most 18 core cycles | 10 | bench `+test=ce_latency`, top run 24's sign-off | d6f3575 |
+| Coverage, lines and branches | 90% each | 100% and 100% at both levels | sign-off of carrier run 11 and top run 24 | d6f3575 |
+| Mutants, top's draw | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | top run 24's sign-off | d6f3575 |
+| Mutants, partition's draw | 26 of 30, and 14 of 20 in control | 100%, and 100% in control | carrier run 11's sign-off | d6f3575 |
+| Partition cells | about 23,000 | 22,759 logic cells, 25,015 in all | carrier run 11, sign-off's figure | d6f3575 |
+| Top cells | about 15,000 | 40,959 logic cells, 45,096 in all (miss: flip-flop storage, see Limits) | top run 24, sign-off's figure | a9e3d27 |
+| Partition setup and hold | 0 or better | setup +15.4 ps; hold +5.1 ps FF, +16.4 TT, +32.8 SS | carrier run 11, sign-off | d6f3575 |
+| Top setup and hold, sign-off | 0 or better | setup +6.5 ps at SS; hold -3.5 ps at FF on 7 endpoints in func and shift (miss), +2.5 TT, +20.7 SS | top run 24, sign-off | a9e3d27 |
+| Slew, capacitance | Liberty's limits | pass at every corner at both levels | carrier run 11, top run 24, sign-off | a9e3d27 |
+| Flat timing, both levels | 0 or better | setup met in both modes; hold met at SS; at FF core -3.7 ps (one scan input) and `d2` -2.0 ps (6 endpoints) in both modes, as sign-off (miss); `d4` +11.5 | flat, top run 24 and carrier run 11 | a9e3d27 |
+| Insertion at partition flops | core 595 ps, `d2` and `d4` 714 ps | core 580.2 ps at the latest, `d2` 610.6, `d4` 613.1 | flat, top run 24 and carrier run 11 | a9e3d27 |
+| Skew within each domain and per crossing | at most 100 ps | core 102.1 ps (miss), `d2` 91.9, `d4` 57.2; 214 crossing groups over 100 ps at SS, up to 127.6 ps (miss); 215 limits missed in all; the partition alone misses 7 crossing limits by up to 2.9 ps | flat, top run 24 and carrier run 11; `scripts/clock_report.tcl`, carrier run 11 | a9e3d27 |
+| SLVT share | at most 28% | 14.1% of 32,119 cells (partition), 15.1% of 57,626 (top) | `scripts/vt_utilization.tcl`, carrier run 11 and top run 24 | a9e3d27 |
+| Utilization at the floorplan | partitions 58%, top region 52% | 58.1% and 52.1% synthesized; 76.5% and 60.6% routed | carrier run 7, top run 8; carrier run 11, top run 24 | ce791fd, a9e3d27 |
+| Static IR drop per rail | at most 3% | VDD 2.279%, VSS 1.945% (partition 0.343 / 0.353, top 1.935 / 1.592) | `scripts/ir_total.py`, carrier run 11 and top run 24 | a9e3d27 |
+| Scan shift, every chain | passes | passes at both levels | `scripts/scan_shift.sh`, carrier run 11 and top run 24 | a9e3d27 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass, at both levels | carrier run 11, top run 24, sign-off | a9e3d27 |
+| Power | no target | 88.5 mW on the workload at TT (partition 6.2 mW alone) | top run 24, sign-off | a9e3d27 |
 
 ## Closed and open
 
 Closed: the specification and review table, the Murphi models, the RTL at
-freeze, the self-checking bench with its reference model (review finding A2
-included as a case), coverage, the four-state run, constraints by mode with
-a written reason for every exception, the partition through sign-off and its
-views, the top through DRC, LVS, IR and setup at every corner (routing
-and hold at FF were clean in earlier runs, run 20 with its slew ECO, and
-are open in run 23), `make handoff` (views and crossing skew report,
-`doc/integration.rst`; last run on the release run's databases), and the
-project's own checks, each seen to fail on a bad input.
-
-Closed this round: the parser's one-octet eLCID decode and the APB
-side's wait for a valid copy of the core reset, each with a bench case that
-fails on the RTL before the repair (`+test=elcid` on the partition bench,
-the eLCID forms in `+test=mixed`, and `+test=apb_reset_order`, also run
-inside `+test=apb_reset`); ten cases of the specification that a reader
-had to guess, now written in `doc/interface.rst` and `doc/plan.rst`; the
-partition's layout and sign-off for the new RTL (carrier run 10) with its
-record rows.
+freeze and its repairs (the one-octet eLCID decode, with eLCID 254 skipped
+by four bytes, and the APB side's wait for a valid copy of the core
+reset), the self-checking bench with its reference model (review finding
+A2 included as a case, and a case for every fixed-size one-octet eLCID),
+coverage, the four-state run, constraints by mode with a written reason
+for every exception, the partition through sign-off and its views and
+record rows, the top through routing, DRC, LVS, IR and setup at every
+corner, `make handoff` (views and crossing skew report,
+`doc/integration.rst`; last run on top run 24 and carrier run 11), and
+the project's own checks, each seen to fail on a bad input.
 
 Open, each with its row in `signoff/pending` where sign-off or an own
 check reads it:
 
-- top routing, two M6 shorts of `line_length[4]` at `u_carrier1`'s edge
-  (run 23);
-- top hold at FF, -11.5 ps on 43 endpoints (run 23), which the routed hold
-  stage is written to mend but did not finish;
-- clock skew: `d2` within its domain by 0.5 ps and the core/`d2`
-  crossings, after five attempts (`runs/snowbell/closure-skew.rst`, run
-  23 in its record);
+- top hold at FF, -3.5 ps on 7 endpoints (run 24), which the routed hold
+  stage mends in the flow but could not route within the session;
+- clock skew: core within its domain by 2.1 ps and the core/`d2`
+  crossings, after six attempts (`runs/snowbell/closure-skew.rst`, runs
+  23 and 24 in their records);
 - flat hold at FF (the same endpoints);
 - the reference rows of the top in `runs/signoff.csv`, which wait for a
-  clean run of the top that passes;
+  run of the top that passes;
 - one `make signoff` from a clean checkout at the current commit;
 - the top's cell count, 2.7 times the estimate.
 
@@ -128,7 +112,7 @@ Scripts outside the build and CI: `make snowbell-skew-eco`
 (`flow/snowbell/skew_eco.tcl` with `flow/snowbell/crossing_trim.tcl`) and
 `flow/snowbell/skew_estimate.tcl`, the fourth skew attempt, which no run
 of `make signoff` calls. They were run at eb01170 on top run 20's routed
-database (`runs/snowbell/closure-skew.rst`), and not on run 23.
+database (`runs/snowbell/closure-skew.rst`), and not on later runs.
 
 ## Limits of the block
 
@@ -169,5 +153,4 @@ the Debian package rumur.
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
 it. CI (`.ci/run`) passed on 11cd447 from a fresh clone, bare environment
-and empty HOME, as it did on bf2e628; the commits after 11cd447 change
-documents only. The run records are in `runs/`.
+and empty HOME; the commits after it have not been through CI yet. The run records are in `runs/`.
