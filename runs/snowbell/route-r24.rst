@@ -207,6 +207,23 @@ top's core registers thus came out at a mean of 588.7 ps, 34 ps after the
 partition flops' 554.3 ps, and the core skew that run 23 met is now 2.1 ps
 over, while the insertion, the d2 skew and the crossings improve.
 
+Hand-off
+========
+
+``make handoff`` on top run 24 and carrier run 11 (09:37 to 09:51, 4
+threads)::
+
+  manifest: 38 files, 34 views checked, written to build/handoff/MANIFEST.txt
+
+Its crossing skew report (``build/handoff/clock/crossing_skew.txt``, flat
+on the flow's SPEF of each level)::
+
+  crossings (capture register or bus by clock pair)  665, 28880 pairs at SS
+  crossings missed at SS                             212
+  crossings missed at FF                             0
+  domain skews missed                                core at SS
+  insertion limits missed at partition flops         none
+
 Open
 ====
 
