@@ -45,8 +45,9 @@ run 11 (RTL of d6f3575) and top run 24 (flow of a9e3d27, on carrier run
   endpoints, port windows).
 - Carrier run 11 and top run 24 were built with the Makefile's commands
   one level at a time, not by one `make signoff`. Top run 24's routed hold
-  stage was stopped unfinished for time, and its routed slew stage had
-  nothing to do (see the record).
+  stage was stopped unfinished for time, and its routed slew stage was
+  not run, since the Vt ECO left no slew miss at SS with setup met (see
+  the record).
 
 Each open item has a row in `signoff/pending` with its figure and cause.
 
