@@ -120,11 +120,13 @@ snowbell-final: snowbell-route
 # flow's detailed route left with violations. A stage that finds nothing to
 # repair changes nothing, and a patch that does not route clean is dropped,
 # so a failure here leaves the Vt-repaired block and the flow goes on. The
-# margin is 2 ps: these are the top's own paths, on which flat timing and
-# sign-off read what the flow reads (run 22: -3.5 ps in all three).
+# margin is 1 ps, the Vt ECO's clock trim margin (VT_ECO_TRIM_HOLD_MARGIN):
+# these are the top's own paths, on which flat timing and sign-off read
+# what the flow reads (run 22: -3.5 ps in all three; run 24: -3.5 ps in the
+# flow, -3.482 in sign-off, -3.7 flat).
 .PHONY: snowbell-hold-eco
 snowbell-hold-eco:
-	-$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_HOLD_ONLY=1 ECO_ROUTE_HOLD_MARGIN=2 ECO_PATCH_NEIGHBOURS=abutting \
+	-$(SNOWBELL_FLOW) CORNERS=fast ECO_STAGE=route ECO_HOLD_ONLY=1 ECO_ROUTE_HOLD_MARGIN=1 ECO_PATCH_NEIGHBOURS=abutting \
 	  ECO_SETUP_GUARD=$(SNOWBELL_SETUP_GUARD) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fast_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
 	$(SNOWBELL_FLOW) do-6_report

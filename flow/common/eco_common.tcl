@@ -62,6 +62,19 @@ proc eco_last_index { prefix } {
   return $last
 }
 
+# The database instance of a cell that the timer names: the database keeps
+# the brackets of a hierarchical name escaped (u_crossbar/g_source\[2\]...),
+# the timer does not. Found by the timer's name alone, the Vt ECO of top
+# run 24 missed every register whose name has an index.
+proc eco_db_inst { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # Cells as they stand, so that only new and resized ones move
 proc eco_masters {} {
   set masters [dict create]

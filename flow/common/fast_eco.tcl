@@ -223,7 +223,7 @@ if { [file exists $drc_report] } {
     set bx2 [expr {($x2 + $reach) * $units}]
     set by2 [expr {($y2 + $reach) * $units}]
     foreach {m name} [regexp -all -inline {inst:(\S+)} $sources] {
-      set inst [$block findInst [string map {\\ {}} $name]]
+      set inst [eco_db_inst [string map {\\ {}} $name]]
       if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
         continue
       }

@@ -307,3 +307,20 @@ export VT_ECO_TRIM_HOLD_REPAIR = 15
 # SS from +8.9 to +2.1 ps (one scan input), all of them in SLVT to -8.6 ps,
 # which no slower cell on that path mends.
 export VT_ECO_TRIM_HOLD_MARGIN = 1
+# Partition clock branches that the setup pass delays by swaps, PIN=PS at
+# SS. Top run 24's flat clock report (runs/snowbell/route-r24.rst): the
+# earliest core flops were carrier 2's at 525.8 ps and carrier 3's at
+# 537.5 ps, against 547.9 and 548.3 ps in carriers 0 and 1, and the top's
+# latest register stood at 627.8 ps, so the core skew of 102.1 ps came from
+# carrier 2. Its branch (two pad buffers and its tap) and carrier 3's (the
+# trunk's last repeater) are exclusive to them; on that block's routed
+# parasitics at SS, 20 and 8 ps bring both partitions' earliest flops to
+# about 545 ps and the skew to about 83 ps, while the latest partition flop
+# stays carrier 1's at 580.2 ps (the specification's insertion limit is
+# 595 ps). At FF the same swaps delay them by 6.6 and 3.0 ps, where the
+# paths into carriers 2 and 3 had 40 and 36 ps of hold.
+export VT_ECO_BRANCH_DELAYS = u_carrier2/clk_core=20 u_carrier3/clk_core=8
+# Cells above a register's clock pin that the hold pass may make faster for
+# an endpoint that it leaves under VT_ECO_TRIM_HOLD_MARGIN: the leaf buffer,
+# a clock gate, the buffer before it.
+export VT_ECO_CLOCK_LEVELS = 3
