@@ -13,14 +13,14 @@ sees a single macro ``snowbell`` with one clock input for the datapath
 These notes are written for the team that places the block in the chip. The
 ports and their protocols are in ``interface.rst`` and the reasoning behind
 clocks, resets and budgets in ``plan.rst``. ``make handoff`` was last run on
-top run 24 and carrier run 11 (``runs/snowbell/route-r24.rst``), whose
+top run 25 and carrier run 11 (``runs/snowbell/route-r25.rst``), whose
 views and crossing skew report are those of the current RTL. The figures
 in the sections below name the run that produced them, mostly top run 20
 and carrier run 8, whose RTL came before the parser's eLCID decode and the
 APB side's reset copy; where a figure depends on the top's last routed ECO
 of run 20, the routed slew ECO (``runs/snowbell/route-r20-slew.rst``), it
-says so. The block is not signed off: the partition reads SIGNOFF PASS,
-and the top misses hold at FF by 3.5 ps on 7 endpoints (``README.md``).
+says so. Both levels read SIGNOFF PASS (carrier run 11, top run 25); the
+skew per crossing stays open (``README.md``).
 The open items are listed at the end.
 
 Views
@@ -558,7 +558,7 @@ processor must take every beat.
 Open items
 ----------
 
-Each of these stands in ``signoff/pending`` with its figure:
+It stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -566,19 +566,10 @@ Each of these stands in ``signoff/pending`` with its figure:
 
    * - Item
      - Figure
-   * - Hold at FF, top
-     - -3.5 ps on 7 endpoints in both modes (one scan input,
-       ``u_count/slot_length[7][9]`` SI, and six crossbar entry registers
-       of source 2), sign-off of top run 24.
    * - Clock skew, flat
-     - ``core`` skew 102.1 ps at SS against 100, and 214 crossing groups
-       over 100 ps at SS, up to 127.6 ps (flat clock report, top run 24
-       with carrier run 11). The partition alone misses 7 crossing limits
-       by up to 2.9 ps (carrier run 11).
-   * - Flat timing
-     - Setup met in both modes at SS, hold met at SS. At FF hold misses on
-       the 7 endpoints that sign-off reads (core -3.7 ps, ``d2`` -2.0 ps),
-       top run 24 with carrier run 11.
-   * - Record
-     - The top has no reference row in ``runs/signoff.csv`` yet. It is
-       written from the first run of the top that passes.
+     - 213 ``core``/``d2`` crossing groups over 100 ps at SS, up to
+       127.6 ps, most of them launched by the top's two reset
+       synchronizers' last stages (flat clock report, top run 25 with
+       carrier run 11). The partition alone misses 7 crossing limits by
+       up to 2.9 ps (carrier run 11). The domain skews (``core`` 82.2 ps,
+       ``d2`` 91.9 ps) and the insertion at the partition flops are met.

@@ -773,9 +773,13 @@ for it. With SLVT repeaters it reaches the four partition pins at 173 to
 of the budget. The
 top's own roots are padded towards the partition flops' arrival, which the
 tree stage takes as the pin's arrival plus ``CARRIER_CLOCK_INSERTION`` (in
-``flow/snowbell/config.mk``). Flat timing of top run 24 reads ``core`` at the
-latest partition flop at 580.2 ps against the 595 ps limit, and ``d2`` and
-``d4`` at 610.6 and 613.1 ps against 714 ps.
+``flow/snowbell/config.mk``). On the routed block, the Vt ECO's setup pass
+delays the branches that feed one partition pin alone, where that
+partition's flops come early (``VT_ECO_BRANCH_DELAYS``: carrier 2 by 19.6 ps
+and carrier 3 by 7.8 ps at SS in top run 25). Flat timing of top run 25
+reads ``core`` at the latest partition flop at 580.2 ps against the 595 ps
+limit, the ``core`` skew at 82.2 ps, and ``d2`` and ``d4`` at 610.6 and
+613.1 ps against 714 ps.
 
 The top's allocator holds a link table of 256 entries, each a clock gate
 with 8 registers, and each entry's registers lie spread over the whole

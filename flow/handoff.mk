@@ -12,7 +12,7 @@ HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # The runs that built the two databases, named in every report, and the
 # commit whose sdc/ the top's sign-off read on them, where sdc/ has moved on
 # since; empty takes the working tree.
-HANDOFF_TOP_RUN ?= 24
+HANDOFF_TOP_RUN ?= 25
 HANDOFF_CARRIER_RUN ?= 11
 HANDOFF_SDC_REV ?=
 HANDOFF_LABEL = top run $(HANDOFF_TOP_RUN) and carrier run $(HANDOFF_CARRIER_RUN)

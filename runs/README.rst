@@ -105,6 +105,11 @@ snowbell run 24        snowbell  GDS, sign-off         +6.5       0         -3.5
                                                                                                                  margin, SLVT trunk; SIGNOFF
                                                                                                                  FAIL (hold at FF on 7 open;
                                                                                                                  stale routing row)
+snowbell run 25        snowbell  GDS, sign-off         +6.5       0         +2.1       0         0    60.6%      run 24's routed block, Vt
+                                                                                                                 ECO again (indexed names,
+                                                                                                                 branch delays, clock trim);
+                                                                                                                 SIGNOFF PASS, 29 passed,
+                                                                                                                 record rows written
 =====================  ========  ====================  =========  ========  =========  ========  ===  =========  ==========================
 
 The hold figure of carrier-r2 was read at the slow corner. The carrier runs
@@ -118,4 +123,4 @@ area column gives the top region's use (cells and SRAMs over the region),
 against 52%. The top's setup and hold from run 10 on are the flow's after the
 tree, at SS with placement parasitics and a 15 ps hold margin; its overflow
 is the count of overflowing global-route edges in the congestion report
-after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count, and so are those of the routed runs after it, recorded in ``snowbell/route-r19.rst``, ``snowbell/cts-r20.rst``, ``snowbell/route-r20.rst``, ``carrier/route-r8.rst`` and ``snowbell/route-r21.rst``, and the release run's in ``release-1.0.rst``, and carrier run 10's and top run 23's in ``carrier/route-r10.rst`` and ``snowbell/route-r23.rst``, and carrier run 11's and top run 24's in ``carrier/route-r11.rst`` and ``snowbell/route-r24.rst``. The causes behind the last runs are gathered by class in ``snowbell/closure-hold.rst``, ``snowbell/closure-slew.rst`` and ``snowbell/closure-skew.rst``.
+after 25 (run 10, trial 17, trial 18b), 5 (run 13), 15 (trial 18a) or 30 (runs 14 and 18) extra iterations. Routed run 18's figures are sign-off's (setup at SS, hold at FF, extracted), its DRC column the router's count, and so are those of the routed runs after it, recorded in ``snowbell/route-r19.rst``, ``snowbell/cts-r20.rst``, ``snowbell/route-r20.rst``, ``carrier/route-r8.rst`` and ``snowbell/route-r21.rst``, and the release run's in ``release-1.0.rst``, and carrier run 10's and top run 23's in ``carrier/route-r10.rst`` and ``snowbell/route-r23.rst``, and carrier run 11's and top run 24's in ``carrier/route-r11.rst`` and ``snowbell/route-r24.rst``, and top run 25's in ``snowbell/route-r25.rst``. The causes behind the last runs are gathered by class in ``snowbell/closure-hold.rst``, ``snowbell/closure-slew.rst`` and ``snowbell/closure-skew.rst``.

@@ -254,3 +254,10 @@ The top's own draw with the same bench still catches 26 of 30 (86.7%) and
 100% at both levels. ``+test=mixed`` now simulates 89 us in about 6 s and
 ``+test=ce_latency`` 26 us in about 2 s. The netlist runs of the longer tests
 were not repeated.
+
+Top run 25's sign-off (RTL of d6f3575) draws the same survivors: 1, 5, 7
+and 9 in the full draw and 93 in control, and the ``apb_regs`` control
+survivor listed above as 106 at line 300, now numbered 107 at
+``rtl/apb_regs.v:319`` (the same condition, moved by the APB side's repair
+of 5b51785). 26 of 30 and 18 of 20, as before. The hand-made copies above
+were made on the RTL before that repair and were not made again.

@@ -141,3 +141,24 @@ Top run 22, the release run at bfc169a (``runs/release-1.0.rst``):
   0.9 ps on the same structure. It stays in ``signoff/pending``; the fix to
   try is a routed hold ECO with delay cells on these endpoints, or the
   entry gates driven directly like the link table's.
+
+Run 25: the Vt ECO's lookups
+============================
+
+The release run's reading, "Vt swaps alone cannot add the delay", came
+from a Vt ECO that never saw the crossbar's registers: it looked cells up
+in the database by the timer's name, and the database keeps the brackets
+of a hierarchical name escaped, so every register with an index was left
+out, ``in_word`` included. Top run 24's seven misses at FF (-3.5 ps) went
+in top run 25 (``runs/snowbell/route-r25.rst``) by swaps alone:
+
+* source 2's ``in_word[5]`` and ``in_word[16]`` in RVT (+8.2 to +10.9 ps on
+  their ``g_entry`` paths at FF; 1.7 ns of setup left at SS);
+* ``scan_in[18]`` into ``u_count/slot_length[7][9]`` SI: its LVT input
+  buffer in RVT, once the scan input's setup room was read without the
+  guard that its port's ``-reference_pin`` carried (-44.2 ps guarded,
+  421.7 ps at FF), then the leaf buffer of its gated clock and the one
+  above in SLVT (+3.0 ps), since its other cells were RVT hold buffers.
+
+Sign-off of run 25: hold at FF +2.1 ps, TT +13.0, SS +29.4, SIGNOFF PASS.
+Flat: +1.6 ps at FF.

@@ -179,3 +179,23 @@ crossing (132.3 ps), which the hold at FF bounds. Beyond it, the trunk's
 taps need balancing on routed or global-route parasitics, and the top
 needs a tree with a smaller spread than the builder's, with the roots next
 to each other so that the core and ``d2`` trees share their trunk.
+
+Run 25: partition branches delayed by swaps
+===========================================
+
+Top run 24's flat clock report put the core skew at 102.1 ps between
+carrier 2's earliest flop (525.8 ps) and the top's latest register
+(627.8 ps); carrier 3's earliest stood at 537.5 ps and carriers 0 and 1's
+at about 548 ps. The branch cells that feed only carrier 2's pin (its tap
+and two pads) and carrier 3's (the trunk's last repeater) are swapped to
+slower versions in the routed Vt ECO's setup pass
+(``VT_ECO_BRANCH_DELAYS``, flow/common/vt_eco.tcl): +19.6 and +7.8 ps at
+SS, with no wire changed. Top run 25 (``runs/snowbell/route-r25.rst``),
+flat at SS: core skew 82.2 ps, the earliest core flop carrier 3's at
+545.6 ps, core insertion at the partition flops 580.2 ps, ``d2`` skew
+91.9 ps; 213 crossing groups over 100 ps (run 24: 214), up to 127.6 ps.
+195 of them launch from the two reset synchronizers' last stages, single
+registers that feed a whole domain's synchronous resets and sit late in
+their trees, so the crossings need those registers' clocks brought
+forward against the other domain's earliest registers, which a swap on a
+shared branch cannot do alone.
