@@ -254,6 +254,14 @@ proc vt_scan_room { pin } {
   return [eco_setup_room $pin]
 }
 
+# A kept swap of the cell NAME from OLD to NEW, counted in the SLVT share
+# and listed in the stage's report
+proc vt_record { name old new } {
+  if { [vt_flavour $new] eq "SL" } { incr ::vt_slvt }
+  if { [vt_flavour $old] eq "SL" } { incr ::vt_slvt -1 }
+  lappend ::vt_swaps [list $name $old $new]
+}
+
 # Swap INST to MASTER_NAME by the timer, so that it updates incrementally
 proc vt_swap { inst master_name } {
   replace_cell [get_cells [$inst getName]] [get_lib_cells "*/$master_name"]
@@ -324,9 +332,7 @@ proc vt_slew_pass {} {
     }
     vt_swap $inst $best
     if { $best ne $current } {
-      if { [vt_flavour $best] eq "SL" } { incr ::vt_slvt }
-      if { [vt_flavour $current] eq "SL" } { incr ::vt_slvt -1 }
-      lappend ::vt_swaps [list $name $current $best]
+      vt_record $name $current $best
       incr swapped
     }
   }
@@ -400,9 +406,7 @@ proc vt_repair { side margin } {
         }
         vt_swap $inst $best
         if { $best ne $current } {
-          if { [vt_flavour $current] eq "SL" } { incr ::vt_slvt -1 }
-          if { [vt_flavour $best] eq "SL" } { incr ::vt_slvt }
-          lappend ::vt_swaps [list [$inst getName] $current $best]
+          vt_record [$inst getName] $current $best
           set slack $best_slack
           set improved 1
         }
@@ -541,9 +545,7 @@ proc vt_clock_trim {} {
     vt_set_masters $pads $best
     foreach inst $pads old $current new $best {
       if { $old ne $new } {
-        if { [vt_flavour $new] eq "SL" } { incr ::vt_slvt }
-        if { [vt_flavour $old] eq "SL" } { incr ::vt_slvt -1 }
-        lappend ::vt_swaps [list [$inst getName] $old $new]
+        vt_record [$inst getName] $old $new
       }
     }
     utl::info FLW 1113 [format "vt eco: clock trim of %s kept %s, setup TNS %.1f ps" $pattern \
@@ -667,9 +669,7 @@ proc vt_branch_trim {} {
     vt_set_masters $cells $best
     foreach inst $cells old $current new $best {
       if { $old ne $new } {
-        if { [vt_flavour $new] eq "SL" } { incr ::vt_slvt }
-        if { [vt_flavour $old] eq "SL" } { incr ::vt_slvt -1 }
-        lappend ::vt_swaps [list [$inst getName] $old $new]
+        vt_record [$inst getName] $old $new
       }
     }
     if { $best_error eq "" } {
@@ -854,9 +854,7 @@ proc vt_capture_trim { margin levels } {
       }
       vt_swap $clock_inst $best
       if { $best ne $current } {
-        if { [vt_flavour $current] eq "SL" } { incr ::vt_slvt -1 }
-        if { [vt_flavour $best] eq "SL" } { incr ::vt_slvt }
-        lappend ::vt_swaps [list [$clock_inst getName] $current $best]
+        vt_record [$clock_inst getName] $current $best
         utl::info FLW 1161 [format "vt eco: %s to %s for %s, %d registers below it: hold %.1f -> %.1f ps" \
           [$clock_inst getName] $best [get_full_name $pin] [llength $sinks] $slack $best_slack]
       }
