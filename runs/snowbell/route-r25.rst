@@ -216,4 +216,8 @@ Open
 - Hold at FF is met with little room: +2.1 ps in sign-off, +1.6 ps flat,
   at the scan input ``u_count/slot_length[7][9]`` SI.
 - Not done: ``make signoff`` in one run from a clean checkout at this
-  commit, and ``signoff run --release``.
+  commit, and ``signoff run --release``. Run 24's stages up to routing
+  ran at a9e3d27; since bbd411f the global-route stage's leftover hold
+  cells also go on scan inputs (its last miss there was
+  ``u_count/slot_length[7][9]`` SI), so ``make snowbell-final`` from this
+  commit would not repeat run 24's netlist exactly.

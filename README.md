@@ -19,11 +19,13 @@ outline is 596.16 x 99.36 um, fixed at RTL freeze (commit 93c5c1d,
 
 ## Status
 
-Both levels read **SIGNOFF PASS**: carrier run 11 (RTL of d6f3575) and top
-run 25 (run 24's placed and routed block, flow of a9e3d27, with the routed
-Vt ECO of 0f05000, on carrier run 11's views). One target of the
-specification stays open, the skew per crossing, which the project's own
-flat clock report measures. Each row below names its run and commit.
+The design is **not signed off**, although both levels read **SIGNOFF
+PASS**: carrier run 11 (RTL of d6f3575) and top run 25 (run 24's placed
+and routed block, flow of a9e3d27, with the routed Vt ECO of 0f05000, on
+carrier run 11's views). One target of the specification stays open, the
+skew per crossing, which the project's own flat clock report measures, and
+the two levels were built one at a time rather than by one `make signoff`
+from a clean checkout. Each row below names its run and commit.
 
 - The partition, carrier run 11, reads **SIGNOFF PASS** with 27 checks;
   its rows of `runs/signoff.csv` were written from it
@@ -46,7 +48,10 @@ flat clock report measures. Each row below names its run and commit.
   one level at a time, not by one `make signoff`. Top run 25 took run
   24's routed database through the flow's finish step and
   `make snowbell-vt-eco`; the routed hold and slew stages were not run,
-  since the Vt ECO left them nothing to do (see the record).
+  since the Vt ECO left them nothing to do (see the record). Run 24's
+  stages up to routing ran at a9e3d27. Since bbd411f the global-route
+  stage's leftover hold cells also go on scan inputs, so a rebuild from
+  this commit differs from run 24 there.
 
 The open item has a row in `signoff/pending` with its figure and cause.
 
