@@ -88,8 +88,8 @@ The hold pass (FF)::
 carrier 2's tap and pad, carrier 3's repeater and three ``d2`` root pads
 (as in run 24) in the setup pass; ``scan_in_buffer_18``, source 2's input
 registers ``in_word[5]``, ``[16]``, ``[85]`` and ``[89]`` and the two clock
-buffers in the hold pass. 57,626 cells,
-SLVT 15.09%.
+buffers in the hold pass. The block keeps its 57,626 cells, 15.09% of
+them SLVT.
 
 The routed hold stage (``make snowbell-hold-eco``) and the routed slew stage
 were not run: the Vt ECO left no hold endpoint under the hold stage's

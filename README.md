@@ -153,6 +153,6 @@ the Debian package rumur.
 
 Results go to `build/`, which starts empty. `make carrier-do-STAGE` and
 `make snowbell-do-STAGE` run one ORFS stage again without the stages before
-it. CI (`.ci/run`) passed on 278013c from a fresh clone, bare environment
+it. CI (`.ci/run`) passed on 16c7454 from a fresh clone, bare environment
 and empty HOME; the commits after it change run records and documents
 only. The run records are in `runs/`.
