@@ -199,3 +199,15 @@ registers that feed a whole domain's synchronous resets and sit late in
 their trees, so the crossings need those registers' clocks brought
 forward against the other domain's earliest registers, which a swap on a
 shared branch cannot do alone.
+
+The clock paths of the two synchronizers' last stages, read on run 25's
+block at SS (the flow's extraction, nothing written): ``u_sync_core``'s
+stage comes at 603.1 ps through eight LVT BUFx12 levels of the core tree
+whose lowest, ``clkbuf_leaf_4_clk_root_regs``, clocks 12 registers and
+the next one 15 leaves; ``u_sync_d2``'s at 617.7 ps through the same kind
+of ``d2`` branch (a leaf of 7). The worst of its crossings needs about
+28 ps, while one level of such a buffer in SLVT gives a few ps and moves
+every register below it. Closing the crossings takes either a clock of its
+own for each synchronizer's last stage, taken high in its tree and routed,
+or the synchronous reset handed into the other domain through a register
+of that domain, so that one pair crosses in place of thousands.
