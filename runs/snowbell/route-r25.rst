@@ -98,6 +98,8 @@ cases in which both leave the block as it is. The layout picture drawn from
 run 25's database is byte for byte run 24's (``route-r24.png``), since no
 cell moved.
 
+.. image:: route-r24.png
+
 Sign-off
 ========
 
